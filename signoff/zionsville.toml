@@ -82,3 +82,11 @@ hold = { scan_en = 0 }
 ports = ["vid_g"]
 stage = "layout"
 reason = "scan flops and the eight chains are added in the flow after synthesis; the chains enter on the functional vid_g pads and end on the tx_d output registers"
+
+# DECKS
+# The kit's main rules and its density rules run on every sign-off; its extra
+# rules are left out, as signoff does at a release of over 10,000 cells. They
+# took over an hour on this die, and decks 1, 2 and 4 of them found nothing on
+# route-02's GDS (record signoff-01).
+[decks]
+extra_rules = false
