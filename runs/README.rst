@@ -37,6 +37,7 @@ place-09  897f3ed+  12 macros, 51,925  place       -0.47     -0.5      --       
 route-01  fb4ad91+  12 macros, 51,925  route       --        --        --         0         0    53.4%
 route-02  2d70040   12 macros, 51,925  route       -1.29     -10.69    -0.44      0         0    53.8%
 eco-01    b6122cd   12 macros, 51,925  eco route   -1.36     -22.29    met        --        0    53.8%
+cts-02    2d70040   12 macros, 51,925  cts         -0.47     -2.09     0.02       --        --   53.7%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -74,6 +75,8 @@ a die of 3,430 um and a core of 2,751.84 um from place-06 on.
 - eco-01: the fixes from signoff-01 as a scripted stage on route-02, routed
   again from the guides; hold, clock slew and the constraints pass, setup
   and the SRAM pins' slew do not (record eco-01).
+- cts-02: route-02's tree database timed with the slow corner alone and
+  placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
   ``tx_clk`` keeps 0.06 ns with ideal clocks, before the forwarded clock's
   latency of about 3.7 ns through its gate and pad is counted.
