@@ -25,10 +25,12 @@ $(FINAL_NETLIST): $(FLOW_DIR)/final/final.odb scripts/write_netlist.tcl
 	    || { tail -5 $(@D)/netlist.log; exit 1; }
 
 signoff-own: final-netlist
-	$(MAKE) --no-print-directory reset-x NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory em-check ir-check clock-check
-	FLOW_CHECK_DB=$(FLOW_DIR)/final/final.odb $(FLOW_CHECK)
+	@status=0; \
+	$(MAKE) --no-print-directory reset-x NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory -k em-check ir-check clock-check || status=1; \
+	FLOW_CHECK_DB=$(FLOW_DIR)/final/final.odb $(FLOW_CHECK) || status=1; \
+	exit $$status
 
 # LAYOUT PICTURE
 # The final GDS with the platform's layer colours, fill and seal ring included.
