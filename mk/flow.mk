@@ -18,10 +18,11 @@ HOLD_BIST_INPUTS := $(FLOW_DIR)/hold_shift/hold_shift.odb flow/zionsville/hold.t
 GRT_INPUTS := $(FLOW_DIR)/hold_bist/hold_bist.odb flow/zionsville/grt.tcl flow/zionsville/func.sdc $(FLOW_LIB)
 DRT_INPUTS := $(FLOW_DIR)/grt/grt.odb flow/zionsville/drt.tcl $(FLOW_LIB)
 ECO_INPUTS := $(FLOW_DIR)/drt/drt.odb flow/zionsville/eco.tcl flow/zionsville/func.sdc $(FLOW_LIB)
-FINAL_INPUTS := $(FLOW_DIR)/eco/eco.odb flow/zionsville/final.tcl $(FLOW_LIB)
+POST_ROUTE_INPUTS := $(FLOW_DIR)/eco/eco.odb flow/zionsville/post_route.tcl flow/zionsville/func.sdc $(FLOW_LIB)
+FINAL_INPUTS := $(FLOW_DIR)/post_route/post_route.odb flow/zionsville/final.tcl $(FLOW_LIB)
 TIMING_INPUTS := $(FLOW_DIR)/place/place.odb flow/zionsville/timing.tcl $(addprefix flow/zionsville/,$(addsuffix .sdc,$(FLOW_MODES))) $(FLOW_LIB)
 
-.PHONY: floorplan pdn place place-timing cts cts-timing hold hold-timing grt drt eco final ci-flow flow-early flow-check flow-check-faults layout-picture flow-stamps
+.PHONY: floorplan pdn place place-timing cts cts-timing hold hold-timing grt drt eco post_route final ci-flow flow-early flow-check flow-check-faults layout-picture flow-stamps
 
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 pdn: $(FLOW_DIR)/pdn/pdn.odb
@@ -41,6 +42,7 @@ hold-timing: $(foreach mode,$(FLOW_MODES),$(FLOW_DIR)/hold_bist/timing/$(mode).t
 grt: $(FLOW_DIR)/grt/grt.odb
 drt: $(FLOW_DIR)/drt/drt.odb
 eco: $(FLOW_DIR)/eco/eco.odb
+post_route: $(FLOW_DIR)/post_route/post_route.odb
 final: $(FLOW_DIR)/final/final.odb
 
 # A stamp holds the hashes of a stage's inputs and the tool's version, and is
@@ -71,6 +73,8 @@ $(FLOW_DIR)/drt/inputs.sha256: $(DRT_INPUTS) flow-stamps
 	$(call stamp,$(DRT_INPUTS))
 $(FLOW_DIR)/eco/inputs.sha256: $(ECO_INPUTS) flow-stamps
 	$(call stamp,$(ECO_INPUTS))
+$(FLOW_DIR)/post_route/inputs.sha256: $(POST_ROUTE_INPUTS) flow-stamps
+	$(call stamp,$(POST_ROUTE_INPUTS))
 $(FLOW_DIR)/final/inputs.sha256: $(FINAL_INPUTS) flow-stamps
 	$(call stamp,$(FINAL_INPUTS))
 $(FLOW_DIR)/hold_bist/timing/inputs.sha256: $(subst place/place.odb,hold_bist/hold_bist.odb,$(TIMING_INPUTS)) flow-stamps
@@ -115,6 +119,8 @@ $(FLOW_DIR)/grt/grt.odb: $(FLOW_DIR)/grt/inputs.sha256
 $(FLOW_DIR)/drt/drt.odb: $(FLOW_DIR)/drt/inputs.sha256
 	$(run_stage)
 $(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/inputs.sha256
+	$(run_stage)
+$(FLOW_DIR)/post_route/post_route.odb: $(FLOW_DIR)/post_route/inputs.sha256
 	$(run_stage)
 $(FLOW_DIR)/final/final.odb: $(FLOW_DIR)/final/inputs.sha256
 	$(run_stage)

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage eco
+load_stage post_route
 
 # ECO
 # Fixes to the routed database go here as scripted steps, so that the final

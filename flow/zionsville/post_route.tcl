@@ -1,0 +1,123 @@
+source [file dirname [info script]]/setup.tcl
+
+# Setup and slew are judged at the slow corner alone. With both corners
+# loaded, the generated clocks mix their latencies, and repair then chases
+# misses that signoff does not see.
+set kit_corners slow
+read_db $build_dir/eco/eco.odb
+read_kit_liberty $srams
+set_kit_rc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dir [stage_dir post_route]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PARASITICS
+# From the routed wires, with the kit's extraction rules, as signoff
+# extracts them.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+write_spef $dir/routed.spef
+read_spef $dir/routed.spef
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -violators -format end
+log_step parasitics
+
+# REPAIR
+# Liberty lets a data pin see 2.5 ns of transition at slow. Long nets left on
+# one-drive buffers at that slew cost up to 1.5 ns each on the worst paths
+# and broke the SRAM pins' 0.6 ns limit, so repair aims at 1 ns. The nets
+# between bond pads and pad cells stay as they are.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+}
+remove_fillers
+global_route -start_incremental
+set_max_transition 1.0 [current_design]
+foreach bterm [$block getBTerms] {
+    [$bterm getNet] setDoNotTouch 1
+}
+repair_design
+repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
+foreach bterm [$block getBTerms] {
+    [$bterm getNet] setDoNotTouch 0
+}
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -violators -format end
+log_step repair
+
+# LEGALISE
+# Only new and resized cells may move. The rest are locked for the placer
+# and get their status back afterwards.
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        incr moved
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus [lindex [dict get $masters $name] 1]
+    }
+}
+check_placement -verbose
+puts "post_route: $moved cells new or resized"
+log_step legalise
+
+# NETS TO REROUTE
+# As in the ECO stage, every signal wire goes and the router starts again
+# from the guides, which global routing renews for the changed nets.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+log_step global_route
+
+# ROUTE
+detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+log_step detailed_route
+write_db $dir/routed.odb
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    incr rounds
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $dir/antennas.txt
+check_supplies
+log_step antennas
+
+set violations 0
+if {[file exists $dir/drc.rpt]} {
+    set report [open $dir/drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $report
+}
+write_metrics post_route [concat [core_utilisation] [list router_violations $violations rerouted_nets $rerouted antenna_rounds $rounds new_or_resized $moved]]
+save_stage post_route
