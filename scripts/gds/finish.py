@@ -1,5 +1,6 @@
 import argparse
 import math
+import os
 import re
 import sys
 import time
@@ -26,13 +27,14 @@ CELL_SPACE = 1.2                # AFil.c and .d, GFil.d and .e: 1.1 to a cell's 
 FEOL_TILE = [(ACTIV, (0.2, 0.0, 4.8, 5.0)), (GATPOLY, (0.0, 1.0, 5.0, 4.0))]  # GFil.j: poly 0.18 past Activ
 FEOL_STEP = (6.0, 5.6)          # GFil.c: 0.8 between poly, AFil.b: 0.42 between Activ
 METAL_SPACE = 0.6               # MnFil.c wants 0.42
-METAL_TILES = [(4.8, 4.8), (1.6, 1.6), (1.0, 1.0)]  # MnFil.a2: 5 at most, MnFil.a1: 1 at least
-ROW_TILE = (4.8, 2.0)           # between the rails of fill cells
+METAL_TILE = (4.8, 4.8)         # MnFil.a2: 5 at most
+PIECE, PIECE_WIDTH = 5.0, 1.0   # MnFil.a2: 5 at most, MnFil.a1: 1 at least
 TOP_SPACE = 3.2                 # TMnFil.c wants 3.0
 TOP_TILE = (9.6, 9.6)           # TMnFil.a and .a1: 5 to 10
 FILL_SPACE = (0.6, 3.2)         # least space between tiles, metal and top metal (MnFil.b 0.42, TMnFil.b 3.0)
-DENSITY = 0.45                  # aim for each metal, between the kit's 35% and 60%
-GRID, STEP_GRID = 0.005, 0.05
+DENSITY = 0.475                 # aim over the die, midway in the kit's 35% to 60%
+BLOCK, BLOCK_DENSITY = 100.0, (0.45, 0.60)  # cap per block, below MnFil.k's 75% in 800 um windows
+GRID = 0.005
 
 
 def region(top, layers, skip):
@@ -90,35 +92,102 @@ def density(top, number, die):
     return found.area() / die
 
 
-def fill_metal(top, allowed, number, tiles, space, die, label):
-    """Fill one metal: (tiles, the first tile's space, density over the die).
+def chop(region, frame, um):
+    """The parts of region that hold PIECE_WIDTH, cut into pieces of PIECE at most, FILL_SPACE apart."""
+    half = round(PIECE_WIDTH / 2 * um)
+    pitch, gap = round((PIECE + FILL_SPACE[0]) * um), round(FILL_SPACE[0] * um)
+    cuts = db.Region()
+    for x in range(frame.left, frame.right, pitch):
+        cuts.insert(db.Box(x - gap, frame.bottom, x, frame.top))
+    for y in range(frame.bottom, frame.top, pitch):
+        cuts.insert(db.Box(frame.left, y - gap, frame.right, y))
+    room = region.sized(-half).sized(half)
+    pieces = (room - cuts).sized(-half).sized(half)
 
-    Every tile size goes in at the least space. Where that makes the layer
-    denser than DENSITY, only the first, largest tile spreads out: it lands in
-    the open areas, while the small ones fill between wires, where the kit's
-    800 um windows run short. Tiles overlap neither each other nor drawn
-    metal, so their areas add up.
+    # Pieces cut from one room can still meet corner to corner or across a
+    # notch. Those go rather than break MnFil.a1 or .b.
+    markers = pieces.width_check(round(PIECE_WIDTH * um)) + pieces.space_check(gap)
+    return pieces.not_interacting(markers.polygons(1))
+
+
+class Blocks(db.TileOutputReceiver):
+    def __init__(self):
+        self.area = {}
+
+    def put(self, column, row, tile, area, dbu, clip):
+        self.area[tile.left, tile.bottom] = area
+
+
+def fill_metal(top, allowed, number, tile, space, label, cut=True):
+    """Fill one metal: (tiles, pieces, cap, density over the die, densest block).
+
+    Square tiles go in at the least space, and what they leave is cut into
+    pieces, so that the routed core gets all the fill its wires leave room
+    for. Each BLOCK that ends up denser than a cap then loses part of its
+    fill. Nothing overlaps, so the areas add up.
     """
     layout = top.layout()
-    drawn = density(top, number, die)
+    um = 1 / layout.dbu
+    width, height = tile
+    shapes = top.shapes(layout.layer(number, FILL))
+    _, left = fill(top, allowed, rectangle(number, width, height), (width + space, height + space), label)
+    pieces = chop(left, top.bbox(), um) if cut else db.Region()
+    shapes.insert(pieces)
 
-    def passes(first_space):
-        left, counts = allowed, []
-        for index, (width, height) in enumerate(tiles):
-            gap = first_space if index == 0 else space
-            count, left = fill(top, left, rectangle(number, width, height), (width + gap, height + gap), f"{label}_{index}")
-            counts.append(count * width * height * layout.dbu ** -2 / die)
-        return sum(counts), counts[0]
+    # Layer area per block, drawn and fill, the SRAMs' own metal included
+    die = top.bbox()
+    tiling = db.TilingProcessor()
+    tiling.threads = len(os.sched_getaffinity(0))
+    tiling.dbu = layout.dbu
+    tiling.frame = die.to_dtype(layout.dbu)
+    tiling.tile_size(BLOCK, BLOCK)
+    tiling.tile_origin(0, 0)
+    for datatype in (DRAWN, FILL):
+        tiling.input(f"layer{datatype}", top.begin_shapes_rec(layout.layer(number, datatype)))
+    blocks = Blocks()
+    tiling.output("blocks", blocks)
+    tiling.queue(f"_output(blocks, (layer{DRAWN} + layer{FILL}).area(_tile.bbox))")
+    tiling.execute(f"{label} blocks")
 
-    share, first = passes(space)
-    over = drawn + share - DENSITY
-    if over > 0 and first > 0:
-        layout.clear_layer(layout.layer(number, FILL))
-        step = (tiles[0][0] + space) * (first / max(first - over, 0.05 * first)) ** 0.5
-        space = math.ceil((step - tiles[0][0]) / STEP_GRID) * STEP_GRID
-        share, first = passes(space)
-    placed = top.shapes(layout.layer(number, FILL)).size()
-    return placed, space, drawn + share
+    # Shapes belong to the block of their centre. The cap on a block is set
+    # so that the die lands on DENSITY, as far as the cap's range allows.
+    step = round(BLOCK * um)
+    inside = {}
+    for shape in shapes.each():
+        centre = shape.bbox().center()
+        inside.setdefault(((centre.x - die.left) // step, (centre.y - die.bottom) // step), []).append(shape)
+    rows = []
+    for (left, bottom), found in blocks.area.items():
+        candidates = inside.get(((left - die.left) // step, (bottom - die.bottom) // step), [])
+        rows.append((found, (db.Box(left, bottom, left + step, bottom + step) & die).area(), candidates,
+                     sum(shape.area() for shape in candidates)))
+
+    def thinned(cap):
+        return sum(min(found, max(cap * block, found - spare)) for found, block, _, spare in rows) / die.area()
+
+    low, high = BLOCK_DENSITY
+    for _ in range(20):
+        cap = (low + high) / 2
+        low, high = (cap, high) if thinned(cap) < DENSITY else (low, cap)
+
+    # Where a block is over the cap, tiles and pieces go in turn, in rows, so
+    # that the rest stays even.
+    area, densest = 0, 0.0
+    for found, block, candidates, spare in rows:
+        excess = found - cap * block
+        if excess > 0 and spare > 0:
+            share, owed = min(excess / spare, 1.0), 0.0
+            for shape in sorted(candidates, key=lambda shape: (shape.bbox().bottom, shape.bbox().left)):
+                owed += share * shape.area()
+                if owed >= shape.area() / 2:
+                    owed -= shape.area()
+                    found -= shape.area()
+                    shapes.erase(shape)
+        area += found
+        if block == step ** 2:
+            densest = max(densest, found / block)
+    count = sum(1 for shape in shapes.each() if shape.is_box() and shape.bbox().width() == round(width * um))
+    return count, shapes.size() - count if cut else None, cap, area / die.area(), densest
 
 
 def main():
@@ -183,7 +252,7 @@ def main():
     allowed = inside - every.sized(round(CELL_SPACE * um))
     placed, _ = fill(top, allowed, FEOL_TILE, FEOL_STEP, "feol")
     for name, (number, _) in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
-        report.append((name, placed, None, density(top, number, die)))
+        report.append((name, placed, None, None, density(top, number, die), None))
     log(f"Activ and GatPoly: {placed} tiles")
 
     # METAL1 TO METAL5
@@ -197,21 +266,23 @@ def main():
             blocked = blocked + abutment
             skip = blocks | library["cell"]
         allowed = inside - (blocked + region(top, [(number, DRAWN), (number, PIN)], skip)).sized(round(METAL_SPACE * um))
-        tiles = [METAL_TILES[0], ROW_TILE, *METAL_TILES[1:]] if number == METALS["Metal1"] else METAL_TILES
-        report.append((name, *fill_metal(top, allowed, number, tiles, FILL_SPACE[0], die, name)))
-        log(f"{name}: {report[-1][1]} tiles")
+        report.append((name, *fill_metal(top, allowed, number, METAL_TILE, FILL_SPACE[0], name)))
+        log(f"{name}: {report[-1][1]} tiles, {report[-1][2]} pieces")
 
     # TOP METALS
     for name, number in TOP_METALS.items():
         drawn = region(top, [(number, DRAWN), (number, PIN)], blocks | library["cell"] | library["fill"])
         allowed = inside - (outlines["pad"] + drawn).sized(round(TOP_SPACE * um))
-        report.append((name, *fill_metal(top, allowed, number, [TOP_TILE], FILL_SPACE[1], die, name)))
+        report.append((name, *fill_metal(top, allowed, number, TOP_TILE, FILL_SPACE[1], name, cut=False)))
         log(f"{name}: {report[-1][1]} tiles")
 
     # Information only: the kit's density deck judges these.
-    print(f"finish: {'layer':<10} {'tiles':>8} {'space':>6} {'density':>8}")
-    for name, placed, space, share in report:
-        print(f"finish: {name:<10} {placed:>8} {'' if space is None else f'{space:.2f}':>6} {100 * share:>7.1f}%")
+    print(f"finish: {'layer':<10} {'tiles':>8} {'pieces':>8} {'cap':>6} {'density':>8} {f'densest {BLOCK:g} um':>16}")
+    for name, placed, pieces, cap, share, densest in report:
+        pieces = "" if pieces is None else pieces
+        cap = "" if cap is None else f"{100 * cap:.1f}%"
+        densest = "" if densest is None else f"{100 * densest:.1f}%"
+        print(f"finish: {name:<10} {placed:>8} {pieces:>8} {cap:>6} {100 * share:>7.1f}% {densest:>16}")
 
     options = db.SaveLayoutOptions()
     options.write_context_info = False
