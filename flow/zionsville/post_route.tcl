@@ -9,6 +9,7 @@ read_kit_liberty $srams
 set_kit_rc
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set dir [stage_dir post_route]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -37,6 +38,48 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# SRAM INPUT PINS
+# An SRAM input allows 0.6 ns of transition at slow. Where a long net reached
+# one with up to 3 ns, repair split it next to its driver and left the long
+# wire on a one-drive buffer. Such a pin gets its own buffer beside it, and a
+# small buffer driving the net is upsized.
+with_output_to_variable slews {
+    report_check_types -max_slew -violators -format end
+}
+set sram_buffers 0
+set sram_pins [lsort -unique [regexp -all -inline -line {^\S+/A_\S+(?=\s)} $slews]]
+foreach pin $sram_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    set net [$iterm getNet]
+    set macro [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] -> x y
+    if {$y >= [$macro yMax]} {
+        set y [expr {[$macro yMax] + 2 * $dbu}]
+    } elseif {$y <= [$macro yMin]} {
+        set y [expr {[$macro yMin] - 6 * $dbu}]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_input_$sram_buffers]
+    set output [odb::dbNet_create $block sram_input_${sram_buffers}_net]
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[[$driver getInst] getMaster] getName]]} {
+            [$driver getInst] swapMaster [$db findMaster sg13g2_buf_8]
+        }
+    }
+    incr sram_buffers
+}
+global_connect
+puts "post_route: $sram_buffers SRAM inputs buffered"
+
 set_max_transition 1.0 [current_design]
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
