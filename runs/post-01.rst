@@ -34,9 +34,10 @@ and two antenna rounds (44, then 3 nets), 5,277 s in all on 8 threads.
 
 One fault remained: repair split some SRAM input nets right next to their
 driver, so the 700 um to the pin stayed on a one-drive buffer
-(``sig_1`` ``A_ADDR[2]`` still at 3.19 ns). The stage keeps the extracted
-load of a net that repair splits, since no estimate replaces it, and so
-judged the split a success. Steiner estimates in its place stopped
+(``sig_1`` ``A_ADDR[2]`` still at 3.19 ns). The likely cause, not
+confirmed in the resizer's source, is that a net split by repair keeps no
+parasitics of its own in a session without estimates, so the split looked
+like a fix. Steiner estimates in its place stopped
 ``repair_design`` with RSZ-3006.
 
 post-02 (0035333)
