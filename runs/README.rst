@@ -38,6 +38,8 @@ route-01  fb4ad91+  12 macros, 51,925  route       --        --        --       
 route-02  2d70040   12 macros, 51,925  route       -1.29     -10.69    -0.44      0         0    53.8%
 eco-01    b6122cd   12 macros, 51,925  eco route   -1.36     -22.29    met        --        0    53.8%
 cts-02    2d70040   12 macros, 51,925  cts         -0.47     -2.09     0.02       --        --   53.7%
+post-01   b4821c4   12 macros, 51,925  post-route  -0.46     -6.62     met        --        0    53.9%
+post-02   0035333   12 macros, 51,925  post-route  -0.53     -7.49     met        --        0    53.9%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -74,7 +76,15 @@ a die of 3,430 um and a core of 2,751.84 um from place-06 on.
   signoff-01).
 - eco-01: the fixes from signoff-01 as a scripted stage on route-02, routed
   again from the guides; hold, clock slew and the constraints pass, setup
-  and the SRAM pins' slew do not (record eco-01).
+  and the SRAM pins' slew do not (record eco-01). signoff-02 is the first
+  complete sign-off run, on eco-01 (record signoff-02), and gds-02 the fill
+  that passes the density rules on it (record gds-02).
+- post-01: eco-01 repaired again from its extraction at the slow corner
+  alone, with a 1 ns transition target, and routed again; signoff-03 is
+  the full sign-off run on it (records post-01 and signoff-03).
+- post-02: the same with a buffer beside each SRAM input over its limit;
+  signoff-04 is the full sign-off run on it, with the fill of gds-02
+  (records post-01 and signoff-04).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
