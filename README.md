@@ -9,41 +9,42 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring.
 
-![Routed chip with seal ring and fill, run route-02](runs/routed.png)
+![Routed chip with seal ring and fill, run post-02 (signoff-04)](runs/routed.png)
 
-The design is not signed off. The flow runs from the RTL to a GDS with seal
-ring and fill (route-02), and the first full sign-off run on it (signoff-01)
-failed timing, electrical rules, the clock slew at the transmit registers,
-the RTL comparison and the routing layer rule on the pads' ports. Its DRC
-and LVS had not finished when this was written; the density rules had found
-17 windows under their minimum, which the fill has been changed for since.
-Equivalence, gate-level simulation, IR drop, power, the grid, antennas and
-the clock tree's insertion, skew and trunk width pass. An ECO stage on the
-routed database (eco-01) then cleared every hold miss, the clock slew and the
-constraint fault; setup (-1.36 ns) and the SRAM pins' slew remain, as listed
-with their figures in `signoff/pending`.
+The design is not signed off. `make signoff` runs from the RTL through the
+routed database, a post-route repair stage and a GDS with seal ring and
+fill, then the full `signoff` run and the project's own checks. The latest
+full run, signoff-04 on post-02, ended SIGNOFF OPEN: DRC (0 markers, with the
+kit's main and density rules) and LVS pass, as do the function, power, IR,
+clock and constraint checks. Setup misses by 0.53 ns at slow in func and
+bist, 17 SRAM data inputs and one driver break their electrical limits, the
+RTL comparison cannot pair 1,074 registers, and the routing rule counts the
+pads' TopMetal2 ports. Of the own checks, EM (60.5% at one VSS segment),
+the reset X check in shift mode and utilisation (53.85%) fail. Every miss
+stands with its figure in `signoff/pending`.
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow, extracted | -1.36 ns WNS, 45 endpoints, TNS -22.29 ns (tile coder into the predictor); -1.29 ns before the ECO | eco-01 (signoff --only), b6122cd |
-| hold, all modes | 0 ns at slow and fast | met in every mode at every corner; before the ECO -0.44 ns (shift, slow) | eco-01 (signoff --only), b6122cd |
-| slew, capacitance, fanout | Liberty and SDC limits | slew at 90 pins (worst 3.35 ns at an SRAM address pin), capacitance at 82 pins; fanout met | eco-01 (signoff --only), b6122cd |
-| shift setup | 40 ns at slow | met | signoff-01 on route-02 |
-| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.94 ns / 0.54 ns at slow, 1.38 ns / 0.25 ns at fast, SRAM clock pins included | own clock check on eco-01's parasitics |
-| clock trunk | twice minimum width to the first branch | 8 nets, 277 segments at twice the width | own clock check, eco-01 |
-| static IR drop | 1.6% per rail at 1 x (2% at 1.25 x) | VDD 0.50%, VSS 0.46% at 1 x (0.63% and 0.57% at 1.25 x), peak workload; the same with BIST activity | signoff-01 |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | VDD 57.3% worst (Metal1); VSS 60.5% at one Metal5 segment by the north-east pad | own EM check on signoff-01 |
-| DRC / LVS | clean | not finished at this writing; density: 17 windows under minimum (Metal2 to Metal4) before the fill change | signoff-01 |
-| routing | Metal1 to Metal5, no overflow | 0 overflow, 0 router violations, 69,317 nets at or below Metal5 | route-02, eco-01 |
-| utilization | 53%, square core | 53.80% after the ECO (51.7% placed); core 2,751.84 um, die 3,430 um | eco-01 |
-| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | CI, 6ed1120 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 runs on RTL; gate-level runs 24 of 24 | signoff-01 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI, 6ed1120 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | signoff coverage run, e9298d4 |
+| setup, func and bist | 10 ns at slow, extracted | -0.534 ns WNS, 32 endpoints, TNS -7.49 ns (tile coder into the predictor); typ +1.37, fast +2.06 | signoff-04, 0035333 |
+| hold, all modes | 0 ns at slow and fast | met in every mode at every corner; worst +0.024 ns (shift, slow) | signoff-04, 0035333 |
+| setup, shift | 40 ns at slow | +1.41 ns | signoff-04, 0035333 |
+| placed timing | within 5% of the period at slow | -0.465 ns on `clk_core` after the tree (placement parasitics); every other group and mode positive | cts-02, 2d70040 |
+| slew, capacitance, fanout | Liberty and SDC limits | slew at 17 SRAM data pins at slow (worst 0.641 ns against 0.595 ns), 2 at typ, 1 at fast; capacitance at 1 pin (338 fF against 300 fF); fanout met | signoff-04, 0035333 |
+| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.94 ns / 0.54 ns at slow, 1.95 / 0.36 at typ, 1.38 / 0.26 at fast, SRAM clock pins included | own clock check, signoff-04 |
+| clock trunk | twice minimum width to the first branch | 8 nets, 254 segments at twice the width | own clock check, signoff-04 |
+| static IR drop | 1.6% per rail at 1 x (2% at 1.25 x) | VDD 0.50%, VSS 0.46% at 1 x (0.63% and 0.57% at 1.25 x), peak workload | signoff-04 |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | VDD 56.7% worst (Metal1); VSS 60.5% at one Metal5 via stack at the north-east corner | own EM check, signoff-04 |
+| DRC / LVS | clean | DRC 0 markers (main and density rules; the kit's extra rules left out, as at a release); LVS clean, 25 of 25 | signoff-04 |
+| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, 69,584 routed nets, none above Metal5 | route-02, post-02 (floorplan check, signoff-04) |
+| utilization | 53%, square core | 53.89% by signoff, 53.85% by the floorplan check (51.7% placed); core 2,751.84 um, die 3,430 um | signoff-04 |
+| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-04 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 runs on RTL; gate-level runs 24 of 24 | signoff-04 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-04 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.7% of branches | signoff-04 |
 | size | about 32,000 instances | 52,484 at `LANES` = 2, 72,036 at 4; `LANES` = 2 | size-01, 2020be1 |
-| scan | eight balanced chains, vid_g to tx_d | 8 chains of 998, shifted bit for bit on the final netlist | own scan shift, route-02 |
+| scan | eight balanced chains, vid_g to tx_d | 8 chains of 998, shifted bit for bit on the final netlist | own scan shift, signoff-04 |
 
 Open items stand in `signoff/pending`. The project's own checks are in
 `scripts/own/`, `scripts/check_floorplan.tcl`, `tests/reset_x/` and
@@ -94,6 +95,8 @@ calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
 
 `make signoff` rebuilds every stage from the checkout to the GDS, runs the
-full sign-off and then the project's own checks; it takes about three hours
-on eight cores. `make handoff` writes the hand-off views (LEF, Liberty,
-netlists, SPEF, SDC) from the final database.
+full sign-off and then the project's own checks. On eight cores the stages
+take about 3.8 hours from synthesis to the GDS, most of it in the three
+detailed routes (drt, eco and post_route, about an hour each), and the
+sign-off run about 1.5 hours more. `make handoff` writes the hand-off
+views (LEF, Liberty, netlists, SPEF, SDC) from the final database.
