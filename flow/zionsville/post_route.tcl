@@ -84,7 +84,10 @@ set_max_transition 1.0 [current_design]
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
 }
-repair_design
+# Rerouting moves each pin's transition a little: in signoff-04, 17 SRAM
+# data pins that this repair left under their 0.595 ns limit came back at up
+# to 0.641 ns, and one net at 338 fF against 300. Repair keeps 15% spare.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 0

@@ -40,7 +40,14 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # COARSE, BY MODULE
-synth -top $top -run :fine
+# Equal registers stay apart: merged, one flop serves loads placed far apart
+# and the final netlist no longer pairs with the RTL register by register
+# (signoff-04's rtl check found 57 merged, such as the SRAM wrappers'
+# check_pending flags). Unread and constant registers still go.
+synth -top $top -run :coarse
+proc
+setattr -set keep 1 t:$dff t:$adff t:$dffsr t:$aldff t:$dffe t:$adffe t:$sdff t:$sdffe t:$sdffce t:$dffsre t:$aldffe
+synth -top $top -run coarse:fine
 synth -top $top -run fine:check
 
 # REGISTER NAMES
