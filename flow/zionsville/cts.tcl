@@ -468,7 +468,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 # Setup first, then hold with a small margin. The SRAMs' write data and masks
 # need up to 1.05 ns of hold at slow.
-repair_timing -setup -skip_last_gasp
+# Setup reads worse at global route than after the tree, and repair there
+# is slow: the tree stage leaves 0.2 ns of margin.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 log_step repair_setup
 repair_timing -hold -hold_margin 0.05
 log_step repair_hold

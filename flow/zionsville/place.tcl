@@ -110,8 +110,20 @@ log_step delays
 # The divided clock is defined on its source buffer's output.
 [$block findInst u_core.u_clock_reset.link_clock_buffer.u_cell] setDoNotTouch 1
 estimate_parasitics -placement
+# Liberty allows 2.5 ns of transition on a data pin at slow, and the fanout
+# trees built under it on one-drive buffers cost 1.2 to 1.6 ns a net after
+# routing (records post-01 and signoff-04: the tile coder's slot_group into
+# the predictor). Repair aims at 1 ns here, as the post-route stage does;
+# the nets between bond pads and pad cells stay as they are.
 if {!$lean} {
+    set_max_transition 1.0 [current_design]
+    foreach bterm [$block getBTerms] {
+        [$bterm getNet] setDoNotTouch 1
+    }
     repair_design
+    foreach bterm [$block getBTerms] {
+        [$bterm getNet] setDoNotTouch 0
+    }
 }
 log_step repair_design
 
