@@ -45,8 +45,9 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # (signoff-04's rtl check found 57 merged, such as the SRAM wrappers'
 # check_pending flags). Unread and constant registers still go.
 synth -top $top -run :coarse
-proc
-setattr -set keep 1 t:$dff t:$adff t:$dffsr t:$aldff t:$dffe t:$adffe t:$sdff t:$sdffe t:$sdffce t:$dffsre t:$aldffe
+yosys proc
+set flop_types {$dff $adff $dffsr $aldff $dffe $adffe $sdff $sdffe $sdffce $dffsre $aldffe}
+yosys setattr -set keep 1 {*}[lmap type $flop_types {string cat t: $type}]
 synth -top $top -run coarse:fine
 synth -top $top -run fine:check
 
