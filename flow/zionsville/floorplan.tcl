@@ -22,9 +22,9 @@ $link_clock_buffer setDoNotTouch 0
 # counted on the final database. Macros are counted from the memory plan, so
 # the outline does not move as units land. Cells are the larger of the
 # planned 0.85 mm2 and the synthesized area grown by scan, the tree, and the
-# hold, delay and post-route repair cells: 1.43 times from synthesis
-# (787,716 um2) to the final database of post-02 (1,127,820 um2), where
-# 1.30 gave 53.85%. Taken as 1.45.
+# hold, delay and post-route repair cells. The final database of post-02
+# held 1,127,820 um2 of cells, 1.43 times the 787,716 um2 that synthesis
+# gives now, and filled 53.85% with a growth of 1.30. Taken as 1.45.
 set utilisation 0.53
 set cell_growth 1.45
 set cell_area_plan 850000.0
