@@ -592,9 +592,10 @@ buffers, more than planned. Grown by 30% for scan, the clock tree and
 repair, that set the first pass's core at 2,751.84 um (the nearest step of
 30.24 um to 53%) and the die at 3,430 um, with the pads at a 90 um pitch and
 a filler between every two. On that pass's final database (run post-02) the
-cells had grown 1.43 times from synthesis and filled 53.85%, so the growth
-is now taken as 45%: with the 0.788 mm2 of the second pass's synthesis the
-core is 2,782.08 um and the die 3,460 um. The outline is fixed from the second
+cells had grown 1.43 times from synthesis and filled 53.85%, and in the second pass
+the tree stage alone reached 1.45 times, so the growth is now taken as 55%:
+with the 0.788 mm2 of the second pass's synthesis the core is 2,812.32 um
+and the die 3,490 um. The outline is fixed from the second
 pass on.
 
 The column height is what the core must hold: three pairs of 1024x64 macros

@@ -45,11 +45,11 @@ foreach inst [$block getInsts] {
 # UTILISATION
 # The outline is sized for 53% of cells and macros over the core, with the
 # 12 SRAMs and the larger of 0.85 mm2 and the synthesized cell area grown by
-# 45% for scan, tree and repair. Placement must not already exceed it.
+# 55% for scan, tree and repair. Placement must not already exceed it.
 set metrics [open $build_dir/floorplan/metrics.txt]
 set synth_cells [lindex [regexp -inline -line {^synth_cell_area_um2 (\S+)} [read $metrics]] 1]
 close $metrics
-set planned_cells [expr {max(850000.0, 1.45 * $synth_cells)}]
+set planned_cells [expr {max(850000.0, 1.55 * $synth_cells)}]
 set planned_macros [expr {11 * 784.48 * 336.46 + 416.64 * 118.78}]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set planned [expr {100.0 * ($planned_macros + $planned_cells) / $core_area}]

@@ -24,9 +24,10 @@ $link_clock_buffer setDoNotTouch 0
 # planned 0.85 mm2 and the synthesized area grown by scan, the tree, and the
 # hold, delay and post-route repair cells. The final database of post-02
 # held 1,127,820 um2 of cells, 1.43 times the 787,716 um2 that synthesis
-# gives now, and filled 53.85% with a growth of 1.30. Taken as 1.45.
+# gives now, and filled 53.85% with a growth of 1.30; in this pass the tree
+# stage alone reached 1.45 times. Taken as 1.55, the next step of the core.
 set utilisation 0.53
-set cell_growth 1.45
+set cell_growth 1.55
 set cell_area_plan 850000.0
 set memory_plan {
     RM_IHPSG13_1P_1024x64_c2_bm_bist 11
