@@ -55,7 +55,31 @@ foreach inst [$block getInsts] {
             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
 }
+# A strap joins TopMetal1 only where one of its net's stripes lies wholly
+# across it. A span without one, such as the 90 um strip east of the east
+# column on a 2,812.32 um core, would stand unconnected, so it is left out;
+# the followpins there are fed from TopMetal1 directly.
+set stripes {VDD {} VSS {}}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box getWireShapeType] eq "STRIPE"} {
+                dict lappend stripes $name [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+proc crosses_stripe {stripes x0 x1} {
+    foreach stripe $stripes {
+        lassign $stripe sx0 sx1
+        if {$sx0 >= $x0 && $sx1 <= $x1} {
+            return 1
+        }
+    }
+    return 0
+}
 set strap_count 0
+set strap_skipped 0
 foreach {name offset} [list VDD $metal5_vdd VSS $metal5_vss] {
     set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
     set y [expr {[$core yMin] + round($offset * $dbu)}]
@@ -84,13 +108,17 @@ foreach {name offset} [list VDD $metal5_vdd VSS $metal5_vss] {
         }
         foreach span $spans {
             lassign $span x0 x1
+            if {![crosses_stripe [dict get $stripes $name] $x0 $x1]} {
+                incr strap_skipped
+                continue
+            }
             odb::dbSBox_create $wire $metal5 $x0 $y $x1 [expr {$y + $width}] STRIPE
             incr strap_count
         }
         set y [expr {$y + round($metal5_pitch * $dbu)}]
     }
 }
-puts "pdn: $strap_count Metal5 straps over the logic"
+puts "pdn: $strap_count Metal5 straps over the logic, $strap_skipped spans without a TopMetal1 stripe left out"
 
 pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
