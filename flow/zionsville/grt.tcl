@@ -26,17 +26,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Wire load from the routes moves setup and hold a little, so both are
-# repaired once more and the moved cells' routes are redone.
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
-detailed_placement
-global_route -end_incremental -congestion_report_file $dir/congestion_repair.rpt -allow_congestion
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# None here. Each repeater that repair_design or repair_timing inserts asks
+# the global router for its nets again, and where the routes overflow the
+# router's maze passes made that take over half an hour without an end in
+# sight (the second pass's runs, 31 and 903 overflows). The ECO stage
+# repairs setup, hold, transition and capacitance on the routed and
+# extracted database instead.
 log_step repair
 
 # ANTENNAS
