@@ -111,7 +111,8 @@ foreach port [bus vid_g 7 0] {
 # from the core clock pad, about 3.5 ns after it, while the inputs may change
 # 1 ns after the pad. They missed hold by up to 1.94 ns at slow, with about
 # 2.95 ns of functional setup to spare. Each gets four long delay cells
-# (about 2.2 ns at slow) ahead of its input register.
+# (about 2.2 ns at slow) ahead of its input register. The search follows
+# buffers, inverters and delay cells, such as a hold cell already there.
 foreach port [concat rx_dv rx_er [bus rx_d 7 0] aux_valid [bus aux_d 3 0]] {
     set name [string map {[ _ ] {}} $port]
     set loads {}
@@ -125,7 +126,7 @@ foreach port [concat rx_dv rx_er [bus rx_d 7 0] aux_valid [bus aux_d 3 0]] {
                 }
                 if {[[$iterm getMTerm] getName] eq "D"} {
                     lappend loads $iterm
-                } elseif {[regexp {^sg13g2_(buf|dlygate|inv)_} [[[$iterm getInst] getMaster] getName] -> kind]} {
+                } elseif {[regexp {^sg13g2_(buf|dlygate|inv)[0-9_]} [[[$iterm getInst] getMaster] getName] -> kind]} {
                     lappend next [[[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
                 }
             }
