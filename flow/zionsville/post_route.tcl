@@ -80,6 +80,71 @@ foreach pin $sram_pins {
 global_connect
 puts "post_route: $sram_buffers SRAM inputs buffered"
 
+# INPUT AND OUTPUT HOLD
+# signoff-05 found shift-mode hold misses at slow from the video inputs (up
+# to -0.456 ns at u_video_ingest.colour_in[14] and -0.246 ns at the first
+# scan cell behind vid_g[7]), where the test mux brings the video
+# registers' clock 3.6 ns after the pad, and the transmit outputs missed
+# their 0 ns minimum at fast by up to 0.005 ns. Every register input that a
+# video port reaches through buffers, inverters and delay cells gets one
+# more long delay cell (about 0.55 ns at slow; the video paths had over
+# 4 ns of setup to spare at placement), and every tx_en and tx_d pad one
+# more small buffer.
+proc post_route_insert {iterm cell name} {
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] -> x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $iterm connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set hold_cells 0
+set video_ports [concat [bus vid_r 7 0] [bus vid_g 7 0] [bus vid_b 7 0] vid_hsync vid_vsync vid_de]
+foreach port $video_ports {
+    set name [string map {[ _ ] {}} $port]
+    set loads {}
+    set nets [list [core_net_of_port $port]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isSequential] && [[$iterm getMTerm] getName] in {D SCD}} {
+                    lappend loads $iterm
+                } elseif {[regexp {^sg13g2_(buf|dlygate|inv)[0-9_]} [$master getName] -> kind]} {
+                    lappend next [[[$iterm getInst] findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $loads] == 0} {
+        error "post_route: $port reaches no register"
+    }
+    set index 0
+    foreach load $loads {
+        [post_route_insert $load sg13g2_dlygate4sd3_1 post_hold_${name}_$index] setDoNotTouch 1
+        incr index
+        incr hold_cells
+    }
+}
+foreach port [concat tx_en [bus tx_d 7 0]] {
+    set name [string map {[ _ ] {}} $port]
+    [post_route_insert [[pad_instance $port] findITerm c2p] sg13g2_buf_2 post_hold_$name] setDoNotTouch 1
+    incr hold_cells
+}
+global_connect
+puts "post_route: $hold_cells hold cells on the video inputs and transmit outputs"
+
 set_max_transition 1.0 [current_design]
 foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
@@ -87,6 +152,11 @@ foreach bterm [$block getBTerms] {
 # Rerouting moves each pin's transition a little: in signoff-04, 17 SRAM
 # data pins that this repair left under their 0.595 ns limit came back at up
 # to 0.641 ns, and one net at 338 fF against 300. Repair keeps 15% spare.
+# The nets that repair makes are judged before they are routed: in
+# signoff-05 its one-drive wire buffers drove up to 367 fF once routed
+# (wire30483, 1.76 ns of transition on the worst setup path), so new
+# buffers are at least sg13g2_buf_4.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 foreach bterm [$block getBTerms] {
