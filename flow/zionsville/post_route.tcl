@@ -105,6 +105,7 @@ proc post_route_insert {iterm cell name} {
     return $inst
 }
 set hold_cells 0
+set hold_insts {}
 set video_ports [concat [bus vid_r 7 0] [bus vid_g 7 0] [bus vid_b 7 0] vid_hsync vid_vsync vid_de]
 foreach port $video_ports {
     set name [string map {[ _ ] {}} $port]
@@ -132,17 +133,21 @@ foreach port $video_ports {
     }
     set index 0
     foreach load $loads {
-        [post_route_insert $load sg13g2_dlygate4sd3_1 post_hold_${name}_$index] setDoNotTouch 1
+        lappend hold_insts [post_route_insert $load sg13g2_dlygate4sd3_1 post_hold_${name}_$index]
         incr index
         incr hold_cells
     }
 }
 foreach port [concat tx_en [bus tx_d 7 0]] {
     set name [string map {[ _ ] {}} $port]
-    [post_route_insert [[pad_instance $port] findITerm c2p] sg13g2_buf_2 post_hold_$name] setDoNotTouch 1
+    lappend hold_insts [post_route_insert [[pad_instance $port] findITerm c2p] sg13g2_buf_2 post_hold_$name]
     incr hold_cells
 }
+# Supplies first: global_connect leaves a do-not-touch cell alone.
 global_connect
+foreach inst $hold_insts {
+    $inst setDoNotTouch 1
+}
 puts "post_route: $hold_cells hold cells on the video inputs and transmit outputs"
 
 set_max_transition 1.0 [current_design]
