@@ -40,13 +40,17 @@ eco-01    b6122cd   12 macros, 51,925  eco route   -1.36     -22.29    met      
 cts-02    2d70040   12 macros, 51,925  cts         -0.47     -2.09     0.02       --        --   53.7%
 post-01   b4821c4   12 macros, 51,925  post-route  -0.46     -6.62     met        --        0    53.9%
 post-02   0035333   12 macros, 51,925  post-route  -0.53     -7.49     met        --        0    53.9%
+grt-01    561047f   12 macros, 52,003  grt         --        --        --         903       --   51.6%
+post-03   52f50a1   12 macros, 52,003  post-route  -1.01     -21.86    -0.46      0         0    51.8%
+post-04   be9c60e   12 macros, 52,003  post-route  +0.07     0         -0.05      --        0    51.8%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
 removal from place-02 on. pdn-01 ran on a trial netlist with all twelve
 SRAMs behind stub units, before the memory units had landed. The outline
 was a die of 3,369 um and a core of 2,691.36 um square up to place-05, and
-a die of 3,430 um and a core of 2,751.84 um from place-06 on.
+a die of 3,430 um and a core of 2,751.84 um from place-06 to post-02, and a
+die of 3,490 um and a core of 2,812.32 um from grt-01 on.
 
 - pdn-01: ``pdngen`` stopped in its channel repair with Metal5 in the core
   grid; the grid is built in two passes (record pdn-01).
@@ -85,6 +89,19 @@ a die of 3,430 um and a core of 2,751.84 um from place-06 on.
 - post-02: the same with a buffer beside each SRAM input over its limit;
   signoff-04 is the full sign-off run on it, with the fill of gds-02
   (records post-01 and signoff-04).
+- grt-01: the second pass without the 1 ns placement target, on eight
+  threads; global route overflowed (903) where post-03 did not, and its
+  repair there ran without end, so it was stopped (record grt-01).
+- post-03: the second pass from an empty build folder, with equal
+  registers kept apart, the 2,812.32 um core and a 1 ns transition target
+  at placement; signoff-05 is the full sign-off run on it: rtl, DRC and LVS
+  pass, setup, hold, clock slew and fanout do not (records post-03 and
+  signoff-05).
+- post-04: post-03's post-route stage again, with no repair buffer under
+  ``sg13g2_buf_4``, a delay cell on each video input register and a buffer
+  on each transmit pad; signoff-06 is the full sign-off run on it: setup
+  met, one shift hold endpoint, transition, fanout and clock transition
+  open (records post-04 and signoff-06).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
@@ -94,8 +111,9 @@ a die of 3,430 um and a core of 2,751.84 um from place-06 on.
 .. image:: routed.png
    :width: 400
 
-The first picture shows route-02's GDS with the platform's layer colours,
-fill and seal ring included (``make routed-picture``).
+The first picture shows the GDS of the latest full sign-off run (see the
+README) with the platform's layer colours, fill and seal ring included
+(``make routed-picture``).
 
 .. image:: placed.png
    :width: 400
