@@ -13,7 +13,9 @@ Verdict
 SIGNOFF FAIL, on two rows of the pending list: rtl passes, so its row from
 signoff-04 had to go, and the clock transition miss at typ, already in
 signoff-05, had no row. ``signoff/pending`` now has neither fault; the
-misses below stand in it with their figures.
+misses below stand in it with their figures. ``signoff run --only
+rtl,clocks,slack,electrical`` on the same database with the new list (at
+741321e) gave rtl PASS (7 of 7) and slack, clocks and electrical OPEN.
 
 ===========  ===============================================  ===============================================
 check        signoff-05 (post-03, 52f50a1)                    signoff-06 (post-04, be9c60e)
