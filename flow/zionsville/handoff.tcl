@@ -1,5 +1,12 @@
 source [file dirname [info script]]/setup.tcl
 
+# TYPICAL CORNER
+# The flow times slow and fast alone, so the typical views are named here.
+set kit_liberty(typ) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+set kit_sram_corner(typ) typ_1p20V_25C
+
 set view $::env(HANDOFF_VIEW)
 set database $::env(HANDOFF_ODB)
 set handoff_dir $::env(HANDOFF_DIR)
@@ -97,7 +104,8 @@ switch $view {
 
         # PHYSICAL CELLS
         # Fill, spacers, pad fillers and bond pads carry no function, so the
-        # plain netlist leaves them out. The supply netlist keeps every cell
+        # plain netlist leaves them out. Antenna diodes stay, because the SPEF
+        # connects them to their nets. The supply netlist keeps every cell
         # for layout-versus-schematic.
         set count [dict create]
         foreach inst [$block getInsts] {
@@ -109,7 +117,7 @@ switch $view {
         dict for {name instances} $count {
             set type [[[ord::get_db] findMaster $name] getType]
             set function 1
-            foreach pattern {COVER* RING PAD_SPACER CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP*} {
+            foreach pattern {COVER* RING PAD_SPACER CORE_SPACER CORE_WELLTAP ENDCAP*} {
                 if {[string match $pattern $type]} {
                     set function 0
                 }
@@ -168,10 +176,11 @@ switch $view {
         }
 
         # EXTRACTION
-        # The platform's rules hold a single model, so both corners extract
-        # with it and differ in their Liberty alone.
-        array set extraction_model {slow 0 fast 0}
-        define_process_corner -ext_model_index $extraction_model($corner) $corner
+        # The kit's rules hold a nominal model alone. Slow and fast take the
+        # capacitance spread that sign-off times them with (max and min RC),
+        # written as the SPEF's capacitance unit.
+        array set capacitance_scale {slow 1.12 typ 1 fast 0.88}
+        define_process_corner -ext_model_index 0 $corner
         extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 
         set file $handoff_dir/zionsville_$corner.spef
@@ -179,7 +188,12 @@ switch $view {
         if {![file exists $file.tmp] || [catch {exec grep -c {^\*D_NET} $file.tmp} nets] || $nets < $routed} {
             error "$file.tmp lacks routed nets"
         }
-        puts "spef: $nets nets"
+        exec sed -i "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $capacitance_scale($corner) PF/" $file.tmp
+        set unit [exec grep -m 1 {^\*C_UNIT} $file.tmp]
+        if {$unit ne "*C_UNIT $capacitance_scale($corner) PF"} {
+            error "$file.tmp has $unit for the $corner corner"
+        }
+        puts "spef: $nets nets, $unit"
         keep_view $file
     }
 
@@ -220,6 +234,39 @@ switch $view {
         # MODEL
         set file $handoff_dir/zionsville_$corner.lib
         write_timing_model -scene $corner -library_name zionsville_$corner -cell_name zionsville $file.tmp
+
+        # FORWARDED CLOCKS
+        # tx_clk and link_clk are clock sources in the SDC, so the model gives
+        # each output a timing group related to itself. Readers reject such a
+        # group (OpenSTA warns and drops it), so it is removed here.
+        set kept {}
+        set group {}
+        set depth 0
+        set pin ""
+        set removed {}
+        foreach line [split [read_text $file.tmp] \n] {
+            if {$depth == 0} {
+                regexp {^\s*pin\("([^"]+)"\)} $line match pin
+                if {![regexp {^\s*timing\(\)\s*\{} $line]} {
+                    lappend kept $line
+                    continue
+                }
+            }
+            lappend group $line
+            incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+            if {$depth == 0} {
+                if {[regexp "related_pin : \"[string map {[ \\[ ] \\]} $pin]\";" [join $group \n]]} {
+                    lappend removed $pin
+                } else {
+                    lappend kept {*}$group
+                }
+                set group {}
+            }
+        }
+        set channel [open $file.tmp w]
+        puts -nonewline $channel [join $kept \n]
+        close $channel
+        puts "timing groups related to their own output removed: $removed"
 
         set lib [read_text $file.tmp]
         set missing {}
