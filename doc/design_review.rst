@@ -41,8 +41,10 @@ First review
     scan input hold by about 2.0 ns in shift mode.                    2.2 ns on each scan input's net to its first cell.  ``shift`` at slow and fast.
 ==  ======================================================  ========  ==================================================  ==================================================
 
-Cases worked that held: a strip overrun (the writer reaches the overrun bank
-about 490 cycles after the hand-over, after the tile in flight has finished),
+Cases worked that held: a strip overrun (the writer's next strip reaches the
+overrun bank about 490 cycles after the hand-over, which leaves time for the
+tile in flight unless the packetizer holds the emitter, and a strip that
+still finds the bank held is dropped and counted, see case 18),
 BIST entered in mid-traffic, unknown table contents after power-up or BIST,
 masked table writes with two tiles in a word, a stopped video clock during a
 video reset, the macro columns and pad sides against the die, SRAM read slack
@@ -91,4 +93,28 @@ Cases found while building the reference model against the specification.
     were never sent in six frames, always the last                    The overrun and the reserve follow that order.
     columns of each strip.                                            At 25 Mb/s some tiles still starve, because the
                                                                       link cannot carry a fallback of each in time.
+==  ======================================================  ========  ==================================================  ==================================================
+
+Later changes
+-------------
+
+Faults found after the reviews above, each with the change that removed it.
+
+==  ======================================================  ========  ==================================================  ==================================================
+#   failing case                                            severity  fix                                                 covered by
+==  ======================================================  ========  ==================================================  ==================================================
+18  Strip s was written to bank s mod 2. A frame that       medium    The writer moves to the other bank at every         ``tile_coder`` unit bench, ``release`` strips at
+    ended just after an even strip's hand-over let the                hand-over and never writes a bank that the coder    two and four lanes: last tile deferred, and last
+    next frame's strip 0 write bank A while the coder                 holds. A strip whose bank is held at its first      tile skipped while the packetizer holds the tile
+    still read it, and no overrun was counted.                        pixel is dropped and counted in ``STRIP_DROPS``. A  before it. Both cases failed at both lane counts
+                                                                      review of this change found that the release point  on copies of the coder that released at the last
+                                                                      missed deferred tiles and the emitter (high), and   choice or never closed a deferred tile.
+                                                                      left four points open (low): the ``STRIP_CYCLES``   ``strip_writer`` unit bench, model tests, bench
+                                                                      end point, a strip that is not taken, the slice of  runs ``early_frame``, ``short_lines``,
+                                                                      a frame whose strip 0 is dropped, and the frame     ``workload`` and ``stalls``.
+                                                                      number of a strip with a short line 7. The finish
+                                                                      of a strip is now defined once under Bank
+                                                                      ownership. The RTL already released the bank at
+                                                                      that point, so only the text changed, and the four
+                                                                      low points were written as the RTL behaves.
 ==  ======================================================  ========  ==================================================  ==================================================

@@ -21,6 +21,10 @@ The die is one level, so the whole IR budget of the specification is spent
 on the die itself. Package and board drop come on top of it and must be
 budgeted by the system.
 
+Each of the 80 pads is listed with its number, side, bond pad position, cell
+and signal in the Zionsville-KVM pinout, which is generated from the final
+database.
+
 Clocks
 ------
 
@@ -67,9 +71,6 @@ Test modes
 Known limitations
 -----------------
 
-- A frame that ends right after an even strip's hand-over lets the next
-  frame's strip 0 write bank A while the coder may still read it. The writer
-  wins and no overrun is counted. Only malformed frames can do this.
 - A strip of noise, where every tile is near its longest lossless length,
   takes 17,246 cycles at two lanes when the packetizer takes only a quarter
   of the coder's words, above the 16,541 of the budget. That is the transmit

@@ -19,7 +19,7 @@ port               dir  side    clock           function
 ``vid_vsync``      in   north   ``vid_clk``     frame start, active high
 ``vid_de``         in   north   ``vid_clk``     pixel valid
 ``tx_clk``         out  north                   forwarded core clock, 100 MHz
-``tx_en``          out  north   ``tx_clk``      frame byte valid
+``tx_en``          out  north   ``tx_clk``      frame byte valid; low in test mode
 ``tx_d[7:0]``      out  north   ``tx_clk``      frame byte; scan outputs in shift mode
 ``link_clk``       out  east                    forwarded link clock, 50 MHz
 ``rx_dv``          in   east    ``link_clk``    receive byte valid
@@ -31,9 +31,9 @@ port               dir  side    clock           function
 ``test_mode``      in   south   static          test clocking and reset bypass
 ``scan_en``        in   south   static          scan shift enable
 ``bist_en``        in   south   static          memory BIST run
-``bist_done``      out  south   ``clk_core``    all BIST groups finished
-``bist_fail``      out  south   ``clk_core``    some BIST read differed
-``stat_video``     out  south   ``clk_core``    video locked
+``bist_done``      out  south   ``clk_core``    all BIST groups finished; low in test mode
+``bist_fail``      out  south   ``clk_core``    some BIST read differed; low in test mode
+``stat_video``     out  south   ``clk_core``    video locked; low in test mode
 ``clk_core``       in   south                   core clock, 100 MHz, south-east corner slot
 =================  ===  ======  ==============  ==============================================
 
@@ -57,6 +57,8 @@ Transmit port
 destination MAC to the last byte of the payload, on consecutive cycles. Between
 two frames ``tx_en`` is low for at least 12 cycles. ``tx_d`` is 0 while
 ``tx_en`` is low. ``tx_clk`` runs while the core domain is out of reset.
+While ``test_mode`` is high ``tx_en`` is held low, so the MAC takes no
+frame, and in shift ``tx_d`` carries the scan chain outputs.
 
 Receive port
 ~~~~~~~~~~~~
@@ -109,6 +111,7 @@ address  name                  type  reset         contents
 0x1B     ``BUCKET_LEVEL``      RO                  level in whole bytes, rounded down, signed
 0x1C     ``STRIP_CYCLES``      RO    0             core cycles of the last strip coded
 0x1D     ``STRIP_CYCLES_MAX``  RO    0             largest ``STRIP_CYCLES`` since reset
+0x1E     ``STRIP_DROPS``       RO    0             strips dropped because the coder held their bank
 =======  ====================  ====  ============  ===============================================
 
 Writable registers narrower than 32 bits read 0 in their upper bits.
@@ -117,9 +120,13 @@ Writable registers narrower than 32 bits read 0 in their upper bits.
 ``REFRESH_SLICE`` store their largest value (255 and 6,144) for a larger
 write, as ``BUCKET_DEPTH`` does.
 
-Counters are 32 bits and wrap. A strip's cycles count from its hand-over
-to the cycle in which its last tile is emitted (its last word taken by the
-packetizer) or skipped, and saturate at 65,535. ``BIST_FAIL`` bits 0 to 11 are
+Counters are 32 bits and wrap. They are cleared by a core reset (``rst_n``
+or a BIST run) and kept through a soft video reset, so ``STRIP_DROPS``
+still counts the drops from before a video reset. A strip's cycles count
+from its hand-over to the cycle in which the strip is finished, as defined
+under Bank ownership in the Zionsville-KVM specification, and saturate at
+65,535. For an overrun strip that point comes after its marks.
+``BIST_FAIL`` bits 0 to 11 are
 ``strip_a_red``, ``strip_a_green``, ``strip_a_blue``, ``strip_b_red``,
 ``strip_b_green``, ``strip_b_blue``, ``sig_0``, ``sig_1``, ``sig_2``,
 ``rtx_0``, ``rtx_1`` and ``aux_fifo``.
@@ -134,7 +141,9 @@ Requests that meet
   the reset starts and is sent. A request in a frame that started before the
   reset ended is lost.
 - **Soft video reset and coding.** The strip being written is dropped. A
-  strip already handed to the coder is coded.
+  strip already handed to the coder is coded. The writer starts again in
+  bank A, so if the coder still holds bank A at the next strip's first pixel,
+  that strip is dropped and counted in ``STRIP_DROPS``.
 - **Full refresh.** A "lost" answer, a write of ``full_refresh`` and the
   sweep after reset start the same sweep. A request while a sweep runs
   restarts it from the first word.

@@ -40,11 +40,11 @@ unit                      clock        job
 
 Pixels enter on ``vid_clk``, cross to the core clock through a 16-entry
 pixel FIFO and are packed into strip bank words. A strip is eight lines.
-While the writer fills one bank with strip ``s + 1``, the coder reads strip
-``s`` from the other. Each tile is read twice: pass 1 computes its signature
-and the exact length of each coding mode, and pass 2 reads it again and
-emits the chosen mode into the packetizer, which writes the packet into the
-retransmit ring and sends it on ``tx_d``.
+While the writer fills one bank with the next strip, the coder reads the
+last one from the other. Each tile is read twice: pass 1 computes its
+signature and the exact length of each coding mode, and pass 2 reads it
+again and emits the chosen mode into the packetizer, which writes the packet
+into the retransmit ring and sends it on ``tx_d``.
 
 Video input
 -----------
@@ -69,7 +69,7 @@ formed. Otherwise:
 - pixels beyond 1,024 in a line, and lines beyond 768 in a frame, are
   dropped;
 - a short line leaves the rest of its strip words as they were;
-- a frame that ends early ends its partial strip unsent;
+- a frame that ends early drops its partial strip (see Strip buffer);
 - each malformed line and each malformed frame increments ``VIDEO_ERRORS``.
 
 A line is judged when the next line starts, and a frame when the next frame
@@ -84,19 +84,81 @@ Strip buffer
 Each bank holds one strip in three 1024x64 SRAMs, one per colour. A word is
 one colour of eight horizontally adjacent pixels, with pixel ``i`` of the
 group in bits ``8i+7:8i``. The word address is ``{line[2:0], group[6:0]}``,
-where ``group`` is the pixel position divided by 8. Strip ``s`` (0 to 95) is
-written to bank ``s mod 2`` (A for even strips). When the last pixel of line 7
-has been written, the strip is handed to the coder with its strip number,
-its bank and the frame number. A strip whose line 7 ends short is handed over
-when the next line or frame starts.
+where ``group`` is the pixel position divided by 8. When the last pixel of
+line 7 has been written, the strip is handed to the coder with its strip
+number, its bank and the frame number. A strip whose line 7 ends short is
+handed over when the next line or frame starts. It still carries the number
+of the frame that its lines belong to, even when its hand-over comes with
+the first pixel of the next frame.
+
+The writer moves to the other bank at every hand-over and at no other time,
+so a strip's bank does not follow from its number. After a reset of the
+core or video domain the writer starts in bank A. A partial strip that is
+cut short by a new frame or a video reset is dropped without a hand-over,
+and the next strip is written over it in the same bank.
+
+Bank ownership
+~~~~~~~~~~~~~~
+
+The writer never writes a bank that the coder holds. The coder takes a
+bank when the strip in it is handed over and holds it until the strip is
+finished. A strip is finished in the first cycle in which all of the
+following are true:
+
+- every tile whose pass 1 has started has had its choice (skipped,
+  deferred, exact or fallback) and, if it has one, its change table write;
+- the emitter holds no tile of the strip, so every pass 2 read of the strip
+  has returned and the packetizer has taken the last word of its last sent
+  tile;
+- after an overrun, every remaining tile of the strip has been marked.
+
+A strip whose last tiles are deferred or skipped is therefore finished at
+its last choice only if the emitter is done with its earlier tiles. The
+strip's ``STRIP_CYCLES`` is taken when it is finished. A strip that waits
+for the coder holds its bank as well.
+
+A strip handed over while ``CONTROL.video_enable`` is 0 or the table is not
+ready is not taken. It holds nothing and does not overrun the strip being
+coded. A strip 0 that is not taken still moves the refresh slice, because
+the slice follows the hand-over (see Change table).
+
+The writer checks its bank once a strip, when the strip's first pixel
+(pixel 0 of line 0) is taken from the pixel FIFO. If the coder holds the
+bank in that cycle, the whole strip is dropped:
+
+- none of its pixels are written and it is not handed over;
+- the bank stays the writer's next bank, to be checked again at the next
+  strip's first pixel;
+- ``STRIP_DROPS`` increments once.
+
+The writer sees a release three core cycles after the strip is finished,
+and a strip that starts in those cycles is dropped too. It sees a new hold
+five cycles after the pixel that completes the hand-over. That is always
+before it can reach the same bank again, because the strip in the other bank
+takes at least eight more pixels.
+
+A dropped strip is neither coded nor marked. Its change table entries still
+describe what the receiver shows, so the receiver keeps that strip's last
+picture for one more frame, and the next frame sends every tile of it that
+differs. Tiles of a dropped strip that lie in the frame's refresh slice miss
+that refresh and are refreshed when the slice comes round again.
+
+Overrun
+~~~~~~~
 
 A strip must be coded within the eight line times (16,541 core cycles) that
-the writer takes to fill the other bank. If the coder is still busy with
-strip ``s`` when strip ``s + 1`` is handed over, strip ``s`` is overrun. The
-tile in flight is finished, every later tile of strip ``s`` is marked unsent
-in the change table, ``OVERRUNS`` increments, and coding continues with strip
-``s + 1``. The writer reaches the overrun bank about 490 core cycles after
-the hand-over, which leaves time for the tile in flight to finish.
+the writer takes to fill the other bank. If the coder is still busy with a
+strip when the next strip is handed over, the strip being coded is overrun.
+The tile in flight is finished, every later tile of the strip is marked
+unsent in the change table, ``OVERRUNS`` increments, and coding continues
+with the new strip. The overrun strip's bank is released when the strip is
+finished (see Bank ownership), which is after its marks and after its
+started tiles have left the emitter. At the
+nominal line timing the writer's next strip starts about 490 core cycles
+after the hand-over (320 pixel clocks of blanking), which leaves time for
+the tile in flight unless the packetizer holds the emitter. If the bank is
+still held then, the next strip is dropped as above, and the strip after it
+is checked against the same bank.
 
 Tile coding
 -----------
@@ -264,9 +326,10 @@ usual. The tiles after it in coding order are then written unsent (state 0,
 signature 0), one a cycle, before the next strip starts. A hand-over that
 finds the coder still emitting the last tiles of a strip, with none left to
 mark, counts as an overrun too. The overrun strip's ``STRIP_CYCLES`` is taken
-when its last coded tile has been emitted or skipped and its marks are
-written. If a further strip is handed over while one already waits, the
-waiting strip is dropped without being coded or marked.
+when it is finished as defined under Bank ownership, so the count includes
+its marks. While a strip waits, it holds one bank and the strip before it the
+other, so no further strip can be handed over until the one before has
+finished.
 
 Change table
 ------------
@@ -282,10 +345,12 @@ word is never written.
 - **Refresh slice.** ``REFRESH_SLICE`` tiles a frame are sent again
   whatever their signature. The slice of a frame starts where the last one
   ended, so every tile is refreshed every ``6144 / REFRESH_SLICE`` frames.
-  The first slice after a reset starts at tile 0, and a frame's slice takes
-  the size ``REFRESH_SLICE`` has when the frame starts. The slice moves on
-  when the frame's first strip is handed to the coder, so a strip of the
-  last frame still being coded keeps its own slice.
+  The first slice after a reset starts at tile 0. The slice moves on when
+  the frame's strip 0 is handed to the coder, so a strip of the last frame
+  still being coded keeps its own slice, and it takes the size that
+  ``REFRESH_SLICE`` has in that cycle. A frame whose strip 0 is dropped
+  keeps both the start and the size of the last frame's slice, and a size
+  written in the meantime applies from the next strip 0 handed over.
 - **Sweep.** A sweep writes state unsent to every entry, three words a cycle
   (masked to the state bits). It runs after every reset of the core domain
   (so the table's unknown contents after power-up or BIST are never read as
@@ -546,6 +611,21 @@ the reset synchronizers are bypassed. Eight scan chains enter on
 logic works as in func mode on these clocks, so the link domain takes
 ``rx_*`` and ``aux_*`` on every core clock cycle while ``link_clk`` still
 runs at half the rate.
+
+The registers of ``tx_en``, ``bist_done``, ``bist_fail`` and ``stat_video``
+are scan cells, and in shift they carry chain data that stays unknown until
+the registers without reset ahead of them have been shifted out. Each of
+these control outputs therefore has a gate after its register that holds it
+low while ``test_mode`` is high, in shift and capture alike. A MAC on the
+board never sees ``tx_en`` asserted during test. ``tx_d[7:0]`` have no gate,
+because their registers end the chains. In shift they carry chain data,
+which is known once every chain has been flushed with known bits. The timing
+of ``tx_en`` and the status outputs is signed off in func and bist, where
+``test_mode`` is 0.
+
+No control output is unknown after reset in any mode. The reset X check
+runs func, shift and bist from reset and judges ``tx_d`` in shift only after
+a flush at least as long as the longest chain (about 1,010 cells).
 
 Floorplan
 ---------

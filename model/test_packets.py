@@ -179,6 +179,8 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(registers.started, ["soft_reset_video", "soft_reset_link", "full_refresh"])
         self.assertEqual(registers.access(True, 0x00, 5), (1, 0x5A4B0001))
         self.assertEqual(registers.access(True, 0x1E, 5), (1, 0))
+        self.assertEqual(registers.access(False, 0x1E), (0, 0))
+        self.assertEqual(registers.access(False, 0x1F), (1, 0))
         self.assertEqual(registers.access(False, 0xFF), (1, 0))
         registers.set_status("RX_ERRORS", 3)
         self.assertEqual(registers.access(True, 0x16, 0), (1, 3))

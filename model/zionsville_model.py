@@ -99,6 +99,7 @@ class Chip:
     def __init__(self, registers=None):
         self.registers = registers or pk.Registers()
         self.table = ChangeTable()
+        self.in_slice = set()
         self.ring = Ring()
         self.sequence = 0
         self.frame_number = 0
@@ -144,15 +145,23 @@ class Chip:
 
     # VIDEO
 
-    def code_frame(self, tiles, start_cycle=None):
-        """Codes one frame given as its 6,144 tiles. Returns the outcome of each tile."""
+    def code_frame(self, tiles, start_cycle=None, dropped=()):
+        """Codes one frame given as its 6,144 tiles. Returns the outcome of each tile.
+
+        The strips in `dropped` were dropped by the strip writer, so their tiles are neither coded nor
+        marked, and a frame whose strip 0 is dropped keeps the last frame's refresh slice.
+        """
         self._bucket_settings()
         if start_cycle is None:
             start_cycle = self.bucket.cycle
-        in_slice = self.table.next_slice(self.registers.value(pk.ADDRESS["REFRESH_SLICE"]))
+        if 0 not in dropped:
+            self.in_slice = self.table.next_slice(self.registers.value(pk.ADDRESS["REFRESH_SLICE"]))
+        in_slice = self.in_slice
         order = tc.coding_order(self.frame_number)
         outcomes = {}
         for strip in range(STRIPS):
+            if strip in dropped:
+                continue
             handover = start_cycle + (strip + 1) * STRIP_CYCLES
             for position, column in enumerate(order):
                 index = strip * tc.TILE_COLUMNS + column

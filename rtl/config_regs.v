@@ -56,7 +56,8 @@ module config_regs (
     input  wire         event_nack_dropped,
     input  wire         event_lost,
     input  wire         event_strip_done,
-    input  wire [15:0]  strip_cycles
+    input  wire [15:0]  strip_cycles,
+    input  wire         event_strip_drop
 );
 
     // ADDRESSES
@@ -90,6 +91,7 @@ module config_regs (
     localparam [7:0] ADDR_BUCKET_LEVEL     = 8'h1B;
     localparam [7:0] ADDR_STRIP_CYCLES     = 8'h1C;
     localparam [7:0] ADDR_STRIP_CYCLES_MAX = 8'h1D;
+    localparam [7:0] ADDR_STRIP_DROPS      = 8'h1E;
 
     localparam [31:0] CHIP_ID          = 32'h5A4B0001;
     localparam [13:0] DEPTH_LIMIT      = 14'd12288;
@@ -158,6 +160,7 @@ module config_regs (
     reg  [31:0] lost;
     reg  [15:0] strip_cycles_last;
     reg  [15:0] strip_cycles_max;
+    reg  [31:0] strip_drops;
 
     // REQUESTS
     assign request_ready = ~accessing & ~reading_back & (ack_count != 2'd2);
@@ -182,7 +185,7 @@ module config_regs (
         end
     end
 
-    assign known_address    = (current_address <= ADDR_STRIP_CYCLES_MAX);
+    assign known_address    = (current_address <= ADDR_STRIP_DROPS);
     assign writable_address = (current_address == ADDR_CONTROL)
                             | ((current_address >= ADDR_LINK_RATE) & (current_address <= ADDR_CONFIG_PORT));
     assign write_now        = accessing & current_write;
@@ -272,6 +275,7 @@ module config_regs (
             lost              <= 32'd0;
             strip_cycles_last <= 16'd0;
             strip_cycles_max  <= 16'd0;
+            strip_drops       <= 32'd0;
         end else begin
             frame_count    <= frame_count    + {31'd0, event_frame};
             tiles_exact    <= tiles_exact    + {31'd0, event_exact};
@@ -284,6 +288,7 @@ module config_regs (
             nacks          <= nacks          + {31'd0, event_nack};
             nacks_dropped  <= nacks_dropped  + {31'd0, event_nack_dropped};
             lost           <= lost           + {31'd0, event_lost};
+            strip_drops    <= strip_drops    + {31'd0, event_strip_drop};
 
             if (event_strip_done) begin
                 strip_cycles_last <= strip_cycles;
@@ -327,6 +332,7 @@ module config_regs (
             ADDR_BUCKET_LEVEL:     read_value = bucket_level;
             ADDR_STRIP_CYCLES:     read_value = {16'd0, strip_cycles_last};
             ADDR_STRIP_CYCLES_MAX: read_value = {16'd0, strip_cycles_max};
+            ADDR_STRIP_DROPS:      read_value = strip_drops;
             default:               read_value = 32'd0;
         endcase
     end

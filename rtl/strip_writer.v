@@ -19,6 +19,10 @@ module strip_writer (
     output reg          video_locked,
     output reg          video_error,       // pulse per malformed line or frame
 
+    // BANK OWNERSHIP
+    input  wire [1:0]   bank_held,         // banks the coder holds, bit 0 bank A
+    output reg          strip_drop,        // pulse per strip dropped for a held bank
+
     // CODER READ PORT: address in cycle t, word valid in cycle t+2
     input  wire         read_enable,
     input  wire         read_bank,
@@ -63,6 +67,16 @@ module strip_writer (
     wire         short_handover;
     wire [2:0]   errors_total;
 
+    // BANK CHOICE
+    reg          fill_bank;                // bank of the strip being written, or of the next one
+    reg          strip_dropped;            // the strip being written is dropped
+    reg  [1:0]   held_seen;
+    wire         strip_first;
+    wire         new_bank;
+    wire         drop_now;
+    wire         dropping;
+    wire         keep_write;
+
     // PACKING STAGE
     reg          stage_keep;
     reg  [23:0]  stage_colour;
@@ -71,6 +85,7 @@ module strip_writer (
     reg          stage_bank;
     reg          stage_line_start;
     reg          stage_handover;
+    reg          stage_handover_bank;
     reg  [6:0]   stage_strip;
     reg          stage_frame_start;
     reg          stage_frame_advance;
@@ -90,6 +105,7 @@ module strip_writer (
 
     // HAND-OVER STAGE
     reg          handover;
+    reg          handover_bank;
     reg  [6:0]   handover_strip;
     reg          handover_frame_start;
     reg          handover_frame_advance;
@@ -143,11 +159,39 @@ module strip_writer (
     end
 
     assign keep          = pixel_valid & in_frame_next & ~(line_next[9] & line_next[8]) & ~pixel_next[10];
-    assign last_of_strip = keep & (pixel_next[9:0] == 10'd1023) & (line_next[2:0] == 3'd7);
+    assign last_of_strip = keep & ~strip_dropped & (pixel_next[9:0] == 10'd1023) & (line_next[2:0] == 3'd7);
 
     // Line 7 of a strip that ends short is handed over at its end, with the
     // words it did not reach left as they were.
-    assign short_handover = line_done & ~line_beyond & (line_index[2:0] == 3'd7) & ~line_complete & ~pixel_beyond;
+    assign short_handover = line_done & ~line_beyond & (line_index[2:0] == 3'd7) & ~line_complete & ~pixel_beyond
+                          & ~strip_dropped;
+
+    // BANK CHOICE
+    // The bank moves on at every hand-over. A short line 7 is handed over by
+    // the first pixel of the next strip, which therefore takes the new bank
+    // in the same cycle. The bank is checked against the coder's holds at a
+    // strip's first pixel only, and a held bank drops the whole strip.
+    assign strip_first = keep & (start_frame | (start_line & (line_index[2:0] == 3'd7)));
+    assign new_bank    = fill_bank ^ short_handover;
+    assign drop_now    = strip_first & held_seen[new_bank];
+    assign dropping    = strip_first ? drop_now : strip_dropped;
+    assign keep_write  = keep & ~dropping;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fill_bank     <= 1'b0;
+            strip_dropped <= 1'b0;
+            held_seen     <= 2'b00;
+            strip_drop    <= 1'b0;
+        end else begin
+            fill_bank  <= new_bank ^ last_of_strip;
+            held_seen  <= bank_held;
+            strip_drop <= drop_now;
+            if (strip_first) begin
+                strip_dropped <= drop_now;
+            end
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -203,16 +247,18 @@ module strip_writer (
             stage_bank          <= 1'b0;
             stage_line_start    <= 1'b0;
             stage_handover      <= 1'b0;
+            stage_handover_bank <= 1'b0;
             stage_strip         <= 7'd0;
             stage_frame_start   <= 1'b0;
             stage_frame_advance <= 1'b0;
         end else begin
-            stage_keep          <= keep;
+            stage_keep          <= keep_write;
             stage_lane          <= pixel_next[2:0];
             stage_address       <= {line_next[2:0], pixel_next[9:3]};
-            stage_bank          <= line_next[3];
+            stage_bank          <= new_bank;
             stage_line_start    <= start_line;
             stage_handover      <= last_of_strip | short_handover;
+            stage_handover_bank <= fill_bank;
             stage_strip         <= short_handover ? line_index[9:3] : line_next[9:3];
             stage_frame_start   <= start_frame;
             stage_frame_advance <= frame_done;
@@ -278,11 +324,13 @@ module strip_writer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             handover               <= 1'b0;
+            handover_bank          <= 1'b0;
             handover_strip         <= 7'd0;
             handover_frame_start   <= 1'b0;
             handover_frame_advance <= 1'b0;
         end else begin
             handover               <= stage_handover;
+            handover_bank          <= stage_handover_bank;
             handover_strip         <= stage_strip;
             handover_frame_start   <= stage_frame_start;
             handover_frame_advance <= stage_frame_advance;
@@ -302,7 +350,7 @@ module strip_writer (
             frame_start <= handover_frame_start;
             if (handover) begin
                 strip_number <= handover_strip;
-                strip_bank   <= handover_strip[0];
+                strip_bank   <= handover_bank;
                 frame_number <= frame_count;
             end
             if (handover_frame_advance) begin
@@ -312,9 +360,9 @@ module strip_writer (
     end
 
     // MACRO PORTS
-    // The writer always fills the bank that the coder is not reading. Should
-    // both reach one bank in a cycle, the write goes ahead and the read is
-    // lost, because the writer cannot wait.
+    // The writer fills only a bank that the coder does not hold. Should a
+    // read still reach the bank being written in the same cycle, the write
+    // goes ahead and the read is lost, because the writer cannot wait.
     assign bank_a_write   = write_now & ~packer_bank;
     assign bank_b_write   = write_now & packer_bank;
     assign bank_a_enable  = bank_a_write | (read_enable & ~read_bank);

@@ -12,6 +12,7 @@ module tile_coder #(
     input  wire [6:0]   strip_number,
     input  wire         strip_bank,
     input  wire [15:0]  frame_number,
+    output reg  [1:0]   bank_held,         // banks of the strips taken and not finished, bit 0 bank A
 
     // STRIP READ PORT: address in cycle t, word valid in cycle t+2
     output wire         read_enable,
@@ -55,7 +56,7 @@ module tile_coder #(
     output wire         event_fallback,
     output wire         event_deferred,
     output wire         event_overrun,
-    output wire         event_strip_done,  // last tile of a strip emitted or skipped
+    output wire         event_strip_done,  // strip finished, its bank released next
     output wire [15:0]  strip_cycles       // hand-over to that point, saturating
 );
 
@@ -81,6 +82,7 @@ module tile_coder #(
     reg  [1:0]  slot_started;                    // every tile started or marked
     reg  [13:0] slot_open;                       // tiles started and not finished, 7 bits a slot
     reg  [31:0] slot_cycles;                     // cycles since the hand-over minus one
+    reg  [1:0]  slot_bank;
 
     // CURRENT STRIP: tiles are started, or marked unsent after an overrun
     reg         current_active;
@@ -494,6 +496,7 @@ module tile_coder #(
             slot_started       <= 2'b00;
             slot_open          <= 14'd0;
             slot_cycles        <= 32'd0;
+            slot_bank          <= 2'b00;
             current_active     <= 1'b0;
             current_marking    <= 1'b0;
             current_strip      <= 7'd0;
@@ -551,6 +554,7 @@ module tile_coder #(
                 current_slot                     <= free_slot;
                 slot_busy[free_slot]             <= 1'b1;
                 slot_started[free_slot]          <= 1'b0;
+                slot_bank[free_slot]             <= strip_bank;
                 slot_cycles[16 * free_slot +: 16] <= 16'd0;
             end else if (promote) begin
                 current_active                   <= 1'b1;
@@ -563,6 +567,7 @@ module tile_coder #(
                 current_slot                     <= free_slot;
                 slot_busy[free_slot]             <= 1'b1;
                 slot_started[free_slot]          <= 1'b0;
+                slot_bank[free_slot]             <= pending_bank;
                 slot_cycles[16 * free_slot +: 16] <= (pending_cycles == 16'hFFFF) ? 16'hFFFF : pending_cycles + 16'd1;
             end
             if (take_strip && !start_direct) begin
@@ -575,6 +580,26 @@ module tile_coder #(
                 pending_valid <= 1'b0;
             end
         end
+    end
+
+    // BANK HOLDS
+    // A bank is held from its hand-over until its strip is done, whether the
+    // strip is being coded, finishing or waiting. The strip writer never
+    // writes a held bank. The release is seen a cycle after slot_busy clears.
+    // A sent tile stays open in slot_open until the packetizer takes its last
+    // word, which is after its last pass 2 read, and a skipped or deferred
+    // tile closes at its choice, so the strip's last tiles release the bank
+    // whatever their outcome.
+    wire [1:0] slot_0_bank = {slot_busy[0] & slot_bank[0], slot_busy[0] & ~slot_bank[0]};
+    wire [1:0] slot_1_bank = {slot_busy[1] & slot_bank[1], slot_busy[1] & ~slot_bank[1]};
+    wire [1:0] waiting_bank = {pending_valid & pending_bank, pending_valid & ~pending_bank};
+    wire [1:0] taken_bank = {take_strip & strip_bank, take_strip & ~strip_bank};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bank_held <= 2'b00;
+        else
+            bank_held <= slot_0_bank | slot_1_bank | waiting_bank | taken_bank;
     end
 
     // OUTPUTS
@@ -625,6 +650,9 @@ module tile_coder #(
         if (signature_check)
             assert (!queue_valid || queue_take);
         assert (!(lookup_valid_q && update_valid_q));
+        // every strip read goes to a bank reported as held
+        if (read_enable_q)
+            assert (bank_held[read_bank_q]);
     end
 
 endmodule

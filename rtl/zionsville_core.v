@@ -50,6 +50,8 @@ module zionsville_core #(
     wire         strip_bank;
     wire [15:0]  frame_number;
     wire         frame_start;
+    wire [1:0]   bank_held;
+    wire         strip_drop;
     wire         video_locked;
     wire         video_error;
     wire         read_enable;
@@ -163,9 +165,10 @@ module zionsville_core #(
     wire         bist_fail_core;
     wire [11:0]  bist_fail_flags;
 
-    // The refresh slice moves on when a frame's first strip reaches the
-    // coder, not at its first pixel, so the last strip of a short frame that
-    // is still being coded keeps its own slice.
+    // The refresh slice moves on when a frame's strip 0 reaches the coder,
+    // not at its first pixel, so the last strip of a short frame that is
+    // still being coded keeps its own slice. A frame whose strip 0 is dropped
+    // keeps the last frame's slice.
     wire         slice_advance;
 
     assign slice_advance = strip_ready & (strip_number == 7'd0);
@@ -230,6 +233,8 @@ module zionsville_core #(
         .frame_start       (frame_start),
         .video_locked      (video_locked),
         .video_error       (video_error),
+        .bank_held         (bank_held),
+        .strip_drop        (strip_drop),
         .read_enable       (read_enable),
         .read_bank         (read_bank),
         .read_address      (read_address),
@@ -256,6 +261,7 @@ module zionsville_core #(
         .strip_number     (strip_number),
         .strip_bank       (strip_bank),
         .frame_number     (frame_number),
+        .bank_held        (bank_held),
         .read_enable      (read_enable),
         .read_bank        (read_bank),
         .read_address     (read_address),
@@ -493,7 +499,8 @@ module zionsville_core #(
         .event_nack_dropped (event_nack_dropped),
         .event_lost         (event_lost),
         .event_strip_done   (event_strip_done),
-        .strip_cycles       (strip_cycles)
+        .strip_cycles       (strip_cycles),
+        .event_strip_drop   (strip_drop)
     );
 
     mbist u_mbist (

@@ -39,7 +39,7 @@ module config_regs_tb;
     reg         bist_fail = 1'b0;
     reg  [11:0] bist_fail_flags = 12'h0a5;
     reg  [31:0] bucket_level = 32'hfffffc18;
-    reg  [11:0] events = 12'd0;          // frame .. strip_done, in register order
+    reg  [12:0] events = 13'd0;          // frame .. strip_done, in register order, then strip_drop
     reg  [15:0] strip_cycles = 16'd0;
 
     config_regs dut (
@@ -91,7 +91,8 @@ module config_regs_tb;
         .event_nack_dropped (events[9]),
         .event_lost         (events[10]),
         .event_strip_done   (events[11]),
-        .strip_cycles       (strip_cycles)
+        .strip_cycles       (strip_cycles),
+        .event_strip_drop   (events[12])
     );
 
     always #5 clk = ~clk;
@@ -246,7 +247,7 @@ module config_regs_tb;
             expect_tag[expect_tail % 1024]     = tag;
             expect_address[expect_tail % 1024] = address;
             expect_write[expect_tail % 1024]   = write;
-            expect_status[expect_tail % 1024]  = (address > 8'h1D) || (write && !mirror_writable[address]);
+            expect_status[expect_tail % 1024]  = (address > 8'h1E) || (write && !mirror_writable[address]);
             if (write && mirror_writable[address]) begin
                 mirror[address] = stored(address, data);
             end
@@ -379,7 +380,7 @@ module config_regs_tb;
         check_outputs;
 
         // COUNTERS
-        for (n = 0; n < 12; n = n + 1) begin
+        for (n = 0; n < 13; n = n + 1) begin
             count = 1 + $urandom % 40;
             for (r = 0; r < count; r = r + 1) begin
                 strip_cycles = $urandom % 3000 + ((n == 11 && r == 5) ? 16'd60000 : 16'd0);
@@ -393,9 +394,10 @@ module config_regs_tb;
                 end
             end
             if (n < 11) mirror[8'h10 + n] = mirror[8'h10 + n] + count;
-            access(1'b0, (n < 11) ? 8'h10 + n : 8'h1C, 32'd0, 1'b1);
+            if (n == 12) mirror[8'h1E] = mirror[8'h1E] + count;
+            access(1'b0, (n < 11) ? 8'h10 + n : (n == 11) ? 8'h1C : 8'h1E, 32'd0, 1'b1);
             access(1'b0, 8'h1D, 32'd0, 1'b1);
-            access(1'b1, (n < 11) ? 8'h10 + n : 8'h1D, 32'd0, 1'b1);
+            access(1'b1, (n < 11) ? 8'h10 + n : (n == 11) ? 8'h1D : 8'h1E, 32'd0, 1'b1);
         end
         drain;
 

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
@@ -38,6 +39,9 @@ struct Handover {
     int enable = 1;
     std::vector<int> columns;
     std::set<int> slice;
+    std::vector<int> outcomes;  // by column, in place of the grants
+    int hold_column = -1;
+    long hold_cycles = 0;
 };
 
 std::vector<TileVector> tiles;
@@ -93,6 +97,11 @@ void read_vectors(const char* path) {
         } else if (key == "slice") {
             int column;
             while (in >> column) handovers.back().slice.insert(column);
+        } else if (key == "outcomes") {
+            int outcome;
+            while (in >> outcome) handovers.back().outcomes.push_back(outcome);
+        } else if (key == "hold") {
+            in >> handovers.back().hold_column >> handovers.back().hold_cycles;
         }
     }
 }
@@ -141,6 +150,7 @@ struct Lookup {
 std::deque<Lookup> lookups;
 
 struct Expected {
+    int handover = 0;
     int tile = 0;
     int mode = 0;
     int bits = 0;
@@ -160,7 +170,9 @@ std::string grants = "exact";
 int stall_percent = 0;
 
 // Outcome of a changed tile: 0 exact, 1 fallback, 2 deferred, fixed by the tile and frame
-int outcome_of(int tile, int frame) {
+int outcome_of(int tile, const Handover& handover) {
+    if (!handover.outcomes.empty()) return handover.outcomes[tile & 63];
+    int frame = handover.frame;
     if (grants == "exact") return 0;
     if (grants == "fallback") return 1;
     if (grants == "none") return 2;
@@ -171,6 +183,21 @@ int outcome_of(int tile, int frame) {
 }
 
 // Coding order: a strip starts at frame bits 5:0 reversed and wraps round
+// BANK HOLDS
+// A taken strip's bank must stay held until the strip has finished, and must be released soon after.
+// The bench does not see a skipped tile's choice, so it allows SKIP_SLACK cycles from its lookup.
+const long RELEASE_SLACK = 4;
+const long SKIP_SLACK = 80;
+
+struct Holding {
+    int bank = 0;
+    long taken = 0;
+    int resolved = 0;  // tiles skipped, chosen or marked
+    int emitting = 0;  // sent tiles whose last word has not been taken
+    long due = 0;
+    bool finished() const { return resolved == 64 && emitting == 0; }
+};
+
 int coding_position(int column, int frame) {
     int start = 0;
     for (int bit = 0; bit < 6; bit++)
@@ -258,6 +285,16 @@ int main(int argc, char** argv) {
     std::set<int> overrun_handovers;
     long last_progress = 0;
     std::string log_text;
+    std::map<int, Holding> holdings;  // by hand-over, until the release is seen
+    long hold_until = 0;
+    long releases = 0;
+    Holding orphan;
+    auto holding_of = [&](int handover) -> Holding& {
+        auto held = holdings.find(handover);
+        if (held != holdings.end()) return held->second;
+        fail("tile of a strip that holds no bank", fmt("hand-over %ld", handover));
+        return orphan;
+    };
 
     while (true) {
         // HAND-OVER DRIVER
@@ -270,6 +307,8 @@ int main(int argc, char** argv) {
             bool due = false;
             if (handover.when == "after") {
                 due = cycle >= last_handover_cycle + handover.cycles;
+            } else if (handover.when == "free") {
+                due = cycle >= last_handover_cycle + handover.cycles && !((dut->bank_held >> handover.bank) & 1);
             } else {
                 if (busy || !updates_due.empty()) {
                     idle_since = -1;
@@ -295,6 +334,19 @@ int main(int argc, char** argv) {
                     }
                 }
                 if (handover.enable == 1) {
+                    for (auto held = holdings.begin(); held != holdings.end();) {
+                        if (held->second.bank == handover.bank && held->second.finished()) {
+                            held = holdings.erase(held);
+                        } else {
+                            if (held->second.bank == handover.bank)
+                                fail("hand-over into a bank whose strip has not finished", fmt("%ld", handover.bank));
+                            ++held;
+                        }
+                    }
+                    Holding holding;
+                    holding.bank = handover.bank;
+                    holding.taken = cycle;
+                    holdings[static_cast<int>(next_handover)] = holding;
                     if (busy) {
                         expected_overruns++;
                         overrun_handovers.insert(last_accepted);
@@ -316,6 +368,30 @@ int main(int argc, char** argv) {
             fail("timeout", "");
             break;
         }
+
+        // BANK HOLDS: held from the cycle after the take until finished, released within the slack
+        for (auto held = holdings.begin(); held != holdings.end();) {
+            Holding& holding = held->second;
+            bool bank_held = (dut->bank_held >> holding.bank) & 1;
+            if (!holding.finished()) {
+                if (cycle > holding.taken && !bank_held)
+                    fail("bank released before its strip finished",
+                         fmt("hand-over %ld bank %ld, %ld tiles resolved, %ld emitting", held->first, holding.bank,
+                             holding.resolved, holding.emitting));
+                ++held;
+            } else if (!bank_held) {
+                releases++;
+                held = holdings.erase(held);
+            } else if (cycle > holding.due) {
+                fail("bank not released after its strip finished", fmt("hand-over %ld bank %ld", held->first,
+                                                                       holding.bank));
+                held = holdings.erase(held);
+            } else {
+                ++held;
+            }
+        }
+        if (dut->read_enable && !((dut->bank_held >> dut->read_bank) & 1))
+            fail("read of a bank that is not held", fmt("bank %ld", dut->read_bank));
 
         // READ PORT: the word only in the cycle it is due, junk otherwise
         auto read = reads.find(cycle);
@@ -349,6 +425,7 @@ int main(int argc, char** argv) {
         // PACKETIZER STALLS
         dut->tile_ready = (static_cast<int>(random32() % 100) >= stall_percent) ? 1 : 0;
         dut->tile_data_ready = (static_cast<int>(random32() % 100) >= stall_percent) ? 1 : 0;
+        if (cycle < hold_until) dut->tile_data_ready = 0;
         dut->grant_exact = 0;
         dut->grant_fallback = 0;
         dut->eval();
@@ -372,7 +449,11 @@ int main(int argc, char** argv) {
                     fail("tiles_left", fmt("%ld for tile %ld", dut->tiles_left, lookup.tile));
                 if (dut->exact_bytes != tile.bytes)
                     fail("exact_bytes", fmt("%ld, expected %ld, tile %ld", dut->exact_bytes, tile.bytes, lookup.tile));
-                int outcome = outcome_of(lookup.tile, handover.frame);
+                int outcome = outcome_of(lookup.tile, handover);
+                Holding& holding = holding_of(lookup.handover);
+                holding.resolved++;
+                if (outcome < 2) holding.emitting++;
+                holding.due = std::max(holding.due, cycle + 1 + RELEASE_SLACK);
                 dut->grant_exact = outcome == 0;
                 dut->grant_fallback = outcome == 1;
                 dut->eval();
@@ -385,6 +466,7 @@ int main(int argc, char** argv) {
                 updates_due.push_back(update);
                 if (outcome < 2) {
                     Expected expected;
+                    expected.handover = lookup.handover;
                     expected.tile = lookup.tile;
                     expected.mode = outcome == 0 ? tile.mode : 2;
                     expected.bits = outcome == 0 ? tile.bits : tile.fallback_bits;
@@ -411,7 +493,13 @@ int main(int argc, char** argv) {
                 const Entry& entry = table_memory[tile];
                 lookup.changed = entry.signature != vector.signature || entry.state != 1 ||
                                  handover.slice.count(tile & 63);
-                if (lookup.changed) expected_choices++;
+                if (lookup.changed) {
+                    expected_choices++;
+                } else {
+                    Holding& holding = holding_of(owner->second);
+                    holding.resolved++;
+                    holding.due = std::max(holding.due, cycle + SKIP_SLACK);
+                }
                 if (looked_up[owner->second].count(tile & 63) || marked[owner->second].count(tile & 63))
                     fail("tile looked up twice", fmt("%ld", tile));
                 looked_up[owner->second].insert(tile & 63);
@@ -438,8 +526,12 @@ int main(int argc, char** argv) {
                 if (update.state != 0 || owner == strip_handover.end() ||
                     !overrun_handovers.count(owner->second))
                     fail("unexpected table write", fmt("tile %ld state %ld", update.tile, update.state));
-                else
+                else {
                     marked[owner->second].insert(update.tile & 63);
+                    Holding& holding = holding_of(owner->second);
+                    holding.resolved++;
+                    holding.due = std::max(holding.due, cycle + RELEASE_SLACK);
+                }
             }
             table_memory[update.tile].state = update.state;
             table_memory[update.tile].signature = update.signature;
@@ -466,6 +558,8 @@ int main(int argc, char** argv) {
                 std::snprintf(text, sizeof text, "tile %d %d %d %d", dut->tile_index, dut->tile_mode,
                               dut->tile_bits, dut->tile_frame);
                 log_text = text;
+                const Handover& handover = handovers[expected.handover];
+                if (handover.hold_column == (expected.tile & 63)) hold_until = cycle + handover.hold_cycles;
             }
             header_taken = true;
             offered_before = false;
@@ -487,6 +581,9 @@ int main(int argc, char** argv) {
                 fail("tile_data_last", fmt("tile %ld word %ld", expected.tile, static_cast<long>(word_number)));
             if (dut->tile_data_last) {
                 if (log) std::fprintf(log, "%s\n", log_text.c_str());
+                Holding& holding = holding_of(expected.handover);
+                holding.emitting--;
+                holding.due = std::max(holding.due, cycle + RELEASE_SLACK);
                 emissions.pop_front();
                 header_taken = false;
                 last_progress = cycle;
@@ -518,6 +615,9 @@ int main(int argc, char** argv) {
             fail("event count", fmt("kind %ld: %ld, expected %ld", kind, counted[kind], expected_events[kind]));
     if (overruns != expected_overruns) fail("overruns", fmt("%ld, expected %ld", overruns, expected_overruns));
     if (strips_done != accepted) fail("strips done", fmt("%ld of %ld", strips_done, accepted));
+    for (const auto& held : holdings)
+        fail("bank never released", fmt("hand-over %ld bank %ld", held.first, held.second.bank));
+    if (dut->bank_held) fail("banks held at the end", fmt("%ld", dut->bank_held));
     // An overrun strip's coded tiles come first in coding order, its marked tiles after them
     for (int handover : overrun_handovers) {
         std::set<int> coded;
@@ -536,8 +636,8 @@ int main(int argc, char** argv) {
     }
 
     std::printf("lanes %d, grants %s, stall %d%%: %ld cycles, %d choices, exact %ld, fallback %ld, deferred %ld,"
-                " overruns %d\n", lanes, grants.c_str(), stall_percent, cycle, choices, counted[0], counted[1],
-                counted[2], overruns);
+                " overruns %d, releases %ld\n", lanes, grants.c_str(), stall_percent, cycle, choices, counted[0],
+                counted[1], counted[2], overruns, releases);
     std::printf("strip_cycles:");
     for (long value : strip_cycle_list) std::printf(" %ld", value);
     std::printf("\n");

@@ -40,18 +40,28 @@ class Scenario:
             ids.append(self.add_tile(codec.random_tile(self.rng, limit)))
         return ids
 
-    def handover(self, strip, bank, frame, columns, when="idle", cycles=20, enable=1, slice_columns=()):
+    def handover(self, strip, bank, frame, columns, when="idle", cycles=20, enable=1, slice_columns=(),
+                 outcomes=None, hold=None):
         # enable: 1 taken, 0 offered with coding off, 2 offered before the change table is ready
-        self.handovers.append((strip, bank, frame, when, cycles, enable, list(columns), sorted(slice_columns)))
+        # when: "idle" after the coder is idle, "after" cycles after the last hand-over, "free" once
+        # the coder has released the bank as well
+        # outcomes: 0 exact, 1 fallback or 2 deferred for each column, in place of the bench's grants
+        # hold: (column, cycles) for which the packetizer stops taking that tile's words
+        self.handovers.append((strip, bank, frame, when, cycles, enable, list(columns), sorted(slice_columns),
+                               outcomes, hold))
 
     def write(self, path):
         with open(path, "w") as out:
             for number, tile in enumerate(self.tiles):
                 out.write("\n".join(tile_lines(number, tile)) + "\n")
-            for strip, bank, frame, when, cycles, enable, columns, slices in self.handovers:
+            for strip, bank, frame, when, cycles, enable, columns, slices, outcomes, hold in self.handovers:
                 out.write("handover %d %d %d %s %d %d\n" % (strip, bank, frame, when, cycles, enable))
                 out.write("columns " + " ".join(str(c) for c in columns) + "\n")
                 out.write("slice " + " ".join(str(c) for c in slices) + "\n")
+                if outcomes is not None:
+                    out.write("outcomes " + " ".join(str(o) for o in outcomes) + "\n")
+                if hold is not None:
+                    out.write("hold %d %d\n" % hold)
             out.write("end\n")
 
 
@@ -108,10 +118,38 @@ def throughput_scenario(seed):
     return s
 
 
+def release_scenario(seed):
+    """Strips whose last tile in coding order is deferred, or skipped while the tile before it is still
+    held by the packetizer. The next strip in the same bank is handed over as soon as the bank is free."""
+    s = Scenario(seed)
+
+    # last tile deferred, frame 3 codes from column 48
+    order = codec.coding_order(3)
+    outcomes = [2] * 64
+    outcomes[order[0]] = 1
+    outcomes[order[40]] = 1
+    s.handover(30, 0, 3, s.random_tiles(64), outcomes=outcomes)
+    s.handover(31, 0, 3, s.random_tiles(64), when="free", cycles=2, outcomes=[2] * 64)
+
+    # last tile skipped, frame 16 codes columns 2 to 63, then 0 and 1
+    # The strip is sent first with its last three tiles deferred, so that its own release does not
+    # depend on the emitter.
+    base = s.random_tiles(64)
+    outcomes = [0] * 64
+    for column in codec.coding_order(15)[61:]:
+        outcomes[column] = 2
+    s.handover(40, 1, 15, base, outcomes=outcomes)
+    changed = list(base)
+    changed[0] = s.add_tile(codec.random_tile(s.rng))
+    s.handover(40, 1, 16, changed, outcomes=[0] * 64, hold=(0, 1500))
+    s.handover(41, 1, 16, s.random_tiles(64), when="free", cycles=2, outcomes=[0] * 64)
+    return s
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(
         description="Strips and expected tile results for the tile coder testbench, from the reference model.")
-    parser.add_argument("scenario", choices=("main", "overrun", "throughput"))
+    parser.add_argument("scenario", choices=("main", "overrun", "throughput", "release"))
     parser.add_argument("output")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--lanes", type=int, default=2)
@@ -120,6 +158,8 @@ def main(argv=None):
         scenario = main_scenario(arguments.seed)
     elif arguments.scenario == "overrun":
         scenario = overrun_scenario(arguments.seed, arguments.lanes)
+    elif arguments.scenario == "release":
+        scenario = release_scenario(arguments.seed)
     else:
         scenario = throughput_scenario(arguments.seed)
     scenario.write(arguments.output)
