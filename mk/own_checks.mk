@@ -21,14 +21,19 @@ define own_compile
 	$(OWN_IVERILOG) $(OWN_DEFINES) -o $(1) -s $(2) $(3) > $(1).log 2>&1 || { grep -v 'sorry: ifnone' $(1).log | head -20; exit 1; }
 endef
 
-.PHONY: own-checks own-checks-selftest reset-x scan-shift em-check ir-check clock-check own-checks-database
+.PHONY: own-checks own-checks-selftest reset-x scan-shift em-check ir-check supply-checks supply-reports clock-check \
+	own-checks-database
 
-own-checks: reset-x scan-shift em-check ir-check clock-check
+own-checks: reset-x scan-shift supply-checks clock-check
 
 # RESET X
 # On the RTL by default, or on NETLIST=path with the kit's cell models.
-# Every mode's static pins are run: func, shift and bist.
+# Every mode's static pins are run: func, shift and bist. Shift judges tx_d
+# after RESET_X_FLUSH cycles of known bits on vid_g, which must be at least
+# the longest chain. The RTL has no chains, so there tx_d is judged on the
+# RTL's own behaviour.
 RESET_X_MODES := func shift bist
+RESET_X_FLUSH ?= 2048
 NETLIST ?=
 
 reset-x:
@@ -36,9 +41,25 @@ reset-x:
 		$(if $(NETLIST),$(NETLIST),$(OWN_RTL)) $(OWN_SRAMS) $(OWN_CELLS))
 	@echo "reset_x: $(if $(NETLIST),netlist $(NETLIST),RTL of design.json)"
 	@status=0; for mode in $(RESET_X_MODES); do \
-		vvp -n $(OWN_DIR)/reset_x/sim.vvp +mode=$$mode > $(OWN_DIR)/reset_x/$$mode.log 2>&1 || status=1; \
+		vvp -n $(OWN_DIR)/reset_x/sim.vvp +mode=$$mode +flush_cycles=$(RESET_X_FLUSH) > $(OWN_DIR)/reset_x/$$mode.log 2>&1 || status=1; \
 		grep '^reset_x' $(OWN_DIR)/reset_x/$$mode.log || { echo "reset_x FAIL $$mode: no verdict"; status=1; }; \
 	done; exit $$status
+
+# The shift rule on a stitched stand-in, which must pass as it stands and
+# fail with tx_en straight from its register or with a flush shorter than
+# its chains. The self-test below runs it first.
+OWN_RESET_X_CHAINS = $(MAKE) --no-print-directory reset-x NETLIST=$(OWN_CASES)/reset_x_chains.v
+
+.PHONY: reset-x-selftest
+own-checks-selftest: reset-x-selftest
+
+reset-x-selftest:
+	mkdir -p $(OWN_DIR)/selftest
+	@surprises=0; $(OWN_EXPECT); \
+	expect pass reset_x_chains $(OWN_RESET_X_CHAINS); \
+	expect fail reset_x_ungated $(OWN_RESET_X_CHAINS) OWN_DEFINES=-DRESET_X_UNGATED; \
+	expect fail reset_x_short_flush $(OWN_RESET_X_CHAINS) RESET_X_FLUSH=16; \
+	echo "reset X self-test: $$surprises surprises"; test $$surprises -eq 0
 
 # SCAN SHIFT
 # NETLIST must be a stitched netlist. The kit's flops and lockup latch are
@@ -61,19 +82,50 @@ scan-shift:
 
 # SUPPLY EM AND IR
 # From a signoff run of the final database: its ir folder and report.json.
+# WORKLOAD names the run in the verdicts: peak for the main configuration,
+# bist for the power and ir run of zionsville_bist.toml. With
+# SUPPLY_REPORT_DIR set, each check also writes its report there.
 SIGNOFF_OUT ?= $(BUILD)/signoff/zionsville
+SIGNOFF_BIST_OUT ?= $(BUILD)/signoff/zionsville-bist
 FINAL_ODB ?= $(BUILD)/zionsville/final/final.odb
+WORKLOAD ?= peak
+SUPPLY_REPORT_DIR ?=
+SUPPLY_REPORTS ?= $(BUILD)/supply_reports
 
 em-check:
-	@test -r "$(FINAL_ODB)" || { echo "em_check FAIL: cannot read $(FINAL_ODB)"; exit 1; }
+	@test -r "$(FINAL_ODB)" || { echo "em_check FAIL ($(WORKLOAD)): cannot read $(FINAL_ODB)"; exit 1; }
 	mkdir -p $(OWN_DIR)/em
 	SUPPLY_ODB=$(FINAL_ODB) SUPPLY_OUT=$(OWN_DIR)/em/supply.txt \
 		openroad -no_init -exit -threads 1 scripts/own/supply_geometry.tcl > $(OWN_DIR)/em/supply.log 2>&1 \
-		|| { tail -5 $(OWN_DIR)/em/supply.log; echo "em_check FAIL: no supply shapes from $(FINAL_ODB)"; exit 1; }
-	python3 scripts/own/em_check.py $(SIGNOFF_OUT)/ir --geometry $(OWN_DIR)/em/supply.txt
+		|| { tail -5 $(OWN_DIR)/em/supply.log; echo "em_check FAIL ($(WORKLOAD)): no supply shapes from $(FINAL_ODB)"; exit 1; }
+	python3 scripts/own/em_check.py $(SIGNOFF_OUT)/ir --geometry $(OWN_DIR)/em/supply.txt --workload $(WORKLOAD) \
+		$(if $(SUPPLY_REPORT_DIR),--report $(SUPPLY_REPORT_DIR)/em_$(WORKLOAD).rst)
 
 ir-check:
-	python3 scripts/own/ir_check.py $(SIGNOFF_OUT)/report.json
+	python3 scripts/own/ir_check.py $(SIGNOFF_OUT)/report.json --workload $(WORKLOAD) \
+		$(if $(SUPPLY_REPORT_DIR),--report $(SUPPLY_REPORT_DIR)/ir_$(WORKLOAD).rst --pads $(SUPPLY_REPORT_DIR)/pads.txt)
+
+# Both workloads, one after the other, as they share the geometry file. A
+# missing BIST run fails its checks like any other unreadable input.
+supply-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k em-check ir-check WORKLOAD=peak SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k em-check ir-check WORKLOAD=bist SIGNOFF_OUT=$(SIGNOFF_BIST_OUT) || status=1; \
+	exit $$status
+
+# The same checks, each writing ir_WORKLOAD.rst and em_WORKLOAD.rst into
+# SUPPLY_REPORTS beside the pads they name. Without the pads the IR checks
+# fail, and the EM reports are still written.
+supply-reports:
+	mkdir -p $(SUPPLY_REPORTS)
+	rm -f $(SUPPLY_REPORTS)/*.rst $(SUPPLY_REPORTS)/pads.txt
+	@status=0; \
+	SUPPLY_ODB=$(FINAL_ODB) SUPPLY_OUT=$(SUPPLY_REPORTS)/pads.txt \
+		openroad -no_init -exit -threads 1 scripts/own/supply_pads.tcl > $(SUPPLY_REPORTS)/pads.log 2>&1 \
+		|| { tail -5 $(SUPPLY_REPORTS)/pads.log; echo "supply_pads FAIL: no supply pads from $(FINAL_ODB)"; \
+		rm -f $(SUPPLY_REPORTS)/pads.txt; status=1; }; \
+	$(MAKE) --no-print-directory supply-checks SUPPLY_REPORT_DIR=$(SUPPLY_REPORTS) || status=1; \
+	exit $$status
 
 # CLOCK TREE
 # One session for each mode and corner, with signoff's parasitics of that
@@ -143,6 +195,23 @@ own-checks-selftest: own-checks-database
 	done; \
 	expect fail em_no_geometry python3 scripts/own/em_check.py $(OWN_CASES)/em/pass --geometry $(OWN_CASES)/em/absent.txt; \
 	expect pass em_routed $(MAKE) --no-print-directory em-check FINAL_ODB=$(OWN_TREE)/routed.odb SIGNOFF_OUT=$(OWN_TREE)/signoff; \
+	expect fail em_no_bist_run $(MAKE) --no-print-directory em-check FINAL_ODB=$(OWN_TREE)/routed.odb \
+		SIGNOFF_OUT=$(OWN_TREE)/absent WORKLOAD=bist; \
+	expect fail ir_no_bist_run $(MAKE) --no-print-directory ir-check SIGNOFF_OUT=$(OWN_TREE)/absent WORKLOAD=bist; \
+	expect pass em_report python3 scripts/own/em_check.py $(OWN_CASES)/em/pass --geometry $(OWN_CASES)/em/geometry.txt \
+		--workload peak --report $(OWN_DIR)/selftest/em_report.rst; \
+	expect fail em_report_over python3 scripts/own/em_check.py $(OWN_CASES)/em/over --geometry $(OWN_CASES)/em/geometry.txt \
+		--workload peak --report $(OWN_DIR)/selftest/em_report_over.rst; \
+	expect pass ir_report python3 scripts/own/ir_check.py $(OWN_CASES)/ir_pass.json --workload peak \
+		--pads $(OWN_CASES)/pads.txt --report $(OWN_DIR)/selftest/ir_report.rst; \
+	expect fail ir_report_no_pads python3 scripts/own/ir_check.py $(OWN_CASES)/ir_pass.json --workload peak \
+		--pads $(OWN_CASES)/absent.txt --report $(OWN_DIR)/selftest/ir_report_no_pads.rst; \
+	expect fail ir_report_bad_pads python3 scripts/own/ir_check.py $(OWN_CASES)/ir_pass.json --workload peak \
+		--pads $(OWN_CASES)/pads_unreadable.txt --report $(OWN_DIR)/selftest/ir_report_bad_pads.rst; \
+	expect pass pads_routed env SUPPLY_ODB=$(OWN_TREE)/routed.odb SUPPLY_OUT=$(OWN_DIR)/selftest/pads.txt \
+		openroad -no_init -exit -threads 1 scripts/own/supply_pads.tcl; \
+	expect fail pads_no_database env SUPPLY_ODB=$(OWN_TREE)/absent.odb SUPPLY_OUT=$(OWN_DIR)/selftest/pads_absent.txt \
+		openroad -no_init -exit -threads 1 scripts/own/supply_pads.tcl; \
 	expect pass clock_routed $(OWN_CLOCK) FINAL_ODB=$(OWN_TREE)/routed.odb CLOCK_MODES=clock_tree \
 		CLOCK_SPEF_slow=$(OWN_TREE)/routed.spef CLOCK_SPEF_typ=$(OWN_TREE)/routed.spef CLOCK_SPEF_fast=$(OWN_TREE)/routed.spef; \
 	expect fail clock_narrow_trunk $(OWN_CLOCK) FINAL_ODB=$(OWN_TREE)/routed_narrow.odb CLOCK_MODES=clock_tree; \

@@ -1,22 +1,28 @@
 # SIGN-OFF
 # make signoff: every stage from the checkout to the GDS, the signoff command
-# in full, then the project's own scripts on the final database and netlist.
-# Each part runs even when an earlier one fails, and the target fails when
-# any of them did.
+# in full and, beside it, its power and ir checks on the BIST workload, then
+# the project's own scripts on the final database and netlist. Each part runs
+# even when an earlier one fails, and the target fails when any of them did.
 SIGNOFF_CPUS ?= 0-7
+SIGNOFF_BIST_CONFIG := signoff/zionsville_bist.toml
 FINAL_NETLIST := $(FLOW_DIR)/final/final.v
 
-.PHONY: signoff signoff-run signoff-own final-netlist routed-picture
+.PHONY: signoff signoff-run signoff-bist signoff-own final-netlist routed-picture
 
 signoff:
 	$(MAKE) --no-print-directory final gds final-netlist
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k -O signoff-run signoff-bist || status=1; \
 	$(MAKE) --no-print-directory -k signoff-own || status=1; \
 	exit $$status
 
 signoff-run:
 	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS)
+
+# SIGNOFF_FLAGS go to the full run alone, because a record of two checks
+# would be partial.
+signoff-bist:
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_BIST_CONFIG) --only power,ir --out $(SIGNOFF_BIST_OUT) -j 8
 
 # The scan check needs the stitched netlist of the final database.
 final-netlist: $(FINAL_NETLIST)
@@ -28,7 +34,7 @@ signoff-own: final-netlist
 	@status=0; \
 	$(MAKE) --no-print-directory reset-x NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory -k em-check ir-check clock-check || status=1; \
+	$(MAKE) --no-print-directory -k supply-reports clock-check || status=1; \
 	FLOW_CHECK_DB=$(FLOW_DIR)/final/final.odb $(FLOW_CHECK) || status=1; \
 	exit $$status
 

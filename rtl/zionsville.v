@@ -50,6 +50,10 @@ module zionsville (
     wire       bist_fail_core;
     wire       stat_video_core;
     wire       clk_core_core;
+    wire       tx_en_out;
+    wire       bist_done_out;
+    wire       bist_fail_out;
+    wire       stat_video_out;
 
     genvar bit_index;
 
@@ -73,7 +77,7 @@ module zionsville (
     sg13g2_IOPadIn      pad_vid_vsync (.pad (vid_vsync), .p2c (vid_vsync_core));
     sg13g2_IOPadIn      pad_vid_de    (.pad (vid_de),    .p2c (vid_de_core));
     sg13g2_IOPadOut16mA pad_tx_clk    (.pad (tx_clk),    .c2p (tx_clk_core));
-    sg13g2_IOPadOut16mA pad_tx_en     (.pad (tx_en),     .c2p (tx_en_core));
+    sg13g2_IOPadOut16mA pad_tx_en     (.pad (tx_en),     .c2p (tx_en_out));
 
     generate
         for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : north
@@ -113,15 +117,26 @@ module zionsville (
     sg13g2_IOPadIn      pad_test_mode  (.pad (test_mode),  .p2c (test_mode_core));
     sg13g2_IOPadIn      pad_scan_en    (.pad (scan_en),    .p2c (scan_en_core));
     sg13g2_IOPadIn      pad_bist_en    (.pad (bist_en),    .p2c (bist_en_core));
-    sg13g2_IOPadOut16mA pad_bist_done  (.pad (bist_done),  .c2p (bist_done_core));
-    sg13g2_IOPadOut16mA pad_bist_fail  (.pad (bist_fail),  .c2p (bist_fail_core));
-    sg13g2_IOPadOut16mA pad_stat_video (.pad (stat_video), .c2p (stat_video_core));
+    sg13g2_IOPadOut16mA pad_bist_done  (.pad (bist_done),  .c2p (bist_done_out));
+    sg13g2_IOPadOut16mA pad_bist_fail  (.pad (bist_fail),  .c2p (bist_fail_out));
+    sg13g2_IOPadOut16mA pad_stat_video (.pad (stat_video), .c2p (stat_video_out));
     sg13g2_IOPadIn      pad_clk_core   (.pad (clk_core),   .p2c (clk_core_core));
 
     (* keep *) sg13g2_IOPadVdd   pad_vdd_south_0 ();
     (* keep *) sg13g2_IOPadVss   pad_vss_south_0 ();
     (* keep *) sg13g2_IOPadVdd   pad_vdd_south_1 ();
     (* keep *) sg13g2_IOPadVss   pad_vss_south_1 ();
+
+    // CONTROL OUTPUTS IN TEST MODE
+    // tx_en and the status flags are held low while test_mode is high. Their
+    // registers sit in the scan chains, and in shift they carry chain data,
+    // unknown until the chains are flushed, which a MAC on the board would
+    // take as frames. The gate comes after each register, so tx_d keeps its
+    // registers as the chain ends with nothing between them and the pads.
+    assign tx_en_out      = tx_en_core & ~test_mode_core;
+    assign bist_done_out  = bist_done_core & ~test_mode_core;
+    assign bist_fail_out  = bist_fail_core & ~test_mode_core;
+    assign stat_video_out = stat_video_core & ~test_mode_core;
 
     // CORE
     zionsville_core u_core (

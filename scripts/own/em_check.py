@@ -3,11 +3,13 @@
 
 import argparse
 import csv
+import heapq
 import math
 import os
-import re
 import sys
 from collections import defaultdict
+
+import report_table
 
 SCALE = 1.25
 SHARE = 0.60
@@ -16,14 +18,21 @@ HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BUCKET_UM = 50.0
 SLACK_UM = 0.002
+REPORT_OVER_ROWS = 50
 
 
 class Unreadable(Exception):
     pass
 
 
-def fail(message):
-    print(f"em_check FAIL: {message}")
+def verdict(word, workload):
+    return f"em_check {word}" + (f" ({workload})" if workload else "")
+
+
+def fail(message, workload=None, report=None):
+    print(f"{verdict('FAIL', workload)}: {message}")
+    if report:
+        report_table.write(report, [*report_title(workload), f"{verdict('FAIL', workload)}: {message}"])
     sys.exit(1)
 
 
@@ -135,11 +144,14 @@ def via_cuts(boxes, x0, y0, x1, y1):
     return min(counts) if counts else None
 
 
-def judge_net(path, net, layers, wires, vias):
-    """Worst use of the limit per layer of one net's current file, and counts of what it held."""
+def judge_net(path, net, layers, wires, vias, keep=1):
+    """The keep worst uses of the limit per layer of one net's current file,
+    worst first, every use at or over the share, and counts of what it held.
+    A use is (ratio, density, unit, location, size, measured)."""
     order = {layer["name"]: index for index, layer in enumerate(layers)}
     by_name = {layer["name"]: layer for layer in layers}
-    worst = {}
+    kept = defaultdict(list)
+    at_or_over = []
     judged = 0
     guessed = 0
     over = 0
@@ -166,11 +178,13 @@ def judge_net(path, net, layers, wires, vias):
             if layer_0 == layer_1:
                 layer = by_name[layer_0]
                 width = segment_width(wires[(net, layer_0)], x0, y0, x1, y1)
-                if width is None:
+                measured = width is not None
+                if not measured:
                     width = layer["width"]
                     guessed += 1
                 use = milliamperes / width
-                where = f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), {width:g} um wide"
+                location = f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"
+                size = f"{width:g} um wide"
                 unit = "mA/um"
             else:
                 low, high = sorted((order[layer_0], order[layer_1]))
@@ -179,23 +193,86 @@ def judge_net(path, net, layers, wires, vias):
                     raise Unreadable(f"{path}:{number}: {layer_0} and {layer_1} are not joined by one cut layer")
                 layer = cuts_between[0]
                 cuts = via_cuts(vias[(net, layer["name"])], x0, y0, x1, y1)
-                if cuts is None:
+                measured = cuts is not None
+                if not measured:
                     cuts = 1
                     guessed += 1
                 use = milliamperes / cuts
-                where = f"({x0:g}, {y0:g}), {cuts} cut{'s' if cuts > 1 else ''}"
+                location = f"({x0:g}, {y0:g})"
+                size = f"{cuts} cut{'s' if cuts > 1 else ''}"
                 unit = "mA/cut"
 
             if layer["limit"] is None:
                 raise Unreadable(f"{path}:{number}: {layer['name']} has no DCCURRENTDENSITY in the technology LEF")
             judged += 1
             ratio = use / layer["limit"]
-            over += ratio >= SHARE
-            if layer["name"] not in worst or ratio > worst[layer["name"]][0]:
-                worst[layer["name"]] = (ratio, use, unit, where)
+            entry = (ratio, use, unit, location, size, measured)
+            if ratio >= SHARE:
+                over += 1
+                at_or_over.append((layer["name"], entry))
+
+            # The row number breaks ties, so entries are never compared.
+            heap = kept[layer["name"]]
+            if len(heap) < keep:
+                heapq.heappush(heap, (ratio, -number, entry))
+            elif ratio > heap[0][0]:
+                heapq.heapreplace(heap, (ratio, -number, entry))
     if judged == 0:
         raise Unreadable(f"{path} holds no segments")
-    return worst, judged, guessed, over
+    worst = {name: [entry for *_, entry in sorted(heap, reverse=True)] for name, heap in kept.items()}
+    at_or_over.sort(key=lambda item: -item[1][0])
+    return worst, at_or_over, judged, guessed, over
+
+
+def report_title(workload):
+    return report_table.title(f"Supply EM, {workload} workload" if workload else "Supply EM", "=")
+
+
+def write_report(path, args, layers, results, closing):
+    """Every rail's worst segments and cuts per layer from Metal1 up, and the
+    segments at or over the share."""
+    first_metal = next(index for index, layer in enumerate(layers) if layer["type"] == "ROUTING")
+    stack = layers[first_metal:]
+    lines = report_title(args.workload)
+    lines += report_table.paragraph(
+        f"Currents of ``{args.folder}`` at {SCALE:g} times, against {100 * SHARE:.0f}% of each layer's "
+        "DCCURRENTDENSITY in the technology LEF. Widths and cut counts come from the supply shapes in "
+        f"``{args.geometry}``. A segment on no supply wire, via or macro pin is taken at the layer's "
+        "minimum width, and a via with no cut found at one cut (shape \"minimum\"). Standard cell "
+        "pins are not among the shapes.")
+
+    def cells(layer, entry):
+        ratio, use, unit, location, size, measured = entry
+        return [layer, f"{100 * ratio:.1f}", f"{use:.4g} {unit}", location, size, "found" if measured else "minimum"]
+
+    for net, (worst, at_or_over, judged, guessed, over) in results.items():
+        lines += report_table.title(net, "-")
+        lines += report_table.paragraph(
+            f"{judged:,} segments and vias judged, {over:,} at or over {100 * SHARE:.0f}% of the limit, "
+            f"{guessed:,} at the minimum width or one cut.")
+        rows = []
+        for layer in stack:
+            entries = worst.get(layer["name"], [])
+            rows += [cells(layer["name"], entry) for entry in entries]
+            if not entries:
+                rows.append([layer["name"], "-", "no segment", "-", "-", "-"])
+        lines += report_table.table(["layer", "% of limit", f"at {SCALE:g} x", "location (um)", "size", "shape"], rows)
+
+        lines += [f"At or over {100 * SHARE:.0f}% of the limit:", ""]
+        if at_or_over:
+            shown = at_or_over[:REPORT_OVER_ROWS]
+            lines += report_table.table(["layer", "% of limit", f"at {SCALE:g} x", "location (um)", "size", "shape"],
+                                        [cells(layer, entry) for layer, entry in shown])
+            if len(at_or_over) > len(shown):
+                lines += [f"{len(at_or_over) - len(shown):,} more are left out of this list.", ""]
+        else:
+            lines += ["none.", ""]
+
+    lines += report_table.paragraph("Limits (DCCURRENTDENSITY of the technology LEF): " + ", ".join(
+        f"{layer['name']} {layer['limit']:g} {'mA/um' if layer['type'] == 'ROUTING' else 'mA/cut'}"
+        for layer in stack if layer["limit"] is not None) + ".")
+    lines.append(closing)
+    report_table.write(path, lines)
 
 
 def main():
@@ -205,6 +282,9 @@ def main():
     parser.add_argument("--geometry", required=True, help="supply shapes written by supply_geometry.tcl from the same database")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--lef", default=TECH_LEF)
+    parser.add_argument("--workload", help="name of the workload, given in the verdict and the report")
+    parser.add_argument("--report", help="also write the worst segments and cuts of each layer to this file")
+    parser.add_argument("--worst", type=int, default=3, help="segments and cuts per layer in the report")
     args = parser.parse_args()
 
     try:
@@ -216,20 +296,20 @@ def main():
         results = {}
         for net in args.nets:
             path = os.path.join(args.folder, f"{net}.current.csv")
-            results[net] = judge_net(path, net, layers, wires, vias)
+            results[net] = judge_net(path, net, layers, wires, vias, max(1, args.worst))
     except (OSError, Unreadable) as error:
-        fail(str(error))
+        fail(str(error), args.workload, args.report)
 
     overall = None
     total_over = 0
-    for net, (worst, judged, guessed, over) in results.items():
+    for net, (worst, at_or_over, judged, guessed, over) in results.items():
         total_over += over
         for layer in [layer["name"] for layer in layers if layer["name"] in worst]:
-            ratio, use, unit, where = worst[layer]
+            ratio, use, unit, location, size, measured = worst[layer][0]
             limit = next(entry["limit"] for entry in layers if entry["name"] == layer)
-            verdict = "ok" if ratio < SHARE else "over"
+            judgement = "ok" if ratio < SHARE else "over"
             print(f"em_check {net} {layer}: {use:.4g} {unit} at {SCALE:g} times, {100 * ratio:.1f}% of "
-                  f"{limit:g}, {verdict}, at {where}")
+                  f"{limit:g}, {judgement}, at {location}, {size}")
             if overall is None or ratio > overall[0]:
                 overall = (ratio, net, layer)
         note = f", {guessed} of them at the LEF's minimum width or one cut, as no shape was found" if guessed else ""
@@ -238,8 +318,15 @@ def main():
     ratio, net, layer = overall
     summary = f"worst {net} {layer} at {100 * ratio:.1f}% of its DCCURRENTDENSITY at {SCALE:g} times the workload's current (limit {100 * SHARE:.0f}%)"
     if ratio >= SHARE:
-        fail(f"{total_over} segments and vias at or over the limit, {summary}")
-    print(f"em_check PASS: {summary}")
+        summary = f"{total_over} segments and vias at or over the limit, {summary}"
+    closing = f"{verdict('FAIL' if ratio >= SHARE else 'PASS', args.workload)}: {summary}"
+    if args.report:
+        try:
+            write_report(args.report, args, layers, results, closing)
+        except OSError as error:
+            fail(f"cannot write {args.report}: {error}", args.workload)
+    print(closing)
+    sys.exit(1 if ratio >= SHARE else 0)
 
 
 if __name__ == "__main__":

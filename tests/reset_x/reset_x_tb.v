@@ -9,15 +9,31 @@ module reset_x_tb;
     reg test_mode;
     reg scan_en;
     reg bist_en;
+    integer flush_cycles;
 
     // CLOCKS AND RESET
-    reg clk_core;
-    reg vid_clk;
-    reg rst_n;
+    // In shift mode clk_core runs at the scan clock's 40 ns.
+    reg  clk_core;
+    reg  vid_clk;
+    reg  rst_n;
+    reg  clocks_on;
+    real core_half;
     initial clk_core = 1'b0;
     initial vid_clk = 1'b0;
-    always #5.0 clk_core = ~clk_core;
+    initial clocks_on = 1'b0;
+    always begin
+        wait (clocks_on);
+        #(core_half) clk_core = ~clk_core;
+    end
     always #7.692 vid_clk = ~vid_clk;
+
+    // SCAN INPUTS
+    // Known bits change on every falling edge while the chains shift.
+    reg [7:0] scan_in;
+    reg       shifting;
+    initial scan_in = 8'd0;
+    initial shifting = 1'b0;
+    always @(negedge clk_core) if (shifting) scan_in <= scan_in + 8'd37;
 
     wire       tx_clk;
     wire       tx_en;
@@ -29,7 +45,7 @@ module reset_x_tb;
 
     zionsville dut (
         .vid_r      (8'd0),
-        .vid_g      (8'd0),
+        .vid_g      (scan_in),
         .vid_b      (8'd0),
         .vid_clk    (vid_clk),
         .vid_hsync  (1'b0),
@@ -56,26 +72,50 @@ module reset_x_tb;
 
     // CHECKS
     // Outputs are sampled on both clock phases, so a forwarded clock that is
-    // unknown in either half counts.
+    // unknown in either half counts. In shift mode tx_d carries chain data,
+    // which is judged only once every chain has been flushed with known bits.
     localparam RESET_CYCLES = 16;
     localparam HELD_CYCLES  = 8;
     localparam RUN_CYCLES   = 400;
+    localparam AFTER_FLUSH  = 64;
 
     integer checking;
+    integer judge_data;
     integer samples;
     integer unknown;
+    integer enabled;
     integer busy;
-    integer first_bad;
+    integer data_unknown;
+    integer flush_unknown;
+    time    flush_last_unknown;
+    reg [5:0] unknown_outputs;    // tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video
+    reg [8*64-1:0] unknown_names;
 
     task sample;
         begin
             samples = samples + 1;
-            if (^{tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video, tx_d} === 1'bx) begin
+            if (^{tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video} === 1'bx) begin
                 unknown = unknown + 1;
+                unknown_outputs = unknown_outputs | {^tx_en === 1'bx, ^tx_clk === 1'bx, ^link_clk === 1'bx,
+                                                     ^bist_done === 1'bx, ^bist_fail === 1'bx, ^stat_video === 1'bx};
                 if (unknown <= 5)
-                    $display("reset_x %0s: unknown at %0t: tx_en=%b tx_clk=%b link_clk=%b bist_done=%b bist_fail=%b stat_video=%b tx_d=%b",
-                             mode_name, $time, tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video, tx_d);
-            end else if (mode_name != "shift" && !tx_en && tx_d !== 8'd0) begin
+                    $display("reset_x %0s: unknown at %0t: tx_en=%b tx_clk=%b link_clk=%b bist_done=%b bist_fail=%b stat_video=%b",
+                             mode_name, $time, tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video);
+            end else if (test_mode && tx_en) begin
+                enabled = enabled + 1;
+                if (enabled <= 5)
+                    $display("reset_x %0s: tx_en high in test mode at %0t", mode_name, $time);
+            end
+            if (^tx_d === 1'bx) begin
+                if (judge_data) begin
+                    data_unknown = data_unknown + 1;
+                    if (data_unknown <= 5)
+                        $display("reset_x %0s: tx_d=%b unknown at %0t", mode_name, tx_d, $time);
+                end else begin
+                    flush_unknown = flush_unknown + 1;
+                    flush_last_unknown = $time;
+                end
+            end else if (!test_mode && tx_en === 1'b0 && tx_d !== 8'd0) begin
                 busy = busy + 1;
                 if (busy <= 5)
                     $display("reset_x %0s: tx_d=%b while tx_en is low at %0t", mode_name, tx_d, $time);
@@ -83,16 +123,25 @@ module reset_x_tb;
         end
     endtask
 
-    always @(posedge clk_core) if (checking) #2.5 sample;
-    always @(negedge clk_core) if (checking) #2.5 sample;
+    always @(posedge clk_core) if (checking) #(core_half / 2.0) sample;
+    always @(negedge clk_core) if (checking) #(core_half / 2.0) sample;
 
     initial begin
         $timeformat(-9, 1, " ns", 10);
         if (!$value$plusargs("mode=%s", mode_name))
             mode_name = "func";
+        core_half = 5.0;
+        flush_cycles = 0;
         case (mode_name)
             "func":  {test_mode, scan_en, bist_en} = 3'b000;
-            "shift": {test_mode, scan_en, bist_en} = 3'b110;
+            "shift": begin
+                {test_mode, scan_en, bist_en} = 3'b110;
+                core_half = 20.0;
+                if (!$value$plusargs("flush_cycles=%d", flush_cycles) || flush_cycles < 1) begin
+                    $display("reset_x FAIL shift: give +flush_cycles=<longest chain>");
+                    $fatal(1);
+                end
+            end
             "bist":  {test_mode, scan_en, bist_en} = 3'b001;
             default: begin
                 $display("reset_x FAIL: unknown mode %0s", mode_name);
@@ -100,27 +149,58 @@ module reset_x_tb;
             end
         endcase
         checking = 0;
+        judge_data = mode_name != "shift";
         samples = 0;
         unknown = 0;
+        enabled = 0;
         busy = 0;
+        data_unknown = 0;
+        flush_unknown = 0;
+        flush_last_unknown = 0;
+        unknown_outputs = 6'd0;
 
         rst_n = 1'b0;
+        clocks_on = 1'b1;
         repeat (RESET_CYCLES - HELD_CYCLES) @(posedge clk_core);
         checking = 1;
         repeat (HELD_CYCLES) @(posedge clk_core);
         #2.0 rst_n = 1'b1;
-        repeat (RUN_CYCLES) @(posedge clk_core);
+        if (mode_name == "shift") begin
+            shifting = 1'b1;
+            repeat (flush_cycles) @(posedge clk_core);
+            judge_data = 1;
+            repeat (AFTER_FLUSH) @(posedge clk_core);
+        end else
+            repeat (RUN_CYCLES) @(posedge clk_core);
         checking = 0;
         #1.0;
 
-        if (samples == 0 || unknown != 0 || busy != 0) begin
-            $display("reset_x FAIL %0s: %0d of %0d samples unknown, %0d with tx_d set while idle",
-                     mode_name, unknown, samples, busy);
+        if (mode_name == "shift") begin
+            if (flush_unknown != 0)
+                $display("reset_x shift: tx_d unknown in %0d samples during the flush, last at %0t", flush_unknown, flush_last_unknown);
+            else
+                $display("reset_x shift: tx_d known throughout the flush");
+        end
+        unknown_names = "";
+        if (unknown_outputs[5]) unknown_names = {unknown_names, " tx_en"};
+        if (unknown_outputs[4]) unknown_names = {unknown_names, " tx_clk"};
+        if (unknown_outputs[3]) unknown_names = {unknown_names, " link_clk"};
+        if (unknown_outputs[2]) unknown_names = {unknown_names, " bist_done"};
+        if (unknown_outputs[1]) unknown_names = {unknown_names, " bist_fail"};
+        if (unknown_outputs[0]) unknown_names = {unknown_names, " stat_video"};
+        if (unknown != 0)
+            $display("reset_x %0s: outputs unknown at some sample:%0s", mode_name, unknown_names);
+
+        if (samples == 0 || unknown != 0 || enabled != 0 || busy != 0 || data_unknown != 0) begin
+            $display("reset_x FAIL %0s: %0d of %0d samples with a control output unknown, %0d with tx_en high in test mode, %0d with tx_d unknown when judged, %0d with tx_d set while idle",
+                     mode_name, unknown, samples, enabled, data_unknown, busy);
             $fatal(1);
+        end else if (mode_name == "shift") begin
+            $display("reset_x PASS shift: %0d samples over %0d cycles from reset, control outputs never unknown, tx_en low, tx_d known for %0d cycles after a flush of %0d",
+                     samples, HELD_CYCLES + flush_cycles + AFTER_FLUSH, AFTER_FLUSH, flush_cycles);
         end else
-            $display("reset_x PASS %0s: %0d samples over %0d cycles from reset, none unknown%0s",
-                     mode_name, samples, HELD_CYCLES + RUN_CYCLES,
-                     mode_name == "shift" ? "" : ", tx_d 0 while idle");
+            $display("reset_x PASS %0s: %0d samples over %0d cycles from reset, none unknown, tx_d 0 while idle",
+                     mode_name, samples, HELD_CYCLES + RUN_CYCLES);
         $finish;
     end
 
