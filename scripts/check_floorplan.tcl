@@ -43,16 +43,10 @@ foreach inst [$block getInsts] {
 }
 
 # UTILISATION
-# The outline is sized for 53% of cells and macros over the core, with the
-# 12 SRAMs and the larger of 0.85 mm2 and the synthesized cell area grown by
-# 55% for scan, tree and repair. Placement must not already exceed it.
-set metrics [open $build_dir/floorplan/metrics.txt]
-set synth_cells [lindex [regexp -inline -line {^synth_cell_area_um2 (\S+)} [read $metrics]] 1]
-close $metrics
-set planned_cells [expr {max(850000.0, 1.55 * $synth_cells)}]
-set planned_macros [expr {11 * 784.48 * 336.46 + 416.64 * 118.78}]
+# The core is the 2,782.08 um square fixed at RTL freeze. A database without
+# signal wires must not already exceed 53.5% of cells and macros over the
+# core. A routed one must read 53% within 0.5 points, fill and decap aside.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set planned [expr {100.0 * ($planned_macros + $planned_cells) / $core_area}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -60,19 +54,27 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master getType] eq "BLOCK"} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] eq "CORE"} {
+    } elseif {[$master getType] eq "CORE" && ![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set placed [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# The side is the nearest multiple of 30.24 um, where rows and sites meet.
-set side [expr {30.24 * round(sqrt(($planned_macros + $planned_cells) / 0.53) / 30.24)}]
-set faults {}
-if {abs([um [$core dx]] - $side) > 0.01} {
-    lappend faults [format "the core is %.2f um, where 53%% of the planned area gives %.2f um" [um [$core dx]] $side]
+set used [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
 }
-if {$placed > 53.0} {
-    lappend faults [format "placed cells and macros already fill %.2f%%" $placed]
+set faults {}
+if {abs([um [$core dx]] - 2782.08) > 0.01} {
+    lappend faults [format "the core is %.2f um, where the outline is 2782.08 um" [um [$core dx]]]
+}
+if {$routed && abs($used - 53.0) > 0.5} {
+    lappend faults [format "routed cells and macros fill %.2f%%, outside 53%% +/- 0.5" $used]
+}
+if {!$routed && $used > 53.5} {
+    lappend faults [format "placed cells and macros already fill %.2f%%" $used]
 }
 if {abs([$core dx] - [$core dy]) > 0} {
     lappend faults "the core is not square"
@@ -84,7 +86,7 @@ foreach side {xMin yMin} far {xMax yMax} {
         lappend faults [format "core to die margins %.2f and %.2f um" $low $high]
     }
 }
-result utilisation $faults [format "core %.2f um square, planned %.2f%%, placed %.2f%%" [um [$core dx]] $planned $placed]
+result utilisation $faults [format "core %.2f um square, cells %.0f um2, macros %.0f um2, %s %.2f%%" [um [$core dx]] $cell_area $macro_area [expr {$routed ? "routed" : "placed"}] $used]
 
 # KEEP-OUTS
 # No standard cell within 10 um of a macro, and no macro in the south-east

@@ -123,3 +123,9 @@ max = 16541
 [[goal]]
 figure = "macro_area_um2"
 min = 2952800
+
+# Outline at RTL freeze: square core of 2,782.08 um at 53% utilization of the
+# first full pass's final database, die 3,460 um square.
+[[goal]]
+figure = "die_area_um2"
+max = 11971600

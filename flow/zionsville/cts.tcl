@@ -147,6 +147,94 @@ clock_tree_synthesis \
     -repair_clock_nets
 log_step clock_tree_synthesis
 
+# LOAD GROUPS
+# Loads are halved across the wider side of their box, at the median, until
+# each group holds at most the given count and spans at most the given
+# length (um, half perimeter).
+proc load_groups {loads count span} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    set placed {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend placed [list $iterm $x $y]
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $count && $width + $height <= $span * $dbu} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+        [load_groups [lrange $sorted $half end] $count $span]]
+}
+
+# A buffer at the centre of a group of loads, which move to its output.
+proc group_buffer {name master net loads} {
+    set block [ord::get_db_block]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $loads]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    return $inst
+}
+
+# FANOUT
+# Buffers stand only every 500 um, so where the branches below a level are
+# shorter the builder leaves their branch points unbuffered. In the second
+# pass each of the 16 fourth-level clk_core buffers and the clk_video root
+# then drove 16 buffers of the level below, against the fanout limit of 8
+# (signoff-06). Such a net is split by location behind one more buffer of
+# its driver's size for each group of at most 8, which adds one level to
+# every path through it alike.
+set crowded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver ne "" && [llength $loads] > 8 && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        lappend crowded [list $net [[$driver getMaster] getName] $loads]
+    }
+}
+set split_buffers 0
+foreach entry $crowded {
+    lassign $entry net master loads
+    foreach group [load_groups $loads 8 1e9] {
+        group_buffer clock_split_$split_buffers $master $net $group
+        incr split_buffers
+    }
+}
+puts "clock tree: [llength $crowded] nets over 8 loads split by $split_buffers buffers"
+
 # DIVIDED CLOCK TO ITS PAD
 # The forwarded link clock reaches its east pad through buffers 350 um apart,
 # because the clock net is left out of electrical repair.
@@ -324,7 +412,12 @@ report_clock_latency
 # The builder hangs some register clusters straight on its last branch
 # buffers and others on a leaf buffer below them, about 0.8 ns apart at
 # slow. A leaf net that arrives over 0.45 ns ahead of the latest sink gets a
-# buffer ahead of its register loads, in up to three rounds.
+# buffer ahead of its register loads, in up to three rounds. Such a net can
+# hold registers far apart: one buf_4 at their centre drove three sinks
+# over 600 um and gave 339.67 ps of clock transition at typ against 150
+# (signoff-06, u_tile_coder.front_signature[29]). Each group within 250 um
+# gets a buffer of its own. Groups of 100 um took 955 more buffers than
+# the second pass (13,900 um2, run grt-02).
 proc leaf_arrivals {} {
     set arrivals [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins] {
@@ -362,24 +455,16 @@ for {set round 0} {$round < 3} {incr round} {
     }
     foreach name $early {
         set net [$block findNet $name]
-        set sum_x 0
-        set sum_y 0
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal] && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-                lassign [[$iterm getInst] getLocation] x y
-                incr sum_x $x
-                incr sum_y $y
                 lappend loads $iterm
             }
         }
-        set count [llength $loads]
-        set output [clock_buffer_at clock_balance_$balanced sg13g2_buf_4 $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $output
+        foreach group [load_groups $loads 8 250] {
+            group_buffer clock_balance_$balanced sg13g2_buf_4 $net $group
+            incr balanced
         }
-        incr balanced
     }
     estimate_parasitics -placement
 }
@@ -466,13 +551,26 @@ detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup first, then hold with a small margin. The SRAMs' write data and masks
-# need up to 1.05 ns of hold at slow.
-# Setup reads worse at global route than after the tree, and repair there
-# is slow: the tree stage leaves 0.2 ns of margin.
+# Setup first, then hold. The SRAMs' write data and masks need up to 1.05 ns
+# of hold at slow. Setup reads worse at global route than after the tree,
+# and repair there is slow: the tree stage leaves 0.2 ns of margin.
+# In the second pass this stage's repair left chains of buf_1 on nets of
+# over 1,200 um (fanout28928 to fanout28917, up to 3.14 ns of transition at
+# slow once routed, signoff-06), and the post-route repair took a
+# dlygate4sd3_1 as a buffer for a 1,000 um net (fanout30510, 356 fF). New
+# buffers are therefore at least sg13g2_buf_4 and never delay cells, and
+# nets are repaired to 1 ns with 15% spare, as at placement and after routing.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 15 -cap_margin 15
+log_step repair_design
 repair_timing -setup -setup_margin 0.2 -skip_last_gasp
 log_step repair_setup
-repair_timing -hold -hold_margin 0.05
+
+# A hold margin of 0.05 ns here left -0.054 ns after extraction (shift
+# mode, signoff-06), so hold repair keeps 0.1 ns.
+unset_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin 0.1
 log_step repair_hold
 detailed_placement
 optimize_mirroring

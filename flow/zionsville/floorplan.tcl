@@ -18,28 +18,11 @@ remove_buffers
 $link_clock_buffer setDoNotTouch 0
 
 # OUTLINE
-# The core is square at 53% of standard cells and macros over the core, as
-# counted on the final database. Macros are counted from the memory plan, so
-# the outline does not move as units land. Cells are the larger of the
-# planned 0.85 mm2 and the synthesized area grown by scan, the tree, and the
-# hold, delay and post-route repair cells. The final database of post-02
-# held 1,127,820 um2 of cells, 1.43 times the 787,716 um2 that synthesis
-# gives now, and filled 53.85% with a growth of 1.30; in this pass the tree
-# stage alone reached 1.45 times. Taken as 1.55, the next step of the core.
-set utilisation 0.53
-set cell_growth 1.55
-set cell_area_plan 850000.0
-set memory_plan {
-    RM_IHPSG13_1P_1024x64_c2_bm_bist 11
-    RM_IHPSG13_1P_256x32_c2_bm_bist  1
-}
-
-set db [ord::get_db]
-set macro_area 0.0
-foreach {master count} $memory_plan {
-    set m [$db findMaster $master]
-    set macro_area [expr {$macro_area + $count * [$m getWidth] * [$m getHeight] / double($dbu * $dbu)}]
-}
+# The outline was fixed at RTL freeze from the first full pass's final
+# database: 1,146,207 um2 of cells and 2,952,896 um2 of macros at 53% need a
+# core of 2,781.0 um, which is 2,782.08 um on the 30.24 um grid where rows
+# (3.78 um) and sites (0.48 um) meet. The synthesized area is only reported.
+set core_side 2782.08
 set synth_cell_area 0.0
 foreach inst [$block getInsts] {
     set m [$inst getMaster]
@@ -47,11 +30,6 @@ foreach inst [$block getInsts] {
         set synth_cell_area [expr {$synth_cell_area + [$m getWidth] * [$m getHeight] / double($dbu * $dbu)}]
     }
 }
-set cell_area [expr {max($cell_area_plan, $cell_growth * $synth_cell_area)}]
-
-# Rows are 3.78 um and sites 0.48 um, so a square core is a multiple of 30.24 um.
-set core_grid 30.24
-set core_side [expr {$core_grid * round(sqrt(($macro_area + $cell_area) / $utilisation) / $core_grid)}]
 
 # Seal ring offset 70, bond pad 70, pad 180 and core ring 17 um on each side.
 # The core origin sits on the row and site grid, and the die on whole microns
@@ -61,8 +39,7 @@ set core_x [expr {0.48 * ceil($core_margin / 0.48)}]
 set core_y [expr {3.78 * ceil($core_margin / 3.78)}]
 set die_side [expr {ceil(max($core_x, $core_y) + $core_side + $core_margin)}]
 
-puts [format "outline: macros %.0f um2, cells %.0f um2 (synthesized %.0f), core %.2f um, die %.0f um" \
-    $macro_area $cell_area $synth_cell_area $core_side $die_side]
+puts [format "outline: synthesized cells %.0f um2, core %.2f um, die %.0f um" $synth_cell_area $core_side $die_side]
 
 initialize_floorplan \
     -die_area [list 0 0 $die_side $die_side] \
@@ -132,7 +109,11 @@ proc place_pad_group {row centre names} {
 set west_strip 150.0
 set east_strip 100.0
 set channel 150.0
-set east_gap 40.0
+# The gap between the east column's second and third pairs carries the
+# link, configuration and tree nets between the east strip and the centre.
+# At 40 um it left 121 overflows at global route on the 2,782.08 um core
+# (run grt-02), all within 100 um of it, so it is 90 um.
+set east_gaps {40.0 90.0 0.0}
 set wide_width 784.48
 set wide_height 336.46
 set pair_height [expr {2 * $wide_height + $channel}]
@@ -151,7 +132,7 @@ foreach colour {red green blue} {
     set top [expr {$top - $pair_height - $west_gap}]
 }
 set top $core_top
-foreach {upper lower} {sig_0 sig_1 sig_2 rtx_0 rtx_1 aux_fifo} {
+foreach {upper lower} {sig_0 sig_1 sig_2 rtx_0 rtx_1 aux_fifo} east_gap $east_gaps {
     set height [expr {$lower eq "aux_fifo" ? $aux_height : $wide_height}]
     lappend macro_plan [list $upper east [expr {$top - $wide_height}] R0 $wide_height]
     lappend macro_plan [list $lower east [expr {$top - $wide_height - $channel - $height}] MX $height]
@@ -292,6 +273,6 @@ check_macros {R0 MX}
 
 write_metrics floorplan [concat \
     [list die_um $die_side core_um $core_side core_x_um $core_x core_y_um $core_y] \
-    [list planned_macro_area_um2 [format %.0f $macro_area] synth_cell_area_um2 [format %.0f $synth_cell_area]] \
+    [list synth_cell_area_um2 [format %.0f $synth_cell_area]] \
     [core_utilisation]]
 save_stage floorplan

@@ -14,6 +14,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 pin_access
+file delete -force $dir/congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 log_step global_route
 
@@ -48,10 +49,11 @@ check_supplies
 log_step fill
 
 # OVERFLOW
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. The
+# router writes its congestion report only when overflow is left.
 set overflow 0
-if {[file exists $dir/congestion_repair.rpt]} {
-    set report [open $dir/congestion_repair.rpt]
+if {[file exists $dir/congestion.rpt]} {
+    set report [open $dir/congestion.rpt]
     while {[gets $report line] >= 0} {
         if {[regexp {^violation type: (Horizontal|Vertical) congestion} $line]} {
             incr overflow

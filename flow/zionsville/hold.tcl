@@ -15,9 +15,12 @@ estimate_parasitics -placement
 # Shift mode brings the reset bound through the test bypass and the scan
 # paths between clock domains, which the test muxes clock from one pad, and
 # BIST mode the test data into the SRAMs.
+# Buffers and margins as in the tree stage.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_timing -setup -skip_last_gasp
 log_step repair_setup
-repair_timing -hold -hold_margin 0.05
+unset_dont_use {sg13g2_dlygate*}
+repair_timing -hold -hold_margin 0.1
 log_step repair_hold
 detailed_placement
 check_placement -verbose

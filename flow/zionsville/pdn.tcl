@@ -38,6 +38,78 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# RING JOINS
+# The first pass ends most TopMetal2 stripes short of the ring's west and
+# east sides (30 of 33 VDD stripes between x 364.44 and 3,070.44 um on the
+# second pass's core), so the west and east pads fed the core through the
+# Metal1 followpins: 60 of the 68 mA of VDD crossed the core edge on
+# Metal1, and one followpin carried 49.9% of its limit at 1.25 times the
+# peak current (signoff-06 currents). Each stripe end is drawn on across its
+# net's ring side, unless it would come within TopMetal2 spacing of the
+# other net's metal, and the second pass below puts the vias in.
+set topmetal2 [[[ord::get_db] getTech] findLayer TopMetal2]
+set topmetal2_spacing [$topmetal2 getSpacing]
+set ring_joins 0
+set ring_joins_skipped 0
+foreach {name other} {VDD VSS VSS VDD} {
+    set sides {}
+    set stripe_boxes {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set layer [[$box getTechLayer] getName]
+            if {$layer eq "TopMetal1" && [$box getWireShapeType] eq "RING" && [$box getDY] > [$box getDX]} {
+                lappend sides [list [$box xMin] [$box xMax]]
+            } elseif {$layer eq "TopMetal2" && [$box getWireShapeType] eq "STRIPE" && [$box getDX] > [$box getDY]} {
+                lappend stripe_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set obstacles {}
+    foreach swire [[$block findNet $other] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set sides [lsort -integer -index 0 $sides]
+    lassign [lindex $sides 0] west_x0 west_x1
+    lassign [lindex $sides end] east_x0 east_x1
+    set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
+    foreach stripe $stripe_boxes {
+        lassign $stripe x0 y0 x1 y1
+        set ends {}
+        if {$x0 > $west_x1} {
+            lappend ends [list $west_x0 $x0]
+        }
+        if {$x1 < $east_x0} {
+            lappend ends [list $x1 $east_x1]
+        }
+        foreach end $ends {
+            lassign $end ex0 ex1
+            set clear 1
+            foreach obstacle $obstacles {
+                lassign $obstacle ox0 oy0 ox1 oy1
+                if {$ox0 < $ex1 + $topmetal2_spacing && $ox1 > $ex0 - $topmetal2_spacing &&
+                    $oy0 < $y1 + $topmetal2_spacing && $oy1 > $y0 - $topmetal2_spacing} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $wire $topmetal2 $ex0 $y0 $ex1 $y1 STRIPE
+                incr ring_joins
+            } else {
+                incr ring_joins_skipped
+            }
+        }
+    }
+}
+puts "pdn: $ring_joins TopMetal2 stripe ends joined to the ring, $ring_joins_skipped left out beside the other net"
+
 # METAL5 OVER THE LOGIC
 # pdngen takes Metal5 in the core grid for the layer that feeds the
 # followpins, finds them unconnected and stops in its channel repair. These
@@ -124,6 +196,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name logic_metal5 -existing
 add_pdn_connect -grid logic_metal5 -layers {Metal5 TopMetal1}
+add_pdn_connect -grid logic_metal5 -layers {TopMetal1 TopMetal2}
 pdngen
 
 # CHECKS

@@ -87,8 +87,9 @@ foreach port $video_ports {
 
 # The scan clock reaches the first scan cells about 3 ns after its pad: about
 # 2.2 ns on each scan input, on the net to its first scan cell alone. One
-# dlygate4sd3_1 gives 0.55 ns at slow.
-set scan_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# dlygate4sd3_1 gives 0.55 ns at slow. Four left -0.054 ns at vid_g[7] after
+# routing (signoff-06), so there are five.
+set scan_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [$scan_first($chain) findITerm SCD]
     insert_delay [$first getNet] [list $first] $scan_delay delay_scan_in_$chain
@@ -115,12 +116,17 @@ estimate_parasitics -placement
 # routing (records post-01 and signoff-04: the tile coder's slot_group into
 # the predictor). Repair aims at 1 ns here, as the post-route stage does;
 # the nets between bond pads and pad cells stay as they are.
+# Delay cells are never taken as buffers, and 15% stays spare as after
+# routing. The one-drive buffers stay allowed here: none of the nets that
+# broke a limit in signoff-06 came from this repair, and raising its 6,316
+# buf_1 to buf_4 would add about 46,000 um2, most of the outline's margin.
 if {!$lean} {
     set_max_transition 1.0 [current_design]
     foreach bterm [$block getBTerms] {
         [$bterm getNet] setDoNotTouch 1
     }
-    repair_design
+    set_dont_use {sg13g2_dlygate*}
+    repair_design -slew_margin 15 -cap_margin 15
     foreach bterm [$block getBTerms] {
         [$bterm getNet] setDoNotTouch 0
     }

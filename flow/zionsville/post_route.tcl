@@ -39,16 +39,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# SRAM INPUT PINS
-# An SRAM input allows 0.6 ns of transition at slow. Where a long net reached
-# one with up to 3 ns, repair split it next to its driver and left the long
-# wire on a one-drive buffer. Such a pin gets its own buffer beside it, and a
-# small buffer driving the net is upsized.
-with_output_to_variable slews {
-    report_check_types -max_slew -violators -format end
+# SRAM PINS
+# An SRAM input allows 0.595 ns of transition at slow and 0.476 ns at typ.
+# Where a long net reached one, repair split it next to its driver and left
+# the long wire on a one-drive buffer, and rerouting moved such pins by up
+# to 0.12 ns: signoff-06 found 22 SRAM inputs at up to 0.710 ns at slow and
+# rtx_0 A_DIN[24] at 0.531 ns at typ. Every SRAM input over 0.45 ns at slow
+# gets its own buffer beside it, and a small buffer driving the net is
+# upsized. An SRAM output allows 64 fF, and two long read nets came to 70 fF
+# (rtx_1 A_DOUT[60], aux_fifo A_DOUT[21]), so an output over 50 fF drives
+# its net through a buffer beside it.
+set sram_list {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend sram_list [get_cells [$inst getName]]
+    }
 }
+set sram_pins {}
+foreach pin [get_pins -of_objects $sram_list -filter "direction == input"] {
+    if {[get_property $pin slew_max] > 0.45} {
+        lappend sram_pins [get_full_name $pin]
+    }
+}
+set_max_capacitance 0.05 [get_pins -of_objects $sram_list -filter "direction == output"]
+with_output_to_variable loads {
+    report_check_types -max_capacitance -violators -format end
+}
+set sram_pins [lsort -unique [concat $sram_pins [regexp -all -inline -line {^\S+/A_DOUT\S+(?=\s)} $loads]]]
 set sram_buffers 0
-set sram_pins [lsort -unique [regexp -all -inline -line {^\S+/A_\S+(?=\s)} $slews]]
 foreach pin $sram_pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
@@ -62,23 +80,29 @@ foreach pin $sram_pins {
     } elseif {$y <= [$macro yMin]} {
         set y [expr {[$macro yMin] - 6 * $dbu}]
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_input_$sram_buffers]
-    set output [odb::dbNet_create $block sram_input_${sram_buffers}_net]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_pin_$sram_buffers]
+    set output [odb::dbNet_create $block sram_pin_${sram_buffers}_net]
     $iterm disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $iterm connect $output
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[[$driver getInst] getMaster] getName]]} {
-            [$driver getInst] swapMaster [$db findMaster sg13g2_buf_8]
+    if {[$iterm isOutputSignal]} {
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm X] connect $net
+        $iterm connect $output
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $iterm connect $output
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [regexp {^sg13g2_buf_[124]$} [[[$driver getInst] getMaster] getName]]} {
+                [$driver getInst] swapMaster [$db findMaster sg13g2_buf_8]
+            }
         }
     }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
     incr sram_buffers
 }
 global_connect
-puts "post_route: $sram_buffers SRAM inputs buffered"
+puts "post_route: $sram_buffers SRAM pins buffered"
 
 # INPUT AND OUTPUT HOLD
 # signoff-05 found shift-mode hold misses at slow from the video inputs (up
@@ -160,8 +184,9 @@ foreach bterm [$block getBTerms] {
 # The nets that repair makes are judged before they are routed: in
 # signoff-05 its one-drive wire buffers drove up to 367 fF once routed
 # (wire30483, 1.76 ns of transition on the worst setup path), so new
-# buffers are at least sg13g2_buf_4.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# buffers are at least sg13g2_buf_4, and never delay cells (fanout30510, a
+# dlygate4sd3_1 on a 1,000 um net, 356 fF in signoff-06).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 foreach bterm [$block getBTerms] {
