@@ -411,8 +411,13 @@ report_clock_latency
 # BALANCE
 # The builder hangs some register clusters straight on its last branch
 # buffers and others on a leaf buffer below them, about 0.8 ns apart at
-# slow. A leaf net that arrives over 0.45 ns ahead of the latest sink gets a
-# buffer ahead of its register loads, in up to three rounds. Such a net can
+# slow. A leaf net that arrives over 0.45 ns ahead of the reference gets a
+# buffer ahead of its register loads, in up to three rounds. The reference
+# is the 98th percentile of the leaf nets' arrivals, not the latest: on the
+# new RTL's tree 95% of the 1,344 leaf nets arrived within 3.15 to 3.51 ns
+# and the latest at 4.03 ns, so against the latest 1,312 nets counted as
+# early and the rounds added 3,786 buffers without moving it (run post-05,
+# first try). Such a net can
 # hold registers far apart: one buf_4 at their centre drove three sinks
 # over 600 um and gave 339.67 ps of clock transition at typ against 150
 # (signoff-06, u_tile_coder.front_signature[29]). Each group within 250 um
@@ -435,7 +440,8 @@ proc leaf_arrivals {} {
 set balanced 0
 for {set round 0} {$round < 3} {incr round} {
     set arrivals [leaf_arrivals]
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set sorted [lsort -real [dict values $arrivals]]
+    set latest [lindex $sorted [expr {int(0.98 * [llength $sorted])}]]
     set early {}
     dict for {name arrival} $arrivals {
         set net [$block findNet $name]
@@ -449,7 +455,8 @@ for {set round 0} {$round < 3} {incr round} {
             lappend early $name
         }
     }
-    puts [format "clock balance round %d: latest %.3f ns, %d leaf nets early" $round $latest [llength $early]]
+    puts [format "clock balance round %d: reference %.3f ns, latest %.3f ns, %d leaf nets early" \
+        $round $latest [lindex $sorted end] [llength $early]]
     if {![llength $early]} {
         break
     }
