@@ -43,14 +43,18 @@ post-02   0035333   12 macros, 51,925  post-route  -0.53     -7.49     met      
 grt-01    561047f   12 macros, 52,003  grt         --        --        --         903       --   51.6%
 post-03   52f50a1   12 macros, 52,003  post-route  -1.01     -21.86    -0.46      0         0    51.8%
 post-04   be9c60e   12 macros, 52,003  post-route  +0.07     0         -0.05      --        0    51.8%
+grt-02    a4ee762+  12 macros, 52,003  grt         -0.97     --        --         121       --   53.2%
+grt-03    f794574   12 macros, 52,003  grt         -0.69     --        --         0         --   53.0%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
 removal from place-02 on. pdn-01 ran on a trial netlist with all twelve
 SRAMs behind stub units, before the memory units had landed. The outline
 was a die of 3,369 um and a core of 2,691.36 um square up to place-05, and
-a die of 3,430 um and a core of 2,751.84 um from place-06 to post-02, and a
-die of 3,490 um and a core of 2,812.32 um from grt-01 on.
+a die of 3,430 um and a core of 2,751.84 um from place-06 to post-02, a
+die of 3,490 um and a core of 2,812.32 um from grt-01 to post-04, and the
+outline fixed at RTL freeze, a die of 3,460 um and a core of 2,782.08 um,
+from grt-02 on.
 
 - pdn-01: ``pdngen`` stopped in its channel repair with Metal5 in the core
   grid; the grid is built in two passes (record pdn-01).
@@ -102,6 +106,11 @@ die of 3,490 um and a core of 2,812.32 um from grt-01 on.
   on each transmit pad; signoff-06 is the full sign-off run on it: setup
   met, one shift hold endpoint, transition, fanout and clock transition
   open (records post-04 and signoff-06).
+- grt-02: the closure flow on the outline fixed at RTL freeze, with the
+  second pass's RTL; 121 overflows at the 40 um gap between the east
+  column's second and third pairs (record grt-02).
+- grt-03: that gap at 90 um and the TopMetal2 stripes joined to the ring;
+  no overflow, and no clock net over 8 loads (record grt-03).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
