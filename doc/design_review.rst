@@ -4,8 +4,13 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault below was shown with a failing
 case, and the specification carries every fix. The last column names the
-test or run that covers the case; its state is kept in the README's table and
-in ``tb/pending`` and ``signoff/pending``.
+tests and runs that cover each case and pass. A part that is still open is
+named as open together with the list that holds it. Sign-off and own checks
+are listed in ``signoff/pending``, and bench runs that fail in
+``tb/pending``. The bench passed 12 of 12 runs in signoff-06, which came
+before the strip bank change, and the closure run's bench check judges the
+current RTL. Rows judged on the routed die name the check that judges them,
+and the closure run's record will give their figures.
 
 First review
 ------------
@@ -14,31 +19,56 @@ First review
 #   failing case                                            severity  fix                                                 covered by
 ==  ======================================================  ========  ==================================================  ==================================================
 1   The stage table followed the first lane pair of a       high      Bank mux ahead of the word register; the table      Assertion in ``tile_coder`` (choice at most 8
-    word. The last pair of the last read reached the                  follows the last pair: prediction r+2 to r+5,       cycles after the last pass 1 read), unit bench at
-    choice 11 cycles after the read at two lanes (9 at                lengths r+6, accumulation r+7, choice r+8.          both lane counts, placed timing of the choice.
-    four), against the eight allowed.
+    word. The last pair of the last read reached the                  follows the last pair: prediction r+2 to r+5,       cycles after the last pass 1 read), run by the
+    choice 11 cycles after the read at two lanes (9 at                lengths r+6, accumulation r+7, choice r+8.          ``tile_coder`` unit bench at both lane counts. The
+    four), against the eight allowed.                                                                                     choice's timing is judged by the ``signoff`` slack
+                                                                                                                          check, which met setup at every corner in
+                                                                                                                          signoff-06. The closure run's record will give the
+                                                                                                                          figure.
 2   Bytes were charged on leaving ``tx_d`` but tiles were   high      Each packet is charged once, when admitted. The     Bench run ``rate``: wire bytes over sliding
     admitted at their choice, so about 13.6 KB was                    level is signed, and video waits while it is        windows against rate x window + depth + floor.
     admitted against a 4.7 KB allowance.                              negative.
 3   The MAC adds 24 bytes a frame and pads to 60, so the    medium    Charge ``max(length, 60) + FRAME_OVERHEAD``,        Bench run ``rate`` counts the framing.
     peak load needed 1.27 times the configured rate.                  overhead resets to 24.
-4   A held link soft reset could never be cleared, since    high      Self-clearing 16-cycle pulses; the acknowledgement  Bench runs ``reset_video`` and ``reset_link``, each
-    configuration arrives through the link domain.                    is queued first; the first frame taken is one       with an access in the first cycle after release.
-                                                                      whose ``rx_dv`` rises after release.
-5   A Rice parameter adapted once a cycle made the stream   medium    Parameter per word from the same colour's word      Receiver model bit-exact under emitter stalls;
-    depend on the lane count and on stalls.                           ``w - 2``, advancing only on valid data.            unit bench compares ``LANES`` 2 and 4.
-6   Two NACKs in one frame, the second for the oldest       medium    Replay or "lost" decided at replay start; a         Murphi message model with two NACKs in one frame;
-    packet: its slot was overwritten during the first                 descriptor is invalidated when the write pointer    bench run ``replay`` against heavy video.
-    replay and then sent under the old descriptor.                    passes its start.
-7   Output hold on ``tx_d`` was -0.45 ns at both corners,   medium    About 0.6 ns of delay after each data register;     ``signoff`` timing, output hold in ``func`` at
-    and ten sinks exceeded the clock fanout of 8.                     two sibling leaves of one buffer.                   slow and fast.
-8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads,       ``signoff`` timing and electrical in ``func`` and
-    clock within 3.41 ns of the pad; 5 pF exceeds every               1.0 ns budget as static flags; outside pins listed  ``bist``.
-    output pad's Liberty limit.                                       under ``[[timing.macro_pin]]``.
-9   A 3.3 mm die leaves less than the 2.68 mm core inside   medium    Die derived as the core plus 2 x 337 um.            Floorplan script's outline and pad-fit checks.
-    the pads.
-10  Video input hold failed by about 0.7 ns at slow, and    medium    About 0.8 ns of delay on each video input, and      ``signoff`` timing, input hold in ``func`` and
-    scan input hold by about 2.0 ns in shift mode.                    2.2 ns on each scan input's net to its first cell.  ``shift`` at slow and fast.
+4   A held link soft reset could never be cleared, since    high      Self-clearing 16-cycle pulses; the acknowledgement  Bench runs ``reset_video`` and ``reset_link``: the
+    configuration arrives through the link domain.                    is queued first; the first frame taken is one       write is acknowledged, and frame starts or
+                                                                      whose ``rx_dv`` rises after release.                requests swept across the release are taken from
+                                                                                                                          the first one after it. The ``config_regs`` unit
+                                                                                                                          bench checks that each pulse follows its
+                                                                                                                          acknowledgement and lasts 16 cycles.
+5   A Rice parameter adapted once a cycle made the stream   medium    Parameter per word from the same colour's word      Bench run ``stalls``, whose receiver model checks
+    depend on the lane count and on stalls.                           ``w - 2``, advancing only on valid data.            every tile bit for bit under emitter stalls. The
+                                                                                                                          ``tile_coder`` unit bench gives the same tiles
+                                                                                                                          byte for byte at ``LANES`` 2 and 4 under stalls.
+6   Two NACKs in one frame, the second for the oldest       medium    Replay or "lost" decided at replay start; a         Murphi message model (``make model``), whose
+    packet: its slot was overwritten during the first                 descriptor is invalidated when the write pointer    covers include two NACKs in one frame with the
+    replay and then sent under the old descriptor.                    passes its start.                                   second for the oldest packet. Bench run ``replay``
+                                                                                                                          under video, and the ``packetizer`` unit bench's
+                                                                                                                          heavy and wrap runs.
+7   Output hold on ``tx_d`` was -0.45 ns at both corners,   medium    About 0.6 ns of delay after each data register;     Output hold is judged by the ``signoff`` slack
+    and ten sinks exceeded the clock fanout of 8.                     two sibling leaves of one buffer.                   check in ``func`` at slow and fast, met in
+                                                                                                                          signoff-06 (+0.006 ns at fast). Clock fanout is
+                                                                                                                          judged by its electrical check, open in
+                                                                                                                          ``signoff/pending`` (``zionsville:electrical``)
+                                                                                                                          for sixteen other clock buffers. The closure run's
+                                                                                                                          record will give both figures.
+8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads,       The ``signoff`` slack check in ``func`` and
+    clock within 3.41 ns of the pad; 5 pF exceeds every               1.0 ns budget as static flags; outside pins listed  ``bist``, which met setup at every corner in
+    output pad's Liberty limit.                                       under ``[[timing.macro_pin]]``.                     signoff-06, and its electrical check, open in
+                                                                                                                          ``signoff/pending`` (``zionsville:electrical``).
+                                                                                                                          The closure run's record will give the figures.
+9   A 3.3 mm die leaves less than the 2.68 mm core inside   medium    Die derived as the core plus 2 x 337 um.            Floorplan check (``make flow-check``), whose
+    the pads.                                                                                                             utilisation part checks the core outline and its
+                                                                                                                          margins to the die and whose pads part checks the
+                                                                                                                          pads by side. Each part fails on its own fault
+                                                                                                                          case (``make flow-check-faults``). The closure
+                                                                                                                          run's record will give its result on the current
+                                                                                                                          outline.
+10  Video input hold failed by about 0.7 ns at slow, and    medium    About 0.8 ns of delay on each video input, and      The ``signoff`` slack check. Video input hold in
+    scan input hold by about 2.0 ns in shift mode.                    2.2 ns on each scan input's net to its first cell.  ``func`` was met in signoff-06. Scan input hold in
+                                                                                                                          ``shift`` at slow is open in ``signoff/pending``
+                                                                                                                          (``zionsville:slack``, -0.054 ns at ``vid_g[7]``).
+                                                                                                                          The closure run's record will give both figures.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Cases worked that held: a strip overrun (the writer's next strip reaches the
@@ -70,13 +100,19 @@ settled in the specification and the reference model.
     update of the same tile would overwrite the newer                 number and ignores older updates.                   ``replay``.
     picture at a receiver that draws on arrival.
 14  The change table's late write could undo a sweep that   medium    A skipped tile writes nothing back.                 Murphi pipeline model with the sweep and the
-    marked the tile unsent during its pass 1.                                                                             delayed write.
+    marked the tile unsent during its pass 1.                                                                             delayed write (``make model``, seeded bugs 1 and
+                                                                                                                          2). Bench run ``refresh``, whose lost answers put
+                                                                                                                          a sweep into pass 1 of unchanged tiles.
 15  Admission "whatever the level" contradicted the floor:  medium    Auxiliary, replay and "lost" packets only at a      Model bucket test (four NACKs at level 0);
     clamped charges lost bytes, unclamped ones could wrap.            level of zero or more; one acknowledgement may      ``rate_control`` unit bench; bench run ``rate``.
                                                                       pass below zero; no charge is clamped.
-16  March C- on all twelve macros at once draws about 13    medium    BIST runs two macros at a time (seven groups).      BIST bench run. Static IR with the BIST run's
-    times the workload's SRAM accesses, while IR is                                                                       activity is still to be run and is listed in
-    checked only at the workload.                                                                                         ``signoff/pending``.
+16  March C- on all twelve macros at once draws about 13    medium    BIST runs two macros at a time (seven groups).      ``mbist`` unit bench (every operation in its
+    times the workload's SRAM accesses, while IR is                                                                       group) and bench run ``bist``. Static IR with the
+    checked only at the workload.                                                                                         BIST run's activity is judged by the ``signoff``
+                                                                                                                          ir check on ``signoff/zionsville_bist.toml`` and
+                                                                                                                          by the own IR check at 1.25 times. It passed in
+                                                                                                                          signoff-01 (VDD 0.63%, VSS 0.57%), and the closure
+                                                                                                                          run's record will give the figure.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Own review
@@ -110,9 +146,9 @@ Faults found after the reviews above, each with the change that removed it.
                                                                       review of this change found that the release point  on copies of the coder that released at the last
                                                                       missed deferred tiles and the emitter (high), and   choice or never closed a deferred tile.
                                                                       left four points open (low): the ``STRIP_CYCLES``   ``strip_writer`` unit bench, model tests, bench
-                                                                      end point, a strip that is not taken, the slice of  runs ``early_frame``, ``short_lines``,
-                                                                      a frame whose strip 0 is dropped, and the frame     ``workload`` and ``stalls``.
-                                                                      number of a strip with a short line 7. The finish
+                                                                      end point, a strip that is not taken, the slice of  runs ``workload`` and ``stalls``. The bench runs
+                                                                      a frame whose strip 0 is dropped, and the frame     ``early_frame`` and ``short_lines`` are open
+                                                                      number of a strip with a short line 7. The finish   until a run record shows them passing.
                                                                       of a strip is now defined once under Bank
                                                                       ownership. The RTL already released the bank at
                                                                       that point, so only the text changed, and the four

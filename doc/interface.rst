@@ -134,33 +134,131 @@ under Bank ownership in the Zionsville-KVM specification, and saturate at
 Requests that meet
 ------------------
 
+Where two requests meet on one register, port or memory, the outcome below
+holds whatever their exact timing.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
 - **Register access.** Requests are carried out one at a time in the order
   their frames arrived. Each gets exactly one acknowledgement, in the same
   order. The acknowledged value is the register after the access.
-- **Soft link reset.** The acknowledgement of the write is queued before
-  the reset starts and is sent. A request in a frame that started before the
-  reset ended is lost.
-- **Soft video reset and coding.** The strip being written is dropped. A
-  strip already handed to the coder is coded. The writer starts again in
-  bank A, so if the coder still holds bank A at the next strip's first pixel,
-  that strip is dropped and counted in ``STRIP_DROPS``.
+- **Request and hardware.** No register is written by both. The writable
+  registers change only by a request, and the counters, ``STATUS``,
+  ``BIST_FAIL`` and ``BUCKET_LEVEL`` only by the hardware. A counter cannot
+  be cleared over the link.
+- **Counters.** An event in the same cycle as a read is counted after it.
+- **Soft resets.** ``soft_reset_video`` and ``soft_reset_link`` read 0, also
+  during their pulses. A write of 1 during a pulse starts its 16 cycles
+  again. One write may start both, and the two pulses then run together.
+  Every write of ``CONTROL`` also sets ``video_enable`` from its bit 0, and
+  that bit and ``full_refresh`` take effect before the pulses start.
+- **Video enable.** While ``video_enable`` is 0 the coder takes no new
+  strip. A strip taken before it was cleared, including one waiting for the
+  coder, is coded to its end.
 - **Full refresh.** A "lost" answer, a write of ``full_refresh`` and the
   sweep after reset start the same sweep. A request while a sweep runs
   restarts it from the first word.
-- **Change table.** A sweep and the coder's write may meet on one word. The
-  coder's masked write of its own tile half wins for that half in that cycle.
-  A sweep that marks a tile unsent during its pass 1 stays in force unless the
-  tile is sent.
-- **Retransmit ring.** A replay takes the transmit port at the next frame
-  boundary. Two NACKs for one sequence number give two replays. A NACK and
-  the writer that needs the requested packet's room meet at the replay's
-  start: if the packet's descriptor is still valid then, the replay is byte
-  for byte, and the writer waits until it has been read; if not, a "lost"
-  answer is sent. Bytes of another packet are never sent under a number.
-- **Counters.** An event in the same cycle as a read is counted after it.
+- **Refresh slice.** A new ``REFRESH_SLICE`` applies from the next strip 0
+  handed to the coder.
+- **Bucket.** Once the acknowledgement of a write to ``LINK_RATE``,
+  ``BUCKET_DEPTH`` or ``FRAME_OVERHEAD`` has left ``tx_d``, every tile choice
+  and every admission uses the new value. A ``BUCKET_DEPTH`` below the level
+  takes the level down to the new depth in the next cycle.
 - **Address registers.** A packet numbered after the acknowledgement of a
   write to ``DST_MAC``, ``SRC_MAC``, ``SRC_IP``, ``DST_IP`` or ``UDP_PORTS``
   carries the new value, and one numbered before it may carry either. A
   replay carries the addresses of its original. A frame whose first byte
   arrives after the acknowledgement of a write to ``SRC_MAC``, ``SRC_IP`` or
   ``CONFIG_PORT`` is checked against the new value.
+
+Transmit port and retransmit ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Admission.** Replays, "lost" answers, acknowledgements and auxiliary
+  packets ask the bucket one at a time, preferred in that order, and each
+  request is held until it is granted. A tile is charged at its choice,
+  which may be granted in the same cycle as one of them.
+- **Writing.** Of the packets that are ready, and admitted where they need
+  it, the writer takes a "lost" answer first, then an acknowledgement, an
+  auxiliary packet and a tile. New packets leave ``tx_d`` in the order they
+  were written, so a "lost" answer follows every packet already in the ring.
+- **Replay and new packets.** A NACK at the head of the queue when a frame
+  ends is looked up before the next new packet starts. From that lookup to
+  the last byte of the replay no new packet starts, also while the replay
+  waits for the bucket, and the 12-cycle gap holds on both sides of it. If
+  the number has no valid descriptor, a "lost" answer is queued instead and
+  new packets go on. While one "lost" answer waits for the writer, a NACK at
+  the head that needs another stays there and new packets go out meanwhile.
+- **Ring port.** When a read for ``tx_d`` and a word of the writer fall in
+  one cycle, the read takes the port and the writer waits a cycle. The
+  descriptor table's read port serves a NACK lookup first, and the writer's
+  room check waits for it.
+- **Writer and replay.** The writer makes room by invalidating the oldest
+  sent packets, then waits until the replay in progress has read past the
+  room, and then writes. Bytes not yet sent are not written over. A NACK and
+  a write that needs the requested packet's room meet at the replay's
+  lookup. If the descriptor is valid then, the replay is byte for byte and
+  the writer waits until it has been read, even if the descriptor is
+  invalidated meanwhile. If not, a "lost" answer is sent and a full sweep
+  starts. Bytes of another packet are never sent under a number.
+- **Repeated NACKs.** Two NACKs for one sequence number give two replays. A
+  NACK that finds four waiting is dropped, even if one leaves the queue in
+  the same cycle.
+
+Change table, strip banks and auxiliary FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Change table port.** The coder's lookup at the start of pass 1 and its
+  write after a choice do not fall in one cycle. A sweep writes only in
+  cycles with neither and waits in the others. Coding waits only for the
+  first sweep after reset.
+- **Sweep and coder on one word.** The coder writes the tile's half of the
+  word, under its mask, in a cycle of its own. If the sweep has not yet
+  passed that word, it writes the state bits later, and the tile is left
+  unsent with its new signature and coded as changed in the next frame. If
+  the sweep has passed the word, the coder's entry stands. A skipped tile
+  writes nothing, so a sweep that marks a tile unsent during its pass 1
+  stays in force.
+- **Strip banks.** The writer and the coder do not share a bank, as set by
+  the bank ownership rule in the Zionsville-KVM specification (Strip buffer,
+  Bank ownership). In the bank being coded, pass 1 reads have the port and
+  pass 2 reads take the slots that pass 1 leaves free.
+- **Auxiliary FIFO.** The FIFO macro has one port. Words of arriving packets
+  are written first, and reads for the packetizer take the cycles left.
+
+Resets and BIST
+~~~~~~~~~~~~~~~
+
+- **Soft video reset.** It resets the video input, the pixel FIFO and the
+  strip writer, and nothing in the coder or the packetizer. The strip being
+  written is dropped. A strip already handed to the coder is coded, and a
+  tile packet being emitted is finished and sent, with the frame number its
+  strip was handed over with. Frame numbers then start again from 0, and the
+  refresh slice goes on from where it was. The writer starts again in bank
+  A, so if the coder still holds bank A at the next strip's first pixel,
+  that strip is dropped and counted in ``STRIP_DROPS``.
+- **Soft link reset.** The acknowledgement of the write is queued before
+  the reset starts and is sent, as is every acknowledgement queued before
+  it. The request next in the queue of two is still carried out and
+  acknowledged if the write's acknowledgement is the only one waiting,
+  because it is taken in the cycle before the reset. The other request
+  waiting and every frame whose ``rx_dv`` rose before the release are
+  dropped without an acknowledgement or a count. NACK numbers already passed
+  to the packetizer stay in its queue, and complete auxiliary packets stay in
+  the FIFO.
+- **BIST in traffic.** ``bist_en`` passes a two-stage synchronizer and then
+  resets every functional domain at once. ``tx_en`` falls within two core
+  cycles of ``bist_en`` rising, wherever the frame on ``tx_d`` stands. That
+  frame ends short of its IPv4 total length, and ``tx_clk`` stops. A
+  request not yet acknowledged gets no acknowledgement, the strip being
+  coded is lost, and every writable register, counter and queue returns to
+  its reset value. When ``bist_en`` falls the chip starts as from reset,
+  with sequence and frame numbers from 0. The host must then write its
+  configuration and ``video_enable`` again.
+- **BIST stopped early.** If ``bist_en`` falls before ``bist_done`` rises,
+  the run stops with ``bist_done`` low, and ``BIST_FAIL`` keeps the flags of
+  the reads made so far until the next run clears them at its start.
+- **Chip reset.** ``rst_n`` acts on the functional logic as ``bist_en``
+  does, at once and without the synchronizer delay, and clears the BIST
+  results as well.
