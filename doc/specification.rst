@@ -648,7 +648,10 @@ the south-east corner, far from the strip and signature banks.
   column, the transmit output registers under the north pads, and the BIST
   controller in the middle.
 - **East macro column**: ``sig_0`` over ``sig_1``, ``sig_2`` over ``rtx_0``
-  and ``rtx_1`` over ``aux_fifo`` as facing pairs from the north edge down.
+  and ``rtx_1`` over ``aux_fifo`` as facing pairs from the north edge down,
+  40 um apart between the first two pairs and 90 um between the second and
+  third, where the link, configuration and tree nets cross between the east
+  strip and the centre.
 - **East strip** (about 100 um): receive and auxiliary port registers.
 - **South-east corner**: clear of macros, for the clock entry, the divider
   and the synchronizers.
@@ -673,10 +676,18 @@ repair, that set the first pass's core at 2,751.84 um (the nearest step of
 30.24 um to 53%) and the die at 3,430 um, with the pads at a 90 um pitch and
 a filler between every two. On that pass's final database (run post-02) the
 cells had grown 1.43 times from synthesis and filled 53.85%, and in the second pass
-the tree stage alone reached 1.45 times, so the growth is now taken as 55%:
-with the 0.788 mm2 of the second pass's synthesis the core is 2,812.32 um
-and the die 3,490 um. The outline is fixed from the second
-pass on.
+the tree stage alone reached 1.45 times, so the second pass took the growth
+as 55%, a core of 2,812.32 um and a die of 3,490 um. The outline was fixed
+at RTL freeze from that pass's final database: 1.146 mm2 of cells and
+2.953 mm2 of macros at 53% give a core of 2,782.08 um on the 30.24 um grid
+of rows and sites and a die of 3,460 um, which the limits hold as a goal on
+die area. From then on the final database must read 53% within half a
+point, fill aside.
+
+The first synthesis gave 52,484 logic cells at ``LANES`` = 2 and 72,036 at
+4, so ``LANES`` is 2 and the planned size is about 52,000 logic cells and
+0.79 mm2 before scan and the tree, in place of the first estimate of about
+32,000 instances.
 
 The column height is what the core must hold: three pairs of 1024x64 macros
 with their channels take 3 x (2 x 336.46 + 150) = 2,469 um of the west side.
@@ -711,8 +722,9 @@ transmit output registers and the ``tx_clk`` forwarding gate hang on two
 sibling leaves of one buffer, because the fanout limit is 8. The SRAM clock
 pins, the clock gates, the test clock muxes and the link clock divider hang
 on their own buffers one level above the nearest register leaf, so every
-sink sits at about the same depth, and a leaf net that arrives well ahead
-of the latest sink gets one more buffer.
+sink sits at about the same depth. No clock net drives more than 8 loads,
+and a leaf net that arrives well ahead of the bulk of the leaves (their 98th
+percentile) gets one more buffer.
 
 Timing budgets
 ~~~~~~~~~~~~~~
