@@ -1,4 +1,5 @@
-# CI: sign-off function checks, the model's tests, and the flow through global placement.
+# CI: sign-off function checks, the model's tests, the bench runs beyond
+# sign-off's twelve, and the flow through global placement.
 # `make -j3 ci` runs the three side by side: the flow on cores 0 to 7, the
 # sign-off run's mutants on seven more.
 
@@ -9,7 +10,7 @@ CI_CORES ?= 7
 .PHONY: ci ci-signoff
 ci: FLOW_LEAN := 1
 ci: FLOW_CPUS := 0-7
-ci: ci-signoff model-test ci-flow
+ci: ci-signoff model-test bench-extra ci-flow
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/ci/signoff -j $(CI_CORES)

@@ -387,7 +387,42 @@ endtask
 
 task automatic run_end();
     wait_quiet(3000, 400000);
+    check_strip_drops();
     bench.check_leftovers();
+endtask
+
+// STRIP_DROPS against the strips the bench saw dropped. A strip that started
+// while the bench could not tell whether its bank was held was taken as
+// written, so a drop there shows up here.
+task automatic check_strip_drops();
+    longint drops;
+    reg_read(REG_STRIP_DROPS, drops);
+    if (drops != bench.strips_dropped) begin
+        bench.fail($sformatf("STRIP_DROPS is %0d, the bench saw %0d strips dropped (%0d strips started while it could not tell whether their bank was held)",
+            drops, bench.strips_dropped, bench.bank_checks_uncertain));
+    end
+    $display("strips dropped: %0d; bank checks the bench could not decide: %0d", bench.strips_dropped, bench.bank_checks_uncertain);
+endtask
+
+// OVERRUNS against the hand-overs that came too soon after the one before,
+// and STRIP_CYCLES_MAX against the bound the bank checks rely on
+task automatic check_bank_counters();
+    longint overruns;
+    longint longest;
+    reg_read(REG_OVERRUNS, overruns);
+    reg_read(REG_STRIP_CYCLES_MAX, longest);
+    if (bench.overruns_possible > 0) begin
+        bench.fail($sformatf("%0d hand-overs came %0d to %0d cycles after the one before, so the bench cannot tell whether they overran",
+            bench.overruns_possible, bench_model::STRIP_LEAST, bench_model::STRIP_MOST));
+    end
+    if (overruns != bench.overruns_certain) begin
+        bench.fail($sformatf("OVERRUNS is %0d, but %0d strips were handed over less than %0d cycles after the one before",
+            overruns, bench.overruns_certain, bench_model::STRIP_LEAST));
+    end
+    if (longest > bench_model::STRIP_MOST) begin
+        bench.fail($sformatf("STRIP_CYCLES_MAX is %0d, above the %0d cycles the bank checks assume", longest, bench_model::STRIP_MOST));
+    end
+    $display("overruns: %0d; longest strip %0d cycles", overruns, longest);
 endtask
 
 // PROBES

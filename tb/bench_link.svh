@@ -6,7 +6,7 @@ function bit register_writable(int address);
 endfunction
 
 function bit register_exists(int address);
-    return address >= 0 && address <= REG_STRIP_CYCLES_MAX;
+    return address >= 0 && address <= REG_STRIP_DROPS;
 endfunction
 
 function void shadow_reset();

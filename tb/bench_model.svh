@@ -31,6 +31,7 @@ localparam int REG_LOST             = 8'h1A;
 localparam int REG_BUCKET_LEVEL     = 8'h1B;
 localparam int REG_STRIP_CYCLES     = 8'h1C;
 localparam int REG_STRIP_CYCLES_MAX = 8'h1D;
+localparam int REG_STRIP_DROPS      = 8'h1E;
 
 localparam longint CHIP_ID = 64'h5A4B0001;
 localparam int ACK_TIMEOUT = 300000;

@@ -58,7 +58,7 @@ task automatic run_registers();
     if (bist_done !== 1'b0 || bist_fail !== 1'b0 || stat_video !== 1'b0) bench.fail("bist_done, bist_fail or stat_video is high after reset");
 
     // RESET VALUES
-    for (int address = 0; address <= REG_STRIP_CYCLES_MAX; address++) begin
+    for (int address = 0; address <= REG_STRIP_DROPS; address++) begin
         reg_read(address, value);
         if (address == REG_STATUS) begin
             if (value != 2) bench.fail($sformatf("STATUS reads 0x%0h after reset, expected table_ready alone", value));
@@ -68,16 +68,18 @@ task automatic run_registers();
     end
 
     // UNUSED AND READ-ONLY ADDRESSES
-    reg_read(8'h1E, value);
+    reg_read(8'h1F, value);
     reg_read(8'h80, value);
     reg_read(8'hFF, value);
     reg_write(REG_ID, 32'h12345678);
     reg_write(REG_STATUS, 32'hF);
     reg_write(REG_FRAME_COUNT, 55);
-    reg_write(8'h1E, 32'hA5A5A5A5);
+    reg_write(REG_STRIP_DROPS, 9);
+    reg_write(8'h1F, 32'hA5A5A5A5);
     reg_expect(REG_ID, CHIP_ID, "ID after a write");
     reg_expect(REG_FRAME_COUNT, 0, "FRAME_COUNT after a write");
-    reg_expect(8'h1E, 0, "unused address after a write");
+    reg_expect(REG_STRIP_DROPS, 0, "STRIP_DROPS after a write");
+    reg_expect(8'h1F, 0, "unused address after a write");
 
     // READ-WRITE REGISTERS
     reg_write(REG_CONTROL, 1);
@@ -737,6 +739,39 @@ task automatic run_errors();
 endtask
 
 // BIST
+function automatic string bist_macro_name(int m);
+    case (m)
+        0:  return "strip_a_red";
+        1:  return "strip_a_green";
+        2:  return "strip_a_blue";
+        3:  return "strip_b_red";
+        4:  return "strip_b_green";
+        5:  return "strip_b_blue";
+        6:  return "sig_0";
+        7:  return "sig_1";
+        8:  return "sig_2";
+        9:  return "rtx_0";
+        10: return "rtx_1";
+        11: return "aux_fifo";
+        default: return $sformatf("macro %0d", m);
+    endcase
+endfunction
+
+// Each macro's flag of BIST_FAIL, read through a request frame once bist_en
+// has fallen. A read without acknowledgement gives -1, which fails here.
+task automatic bist_results(longint expected);
+    longint flags;
+    reg_read(REG_BIST_FAIL, flags);
+    if (flags[31:12] != 0) bench.fail($sformatf("BIST_FAIL reads 0x%0h, bits 31:12 set", flags));
+    for (int m = 0; m < 12; m++) begin
+        $display("BIST_FAIL.%-13s %0d %s", bist_macro_name(m), flags[m], flags[m] ? "failed" : "passed");
+        if (flags[m] != expected[m]) begin
+            bench.fail($sformatf("BIST_FAIL flags %s as %s, expected %s", bist_macro_name(m),
+                flags[m] ? "failed" : "passed", expected[m] ? "failed" : "passed"));
+        end
+    end
+endtask
+
 // Memory BIST entered in mid-traffic; afterwards the chip starts as from
 // reset with every tile unsent.
 task automatic run_bist();
@@ -752,6 +787,9 @@ task automatic run_bist();
     join_none
     wait_video(0, 12);
     bist_en = 1'b1;
+`ifdef BIST_PROBE
+    probe_clear();
+`endif
     bench.monitor_on = 0;
     start = bench.cycle;
     traffic_stop = 1;
@@ -776,7 +814,10 @@ task automatic run_bist();
     bring_up(32'h0000C000, 12288, 0, 0);
     reg_read(REG_STATUS, value);
     if (value[3:1] != 3'b011) bench.fail($sformatf("STATUS reads 0x%0h after BIST, expected table_ready and bist_done", value));
-    reg_expect(REG_BIST_FAIL, 0, "BIST_FAIL after BIST");
+    bist_results(0);
+`ifdef BIST_PROBE
+    probe_judge();
+`endif
     if (bist_done !== 1'b1 || bist_fail !== 1'b0) bench.fail("bist_done fell or bist_fail rose when bist_en fell");
     bench.send_nack(1, bench.next_seq + 500, 0, 1, 0, 0, 0, 12);
     video_on();
@@ -842,13 +883,17 @@ endtask
 // TEST MODE
 // With test_mode high and scan_en low the link domain runs on the core clock
 // pad and rst_n acts without its synchronizers, while link_clk still follows
-// the divider. A read, a write and an auxiliary packet driven at the core rate
-// must all be taken. test_mode changes only while rst_n is low.
+// the divider. tx_en is held low in test mode, so the answers to a read, a
+// write and an auxiliary packet driven at the core rate show only as data on
+// tx_d, which the MAC ignores. tx_en must stay low throughout, and tx_d must
+// carry at least the bytes of the two acknowledgements and the auxiliary
+// packet. test_mode changes only while rst_n is low.
 task automatic test_mode_link();
-    int read_tag;
-    int write_tag;
     int aux;
-    longint start;
+    int tag;
+    int tx_en_high;
+    int tx_d_changes;
+    logic [7:0] last_tx_d;
     bench.monitor_on = 0;
     rst_n = 1'b0;
     repeat (2) @(negedge clk_core);
@@ -858,26 +903,32 @@ task automatic test_mode_link();
     link_at_core_rate = 1;
     repeat (10) @(negedge clk_core);
     rst_n = 1'b1;
-    bench.monitor_on = 1;
     repeat (20) @(posedge clk_core);
     check_clocks();
     aux = bench.aux_send(40, AUX_MUST, 4, 0);
-    read_tag = bench.request_access(0, REG_ID, 0, 0, 12, -1, 0);
-    write_tag = bench.request_access(1, REG_FRAME_OVERHEAD, 37, 0, 4, -1, 0);
-    start = bench.cycle;
-    while (!(bench.ack_got.exists(write_tag) && bench.aux_arrived.exists(aux)) && bench.cycle - start < 4000) pause(10);
-    if (!bench.aux_arrived.exists(aux)) bench.fail("test mode: an auxiliary packet driven at the core rate never came out");
-    if (!bench.ack_got.exists(read_tag) || !bench.ack_got.exists(write_tag)) begin
-        bench.fail("test mode: requests driven at the core rate got no acknowledgement within 4000 cycles");
-    end else begin
-        reg_expect(REG_FRAME_OVERHEAD, 37, "FRAME_OVERHEAD written in test mode");
-        $display("test mode: link inputs taken at the core rate");
+    tag = bench.request_access(0, REG_ID, 0, 0, 12, -1, 0);
+    tag = bench.request_access(1, REG_FRAME_OVERHEAD, 37, 0, 4, -1, 0);
+    tx_en_high = 0;
+    tx_d_changes = 0;
+    last_tx_d = tx_d;
+    repeat (4000) begin
+        @(posedge clk_core);
+        if (tx_en !== 1'b0) tx_en_high++;
+        if (tx_d !== last_tx_d) tx_d_changes++;
+        last_tx_d = tx_d;
     end
-    bench.monitor_on = 0;
+    if (tx_en_high) bench.fail($sformatf("test mode: tx_en was not low in %0d cycles", tx_en_high));
+    if (tx_d_changes < 60) begin
+        bench.fail($sformatf("test mode: tx_d changed only %0d times, so the requests driven at the core rate were not answered", tx_d_changes));
+    end else begin
+        $display("test mode: tx_d changed %0d times while answering link inputs at the core rate", tx_d_changes);
+    end
     rst_n = 1'b0;
     repeat (2) @(negedge clk_core);
     test_mode = 1'b0;
     link_at_core_rate = 0;
+    bench.models_restart();
+    bench.counters_restart();
 endtask
 
 // VIDEO RESET
@@ -1129,4 +1180,153 @@ task automatic replays_around_invalidation(longint start);
         if (bench.lost_cycle.exists(newest)) losts++;
     end
     $display("newest packet asked for under the writer: %0d replays, %0d lost answers", replays, losts);
+endtask
+
+// EARLY FRAME END
+// Frame 1 ends right after strip 2 is handed over, and frame 2 starts on a
+// short blank line, so its strip 0 begins about 740 cycles later while the
+// coder still reads strip 2. The writer must put it in the bank that strip 1
+// left. Frame 2 is a whole frame of changed content.
+task automatic run_early_frame();
+    int frame;
+    int key;
+    longint handed;
+    longint handover;
+    longint delay;
+    longint strip_cycles;
+    longint value;
+    watchdog_cycles = 4000000;
+    chip_reset(20);
+    bring_up(32'h00020000, 12288, 0, 1);
+    bench.bank_strict = 1;
+    mix(20, 40, 25);
+    bench.change_tiles(0, 2, 100);
+    video_frame(2, 4);
+
+    // FRAME CUT SHORT
+    frame = bench.model_frame + 1;
+    key = frame * 128 + 2;
+    bench.change_tiles(0, 3, 100);
+    handed = bench.handover_count;
+    line_push(0, bench.line_period, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 24; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    line_push(0, 160, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 768; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    line_push(0, bench.line_period, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 8; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    while (bench.handover_count < handed + 3) pause(10);
+    handover = bench.handover_cycles[key];
+    mix(0, 30, 40);
+    bench.change_tiles(0, 96, 50);
+
+    // OVERLAP
+    // STRIP_CYCLES is read once strip 2 is over and before frame 2's strip 0
+    // is handed over. Strip 2 must have been coded for longer than it took
+    // frame 2's strip 0 to begin, or the case has not met the bank rule.
+    while (bench.cycle < handover + 12500) pause(50);
+    reg_read(REG_STRIP_CYCLES, strip_cycles);
+    delay = bench.strip_start_cycle.exists((frame + 1) * 128) ? bench.strip_start_cycle[(frame + 1) * 128] - handover : -1;
+    $display("strip 2 of frame %0d coded in %0d cycles; strip 0 of frame %0d began %0d cycles after its hand-over", frame, strip_cycles, frame + 1, delay);
+    if (delay < 0 || strip_cycles < delay + 256) begin
+        bench.fail($sformatf("strip 2 of frame %0d was coded in %0d cycles, over before strip 0 of frame %0d had been written for 256 cycles (it began at %0d, -1 for not yet)",
+            frame, strip_cycles, frame + 1, delay));
+    end
+    video_drain();
+    wait_quiet(3000, 400000);
+
+    // CHECKS
+    bench.judge_all_records();
+    reg_read(REG_STATUS, value);
+    if (!value[0] || stat_video !== 1'b1) bench.fail($sformatf("video_locked or stat_video is clear after the well formed frame %0d", frame + 1));
+    reg_expect(REG_VIDEO_ERRORS, bench.expected_video_errors, "VIDEO_ERRORS after two short frames and a whole one");
+    check_bank_counters();
+    if (!bench.strip_lossless.exists(key)) bench.fail($sformatf("no lossless tile of strip 2 of frame %0d was sent, so none was checked", frame));
+    else $display("strip 2 of frame %0d: %0d lossless tiles rebuilt bit-exact", frame, bench.strip_lossless[key]);
+    settle(96, 1);
+    check_tile_counters(1);
+    run_end();
+endtask
+
+// SHORT LINES
+// Eight strips of 64-pixel lines, 120 pixel clocks each, hand a strip over
+// every 1,476 cycles, far faster than the coder finishes one. Every hand-over
+// overruns the strip being coded, and the strip that starts with it finds its
+// bank held, so strips 2, 4, 6 and 8 are dropped. Strips 8 to 11 have full
+// lines, and normal frames follow. A second burst of four strips ends with a
+// frame start, and the new frame's strip 0 is dropped.
+task automatic run_short_lines();
+    int frame;
+    int expected [$];
+    int first_column [$];
+    watchdog_cycles = 2000000;
+    chip_reset(20);
+    bring_up(32'h00020000, 12288, 0, 1);
+    bench.bank_strict = 1;
+
+    // Flat tiles keep the burst's packets short, so the emitter does not wait
+    // for the ring and an overrun strip lets its bank go soon after.
+    mix(0, 0, 0);
+    bench.change_tiles(0, 8, 100);
+    video_frame(8, 8);
+
+    // BURST
+    frame = bench.model_frame + 1;
+    bench.change_tiles(0, 8, 100);
+    mix(0, 30, 40);
+    bench.change_tiles(8, 4, 100);
+    line_push(0, bench.line_period, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 64; line++) line_push(64, 120, 4, 8, 0, line);
+    for (int line = 64; line < 96; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    video_drain();
+
+    // NORMAL TRAFFIC
+    // Frame 2 changes nothing, so it must send every tile of the dropped
+    // strips, whose table entries still hold frame 0, and no tile of strips
+    // 9 to 11.
+    video_frame(12, 0);
+    bench.change_tiles(0, 12, 30);
+    video_frame(12, 0);
+    wait_quiet(3000, 200000);
+
+    // BURST ENDED BY A FRAME START
+    // Frame 5 starts on a short blank line after four strips of short lines.
+    // Strip 3's hand-over comes with frame 5's first pixel and overruns strip
+    // 1, whose bank frame 5's strip 0 needs. Frame 4 showed the true pixels in
+    // the first four tiles of strip 0, so frame 6 sends only the others.
+    mix(0, 0, 0);
+    bench.change_tiles(0, 4, 100);
+    line_push(0, bench.line_period, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 32; line++) line_push(64, 120, 4, 8, 0, line);
+    line_push(0, 160, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 96; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    video_drain();
+    video_frame(12, 0);
+    settle(12, 3);
+
+    // CHECKS
+    expected = {frame * 128 + 2, frame * 128 + 4, frame * 128 + 6, frame * 128 + 8, (frame + 3) * 128 + 2, (frame + 4) * 128};
+    first_column = {0, 0, 0, 0, 0, 4};
+    if (bench.strip_drop_list != expected) begin
+        bench.fail($sformatf("the bench dropped %0d strips, the bursts should drop strips 2, 4, 6 and 8 of frame %0d, strip 2 of frame %0d and strip 0 of frame %0d alone",
+            bench.strips_dropped, frame, frame + 3, frame + 4));
+        foreach (bench.strip_drop_list[i]) $display("  dropped: strip %0d of frame %0d", bench.strip_drop_list[i] % 128, bench.strip_drop_list[i] / 128);
+    end
+    foreach (expected[i]) begin
+        int missing;
+        int strip;
+        int next;
+        strip = expected[i] % 128;
+        next = expected[i] / 128 + 1;
+        missing = 0;
+        for (int column = first_column[i]; column < 64; column++) begin
+            if (!bench.tile_sent.exists(next * 6144 + strip * 64 + column)) missing++;
+        end
+        if (missing > 0) bench.fail($sformatf("%0d tiles of strip %0d, dropped in frame %0d, were not sent in frame %0d", missing, strip, next - 1, next));
+    end
+    if (bench.overruns_certain != 6) bench.fail($sformatf("the bench saw %0d overruns, the bursts should overrun strips 0, 1, 3 and 5, then 0 and 1", bench.overruns_certain));
+    reg_expect(REG_VIDEO_ERRORS, bench.expected_video_errors, "VIDEO_ERRORS after the short lines");
+    check_bank_counters();
+    check_tile_counters(0);
+    if (bench.tiles_checked_lossless == 0) bench.fail("no lossless tile was sent, so none was rebuilt");
+    run_end();
 endtask

@@ -23,6 +23,15 @@ function void counters_restart();
     overrun_strip_top.delete();
     overrun_key = -1;
     handover_cycles.delete();
+    strip_lossless.delete();
+    tile_sent.delete();
+    strips_dropped = 0;
+    strip_drop_list.delete();
+    bank_checks_uncertain = 0;
+    overruns_certain = 0;
+    overruns_possible = 0;
+    overrun_keys.delete();
+    strip_start_cycle.delete();
 endfunction
 
 // Every variable is set here, since gate-level runs start the bench from
@@ -82,6 +91,7 @@ function void init();
     frame_slice_base = 0;
     frame_slice_size = 0;
     frame_slice_known = 1;
+    bank_strict = 0;
     for (int tile = 0; tile < 6144; tile++) begin
         tile_version[tile] = 0;
         tile_kind[tile] = 3;

@@ -114,6 +114,21 @@ bit        slice_known;
 bit [23:0] bank [2][8][1024];
 bit        bank_known [2][8][1024];
 
+// Bank ownership as the writer sees it
+int        write_bank;                // the writer's next bank, 0 for A
+bit        strip_dropping;            // the strip being written was dropped
+longint    bank_taken [2];            // hand-over cycle of the strip last handed over in each bank, -1 for none
+longint    bank_followed [2];         // cycle of the next hand-over after it, -1 for none
+int        bank_key [2];              // frame * 128 + strip of that strip
+bit        bank_strict;               // an uncertain bank check fails the run
+int        strips_dropped;
+int        bank_checks_uncertain;
+int        overruns_certain;
+int        overruns_possible;
+bit        overrun_keys [int];        // strips overrun by a hand-over less than STRIP_LEAST cycles after their own
+longint    strip_start_cycle [int];   // first pixel of each strip written, by frame * 128 + strip
+int        strip_drop_list [$];       // frame * 128 + strip of every strip dropped
+
 function void banks_unknown();
     for (int b = 0; b < 2; b++) begin
         for (int line = 0; line < 8; line++) begin
@@ -132,6 +147,8 @@ function void video_model_reset();
     model_line = -1;
     model_line_pixels = 0;
     model_frame_lines = 0;
+    write_bank = 0;
+    strip_dropping = 0;
 endfunction
 
 // A line is judged when the next line or frame starts; a short line 7 hands
@@ -140,7 +157,7 @@ function void model_close_line();
     if (model_line_open && model_line_pixels != 1024) begin
         expected_video_errors++;
         model_frame_bad = 1;
-        if (model_line < 768 && model_line % 8 == 7 && model_line_pixels < 1024) handover(model_line / 8);
+        if (model_line < 768 && model_line % 8 == 7 && model_line_pixels < 1024 && !strip_dropping) handover(model_line / 8);
     end
     model_line_open = 0;
 endfunction
@@ -171,10 +188,7 @@ function void model_pixel(bit [23:0] pixel);
         model_line_pending = 1;
         model_frame_lines = 0;
         model_frame_bad = 0;
-        frame_slice_base = slice_next;
-        frame_slice_size = int'(shadow[REG_REFRESH_SLICE]);
-        frame_slice_known = slice_known || frame_slice_size == 0;
-        slice_next = (slice_next + frame_slice_size) % 6144;
+        strip_dropping = 0;
     end
     if (!model_in_frame) return;
     if (model_line_pending) begin
@@ -185,12 +199,90 @@ function void model_pixel(bit [23:0] pixel);
         model_line_pixels = 0;
         model_frame_lines++;
     end
-    if (model_line < 768 && model_line_pixels < 1024) begin
-        bank[(model_line / 8) % 2][model_line % 8][model_line_pixels] = pixel;
-        bank_known[(model_line / 8) % 2][model_line % 8][model_line_pixels] = 1;
+    if (model_line < 768 && model_line_pixels == 0 && model_line % 8 == 0) strip_start(model_line / 8);
+    if (model_line < 768 && model_line_pixels < 1024 && !strip_dropping) begin
+        bank[write_bank][model_line % 8][model_line_pixels] = pixel;
+        bank_known[write_bank][model_line % 8][model_line_pixels] = 1;
     end
     model_line_pixels++;
-    if (model_line < 768 && model_line_pixels == 1024 && model_line % 8 == 7) handover(model_line / 8);
+    if (model_line < 768 && model_line_pixels == 1024 && model_line % 8 == 7 && !strip_dropping) handover(model_line / 8);
+endfunction
+
+// STRIP BANKS
+// The bench cannot see a strip finish, so it judges whether the coder holds
+// a bank from bounds: a strip that is not overrun takes at least STRIP_LEAST
+// cycles and at most STRIP_MOST from its hand-over, and an overrun strip lets
+// its bank go within RELEASE_MOST cycles of the hand-over that overran it.
+// A first pixel between the bounds is uncertain: a run with bank_strict set
+// fails there, any other run takes the bank as free and counts the case.
+localparam int STRIP_LEAST = 4000;     // below the 63 passes of 64 cycles and the 60 of the last
+localparam int STRIP_MOST = 12000;     // the runs that rely on it read STRIP_CYCLES_MAX
+localparam int RELEASE_MOST = 450;     // just under the 494 cycles of nominal blanking after a hand-over
+
+// 1 held, 0 free, -1 uncertain
+function int bank_held(int b);
+    longint since;
+    longint after;
+    if (bank_taken[b] < 0) return 0;
+    since = cycle - bank_taken[b];
+
+    // The strip in the bank is the last one handed over, or was overrun by
+    // the hand-over that this very pixel caused
+    if (bank_followed[b] < 0 || bank_followed[b] == cycle) begin
+        if (since < STRIP_LEAST) return 1;
+        if (since > STRIP_MOST) return 0;
+        return -1;
+    end
+
+    after = cycle - bank_followed[b];
+    if (bank_followed[b] - bank_taken[b] < STRIP_LEAST) return after > RELEASE_MOST ? 0 : -1;
+    if (since > STRIP_MOST || after > RELEASE_MOST) return 0;
+    return -1;
+endfunction
+
+// The first pixel of a strip: the writer writes it into its next bank, or
+// drops the whole strip if the coder holds that bank
+function void strip_start(int strip);
+    int held;
+    strip_dropping = 0;
+    held = bank_held(write_bank);
+    if (held < 0) begin
+        bank_checks_uncertain++;
+        if (bank_strict) begin
+            fail($sformatf("strip %0d of frame %0d starts while the bench cannot tell whether bank %s is held (its strip was handed over %0d cycles ago)",
+                strip, model_frame, write_bank == 0 ? "A" : "B", cycle - bank_taken[write_bank]));
+        end
+    end
+    if (held == 1) begin
+        strip_dropping = 1;
+        strips_dropped++;
+        strip_drop_list.push_back(model_frame * 128 + strip);
+        $display("[cycle %0d] strip %0d of frame %0d dropped, bank %s is held", cycle, strip, model_frame, write_bank == 0 ? "A" : "B");
+    end else begin
+        strip_start_cycle[model_frame * 128 + strip] = cycle;
+    end
+endfunction
+
+// The writer moves to the other bank at a hand-over. The strip in the other
+// bank is overrun if the coder is still busy with it.
+function void bank_handover(int strip);
+    int other;
+    longint interval;
+    other = 1 - write_bank;
+    if (bank_taken[other] >= 0 && bank_followed[other] < 0) begin
+        bank_followed[other] = cycle;
+        interval = cycle - bank_taken[other];
+        if (interval < STRIP_LEAST) begin
+            overruns_certain++;
+            overrun_keys[bank_key[other]] = 1;
+        end else if (interval <= STRIP_MOST) begin
+            overruns_possible++;
+        end
+    end
+    bank_taken[write_bank] = cycle;
+    bank_followed[write_bank] = -1;
+    bank_key[write_bank] = model_frame * 128 + strip;
+    write_bank = other;
 endfunction
 
 // VIDEO TIMING
@@ -231,6 +323,8 @@ longint    lenient_until;
 int        tiles_checked_lossless;
 int        tiles_checked_palette;
 int        tiles_checked_fallback;
+int        strip_lossless [int];      // lossless tiles checked, by frame * 128 + strip
+bit        tile_sent [int];           // new tile packets, by frame * 6144 + tile
 int        lossless_refreshes;
 int        last_mode_sent [6144];
 bit [127:0] frame_low_tiles [int];   // tiles 0 to 127 sent new, by frame number
@@ -247,6 +341,11 @@ function void tracker_reset();
     for (int r = 0; r < RECORDS; r++) record_used[r] = 0;
     slice_next = 0;
     slice_known = 1;
+    for (int b = 0; b < 2; b++) begin
+        bank_taken[b] = -1;
+        bank_followed[b] = -1;
+        bank_key[b] = -1;
+    end
 endfunction
 
 function void tile_of_record(int r, int column, output tile_pixels_t px);
@@ -255,6 +354,19 @@ endfunction
 
 function void handover(int strip);
     int r;
+    int b;
+    b = write_bank;
+
+    // The refresh slice moves on at strip 0's hand-over and takes the size
+    // REFRESH_SLICE has then. A frame whose strip 0 is dropped keeps the
+    // last frame's slice.
+    if (strip == 0) begin
+        frame_slice_base = slice_next;
+        frame_slice_size = int'(shadow[REG_REFRESH_SLICE]);
+        frame_slice_known = slice_known || frame_slice_size == 0;
+        slice_next = (slice_next + frame_slice_size) % 6144;
+    end
+
     r = -1;
     for (int i = 0; i < RECORDS; i++) begin
         if (!record_used[i] && r < 0) r = i;
@@ -282,8 +394,8 @@ function void handover(int strip);
         bit known;
         known = 1;
         for (int p = 0; p < 128; p++) begin
-            px[p] = bank[strip % 2][p / 16][column * 16 + p % 16];
-            if (!bank_known[strip % 2][p / 16][column * 16 + p % 16]) known = 0;
+            px[p] = bank[b][p / 16][column * 16 + p % 16];
+            if (!bank_known[b][p / 16][column * 16 + p % 16]) known = 0;
             record_pixels[r][column][p] = px[p];
         end
         record_known[r][column] = known;
@@ -292,6 +404,8 @@ function void handover(int strip);
         latest_valid[strip * 64 + column] = known;
         latest_hash[strip * 64 + column] = tile_hash(px);
     end
+
+    bank_handover(strip);
 
     // Three strips later every packet of a strip has left tx_d
     judge_records_before(handover_count - 3);
@@ -318,6 +432,13 @@ function void judge_record(int r);
         tile = record_strip[r] * 64 + column;
         if (key == overrun_key && coding_position(record_frame[r], column) > top) begin
             track_state[tile] = STATE_UNSENT;
+            continue;
+        end
+
+        // Past the last tile sent of a strip the bench found overrun, a tile
+        // may have been marked or skipped unchanged before the overrun.
+        if (overrun_keys.exists(key) && coding_position(record_frame[r], column) > top) begin
+            track_state[tile] = STATE_UNKNOWN;
             continue;
         end
         considered = 0;
@@ -420,6 +541,7 @@ function void video_tile_packet(int seq, int mode, int frame, int tile, int bit_
     column = tile % 64;
     if (record_seen[r][column]) fail($sformatf("tile %0d of frame %0d sent twice (packet %0d)", tile, frame, seq));
     record_seen[r][column] = 1;
+    tile_sent[frame * 6144 + tile] = 1;
     record_mode[r][column] = mode;
     if (!frame_tiles_sent.exists(frame)) begin
         frame_tiles_sent[frame] = 0;
@@ -469,8 +591,13 @@ function void video_tile_packet(int seq, int mode, int frame, int tile, int bit_
                 return;
             end
         end
-        if (mode == 0) tiles_checked_lossless++;
-        else tiles_checked_palette++;
+        if (mode == 0) begin
+            tiles_checked_lossless++;
+            if (!strip_lossless.exists(frame * 128 + tile / 64)) strip_lossless[frame * 128 + tile / 64] = 0;
+            strip_lossless[frame * 128 + tile / 64]++;
+        end else begin
+            tiles_checked_palette++;
+        end
     end else begin
         tiles_checked_fallback++;
     end

@@ -64,6 +64,9 @@ module zionsville_tb;
 
     `include "bench_flows.svh"
     `include "bench_runs.svh"
+`ifdef BIST_PROBE
+    `include "bench_bist_probe.svh"
+`endif
 
     // CLOCKS
     initial begin
@@ -112,10 +115,15 @@ module zionsville_tb;
             "refresh":     run_refresh();
             "errors":      run_errors();
             "bist":        run_bist();
+`ifdef BIST_PROBE
+            "bist_fault":  run_bist_fault();
+`endif
             "reset_core":  run_reset_core();
             "reset_video": run_reset_video();
             "reset_link":  run_reset_link();
             "stalls":      run_stalls();
+            "early_frame": run_early_frame();
+            "short_lines": run_short_lines();
             default:       bench.fail($sformatf("unknown run %s", test_name));
         endcase
         bench.finish_run();
