@@ -5,9 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each fault below was shown with a failing
 case, and the specification carries every fix. The last column names the
 tests and runs that cover each case and pass. A part that is still open is
-named as open together with the list that holds it. Sign-off and own checks
-are listed in ``signoff/pending``, and bench runs that fail in
-``tb/pending``. The bench passed 12 of 12 runs in signoff-06, which came
+named as open together with the list that holds it, ``signoff/pending``,
+which also lists the bench's known weaknesses. The bench passed 12 of 12 runs in signoff-06, which came
 before the strip bank change, and the closure run's bench check judges the
 current RTL. Rows judged on the routed die name the check that judges them,
 and the closure run's record will give their figures.
