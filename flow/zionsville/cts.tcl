@@ -243,28 +243,38 @@ lassign [$link_pad_input getAvgXY] -> link_pad_x link_pad_y
 set link_pad_end [buffer_chain $link_pad_net $buffer_x $buffer_y $link_pad_x $link_pad_y sg13g2_buf_16 350 clock_link_out]
 $link_pad_input connect $link_pad_end
 
-# Register leaves: buffers that drive a register's clock pin, with room for
-# one more load on the net above them.
+# Register leaves: buffers of the clk_core tree that drive a register's clock
+# pin, found by walking down from the trunk. A leaf of the video or link tree
+# would close a loop through its test clock mux: in post-05's first try the
+# video mux's clk_core input hung on a video leaf, and the video domain had
+# no clock in shift mode.
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [[$inst findITerm X] getNet]
-    set input [[$inst findITerm A] getNet]
-    if {$output eq "NULL" || $input eq "NULL"} {
-        continue
-    }
-    set drives_register 0
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
-            set drives_register 1
-            break
+set frontier [list $trunk_end]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set driver ""
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                continue
+            }
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+                lappend next [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                set drives_register 1
+            }
+        }
+        if {$drives_register && $driver ne "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+            lappend leaves $driver
         }
     }
-    if {$drives_register} {
-        lappend leaves $inst
-    }
+    set frontier $next
 }
 puts "clock tree: [llength $leaves] register leaves"
 
