@@ -418,6 +418,44 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency
 
+# MIXED NETS
+# Where the builder hangs registers on a net that also drives tree buffers,
+# they skip a level and sit at the end of long wires: in signoff-07 eleven
+# such pins had up to 306 ps of clock transition at typ against 150, and one
+# of them was the earliest sink at slow, 0.737 ns ahead of the latest. Each
+# group of them within 250 um gets a buffer of its own.
+set mixed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    if {$buffers && [llength $registers]} {
+        lappend mixed [list $net $registers]
+    }
+}
+set mixed_buffers 0
+foreach entry $mixed {
+    lassign $entry net registers
+    foreach group [load_groups $registers 8 250] {
+        group_buffer clock_mixed_$mixed_buffers sg13g2_buf_4 $net $group
+        incr mixed_buffers
+    }
+}
+puts "clock tree: [llength $mixed] nets with buffers and registers, $mixed_buffers buffers ahead of their registers"
+estimate_parasitics -placement
+
 # BALANCE
 # The builder hangs some register clusters straight on its last branch
 # buffers and others on a leaf buffer below them, about 0.8 ns apart at

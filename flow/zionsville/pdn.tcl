@@ -44,9 +44,12 @@ pdngen
 # second pass's core), so the west and east pads fed the core through the
 # Metal1 followpins: 60 of the 68 mA of VDD crossed the core edge on
 # Metal1, and one followpin carried 49.9% of its limit at 1.25 times the
-# peak current (signoff-06 currents). Each stripe end is drawn on across its
-# net's ring side, unless it would come within TopMetal2 spacing of the
-# other net's metal, and the second pass below puts the vias in.
+# peak current (signoff-06 currents). Each core stripe's end is drawn on
+# across its net's ring side, unless it would come within TopMetal2 spacing
+# of the other net's metal, and the second pass below puts the vias in. The
+# pads' own straps into the ring are TopMetal2 stripes too and are left as
+# they are: drawn on, they crossed the whole core and broke TM2.b at 80
+# places (signoff-07).
 set topmetal2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set topmetal2_spacing [$topmetal2 getSpacing]
 set ring_joins 0
@@ -81,6 +84,9 @@ foreach {name other} {VDD VSS VSS VDD} {
     set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
     foreach stripe $stripe_boxes {
         lassign $stripe x0 y0 x1 y1
+        if {$x0 < $west_x1 || $x1 > $east_x0} {
+            continue
+        }
         set ends {}
         if {$x0 > $west_x1} {
             lappend ends [list $west_x0 $x0]

@@ -88,8 +88,10 @@ foreach port $video_ports {
 # The scan clock reaches the first scan cells about 3 ns after its pad: about
 # 2.2 ns on each scan input, on the net to its first scan cell alone. One
 # dlygate4sd3_1 gives 0.55 ns at slow. Four left -0.054 ns at vid_g[7] after
-# routing (signoff-06), so there are five.
-set scan_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# routing (signoff-06), and a fifth of the same size cost func setup on the
+# same net into the scan cell (-0.041 ns at vid_g[4], signoff-07), so the
+# fifth is a dlygate4sd1_1.
+set scan_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [$scan_first($chain) findITerm SCD]
     insert_delay [$first getNet] [list $first] $scan_delay delay_scan_in_$chain

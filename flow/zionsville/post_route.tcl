@@ -47,8 +47,9 @@ global_route -start_incremental
 # rtx_0 A_DIN[24] at 0.531 ns at typ. Every SRAM input over 0.45 ns at slow
 # gets its own buffer beside it, and a small buffer driving the net is
 # upsized. An SRAM output allows 64 fF, and two long read nets came to 70 fF
-# (rtx_1 A_DOUT[60], aux_fifo A_DOUT[21]), so an output over 50 fF drives
-# its net through a buffer beside it.
+# (rtx_1 A_DOUT[60], aux_fifo A_DOUT[21]), so an output over 40 fF drives
+# its net through a buffer beside it (at 50 fF, sig_0 A_DOUT[45] came to
+# 65.6 fF once rerouted, signoff-07).
 set sram_list {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -61,7 +62,7 @@ foreach pin [get_pins -of_objects $sram_list -filter "direction == input"] {
         lappend sram_pins [get_full_name $pin]
     }
 }
-set_max_capacitance 0.05 [get_pins -of_objects $sram_list -filter "direction == output"]
+set_max_capacitance 0.04 [get_pins -of_objects $sram_list -filter "direction == output"]
 with_output_to_variable loads {
     report_check_types -max_capacitance -violators -format end
 }
@@ -113,7 +114,7 @@ puts "post_route: $sram_buffers SRAM pins buffered"
 # video port reaches through buffers, inverters and delay cells gets one
 # more long delay cell (about 0.55 ns at slow; the video paths had over
 # 4 ns of setup to spare at placement), and every tx_en and tx_d pad one
-# more small buffer.
+# more small delay cell (a buf_2 there left -0.060 ns at fast, signoff-07).
 proc post_route_insert {iterm cell name} {
     set block [ord::get_db_block]
     set net [$iterm getNet]
@@ -164,7 +165,7 @@ foreach port $video_ports {
 }
 foreach port [concat tx_en [bus tx_d 7 0]] {
     set name [string map {[ _ ] {}} $port]
-    lappend hold_insts [post_route_insert [[pad_instance $port] findITerm c2p] sg13g2_buf_2 post_hold_$name]
+    lappend hold_insts [post_route_insert [[pad_instance $port] findITerm c2p] sg13g2_dlygate4sd1_1 post_hold_$name]
     incr hold_cells
 }
 # Supplies first: global_connect leaves a do-not-touch cell alone.
