@@ -47,9 +47,9 @@ pdngen
 # peak current (signoff-06 currents). Each core stripe's end is drawn on
 # across its net's ring side, unless it would come within TopMetal2 spacing
 # of the other net's metal, and the second pass below puts the vias in. The
-# pads' own straps into the ring are TopMetal2 stripes too and are left as
-# they are: drawn on, they crossed the whole core and broke TM2.b at 80
-# places (signoff-07).
+# pads' own straps into the ring are TopMetal2 stripes too, reaching past the
+# ring, and are left as they are: drawn on, they crossed the whole core and
+# broke TM2.b at 80 places (signoff-07).
 set topmetal2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set topmetal2_spacing [$topmetal2 getSpacing]
 set ring_joins 0
@@ -84,7 +84,7 @@ foreach {name other} {VDD VSS VSS VDD} {
     set wire [odb::dbSWire_create [$block findNet $name] ROUTED]
     foreach stripe $stripe_boxes {
         lassign $stripe x0 y0 x1 y1
-        if {$x0 < $west_x1 || $x1 > $east_x0} {
+        if {$x0 < $west_x0 || $x1 > $east_x1} {
             continue
         }
         set ends {}
