@@ -45,16 +45,44 @@ pdngen
 # Metal1 followpins: 60 of the 68 mA of VDD crossed the core edge on
 # Metal1, and one followpin carried 49.9% of its limit at 1.25 times the
 # peak current (signoff-06 currents). Each core stripe's end is drawn on
-# across its net's ring side, unless it would come within TopMetal2 spacing
-# of the other net's metal, and the second pass below puts the vias in. The
+# across its net's ring side, and the second pass below puts the vias in. The
 # pads' own straps into the ring are TopMetal2 stripes too, reaching past the
 # ring, and are left as they are: drawn on, they crossed the whole core and
 # broke TM2.b at 80 places (signoff-07).
 set topmetal2 [[[ord::get_db] getTech] findLayer TopMetal2]
 set topmetal2_spacing [$topmetal2 getSpacing]
+set topmetal2_boxes {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend topmetal2_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+
+# An end is drawn only where it keeps TopMetal2 spacing from every other
+# shape of either net, its own stripe aside, so that it makes no notch with
+# a pad strap of its own net either.
+proc end_is_clear {boxes stripe x0 y0 x1 y1 spacing} {
+    foreach box $boxes {
+        if {$box eq $stripe} {
+            continue
+        }
+        lassign $box bx0 by0 bx1 by1
+        set dx [expr {max($bx0 - $x1, $x0 - $bx1, 0)}]
+        set dy [expr {max($by0 - $y1, $y0 - $by1, 0)}]
+        if {hypot($dx, $dy) < $spacing} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set ring_joins 0
 set ring_joins_skipped 0
-foreach {name other} {VDD VSS VSS VDD} {
+foreach name {VDD VSS} {
     set sides {}
     set stripe_boxes {}
     foreach swire [[$block findNet $name] getSWires] {
@@ -67,14 +95,6 @@ foreach {name other} {VDD VSS VSS VDD} {
                 lappend sides [list [$box xMin] [$box xMax]]
             } elseif {$layer eq "TopMetal2" && [$box getWireShapeType] eq "STRIPE" && [$box getDX] > [$box getDY]} {
                 lappend stripe_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    set obstacles {}
-    foreach swire [[$block findNet $other] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
@@ -96,17 +116,9 @@ foreach {name other} {VDD VSS VSS VDD} {
         }
         foreach end $ends {
             lassign $end ex0 ex1
-            set clear 1
-            foreach obstacle $obstacles {
-                lassign $obstacle ox0 oy0 ox1 oy1
-                if {$ox0 < $ex1 + $topmetal2_spacing && $ox1 > $ex0 - $topmetal2_spacing &&
-                    $oy0 < $y1 + $topmetal2_spacing && $oy1 > $y0 - $topmetal2_spacing} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear} {
+            if {[end_is_clear $topmetal2_boxes $stripe $ex0 $y0 $ex1 $y1 $topmetal2_spacing]} {
                 odb::dbSBox_create $wire $topmetal2 $ex0 $y0 $ex1 $y1 STRIPE
+                lappend topmetal2_boxes [list $ex0 $y0 $ex1 $y1]
                 incr ring_joins
             } else {
                 incr ring_joins_skipped
@@ -114,7 +126,7 @@ foreach {name other} {VDD VSS VSS VDD} {
         }
     }
 }
-puts "pdn: $ring_joins TopMetal2 stripe ends joined to the ring, $ring_joins_skipped left out beside the other net"
+puts "pdn: $ring_joins TopMetal2 stripe ends joined to the ring, $ring_joins_skipped left out beside other metal"
 
 # METAL5 OVER THE LOGIC
 # pdngen takes Metal5 in the core grid for the layer that feeds the
