@@ -56,21 +56,21 @@ foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
-                lappend topmetal2_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend topmetal2_boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
     }
 }
 
 # An end is drawn only where it keeps TopMetal2 spacing from every other
-# shape of either net, its own stripe aside, so that it makes no notch with
-# a pad strap of its own net either.
-proc end_is_clear {boxes stripe x0 y0 x1 y1 spacing} {
+# shape of either net, so that it makes no notch with a pad strap of its own
+# net either. Shapes of its own net in line with it merge and are left aside.
+proc end_is_clear {boxes name x0 y0 x1 y1 spacing} {
     foreach box $boxes {
-        if {$box eq $stripe} {
+        lassign $box net bx0 by0 bx1 by1
+        if {$net eq $name && $by0 == $y0 && $by1 == $y1} {
             continue
         }
-        lassign $box bx0 by0 bx1 by1
         set dx [expr {max($bx0 - $x1, $x0 - $bx1, 0)}]
         set dy [expr {max($by0 - $y1, $y0 - $by1, 0)}]
         if {hypot($dx, $dy) < $spacing} {
@@ -116,9 +116,9 @@ foreach name {VDD VSS} {
         }
         foreach end $ends {
             lassign $end ex0 ex1
-            if {[end_is_clear $topmetal2_boxes $stripe $ex0 $y0 $ex1 $y1 $topmetal2_spacing]} {
+            if {[end_is_clear $topmetal2_boxes $name $ex0 $y0 $ex1 $y1 $topmetal2_spacing]} {
                 odb::dbSBox_create $wire $topmetal2 $ex0 $y0 $ex1 $y1 STRIPE
-                lappend topmetal2_boxes [list $ex0 $y0 $ex1 $y1]
+                lappend topmetal2_boxes [list $name $ex0 $y0 $ex1 $y1]
                 incr ring_joins
             } else {
                 incr ring_joins_skipped
