@@ -62,17 +62,18 @@ foreach name {VDD VSS} {
     }
 }
 
-# An end is drawn only where it keeps TopMetal2 spacing from every other
-# shape of either net, so that it makes no notch with a pad strap of its own
-# net either. Shapes of its own net in line with it merge and are left aside.
+# An end is drawn only where it keeps TopMetal2 spacing from the other net's
+# shapes and from its own net's shapes that it does not touch, so that it
+# makes no notch with a pad strap of its own net either. Own-net shapes that
+# it touches or overlaps merge with it.
 proc end_is_clear {boxes name x0 y0 x1 y1 spacing} {
     foreach box $boxes {
         lassign $box net bx0 by0 bx1 by1
-        if {$net eq $name && $by0 == $y0 && $by1 == $y1} {
-            continue
-        }
         set dx [expr {max($bx0 - $x1, $x0 - $bx1, 0)}]
         set dy [expr {max($by0 - $y1, $y0 - $by1, 0)}]
+        if {$net eq $name && $dx == 0 && $dy == 0} {
+            continue
+        }
         if {hypot($dx, $dy) < $spacing} {
             return 0
         }
