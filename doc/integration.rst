@@ -4,26 +4,52 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document.
+document. Measured figures are those of the latest full pass, post-05,
+from its sign-off run signoff-07 and the project's own checks on it, which
+the run records give in full. That pass is not signed off: its open items
+stand in ``signoff/pending``.
 
 Supplies
 --------
 
 The core runs at 1.2 V nominal (1.08 V to 1.32 V across the signed-off
-corners) and the I/O at 3.3 V. Six VDD/VSS pairs feed the core ring: two on
+corners) and the I/O at 3.3 V. Six VDD/VSS pairs feed the core ring, two on
 the north side, two on the south side, one on the east and one on the west.
-Three IOVDD/IOVSS pairs feed the pad ring, on the west, north and east sides.
-Every supply pad must be bonded. The static IR drop limit of 2% at 1.25
-times the peak workload's power is judged with all six core pairs as
-sources. It has not been measured yet.
+Three IOVDD/IOVSS pairs feed the pad ring, on the west, north and east
+sides. Every supply pad must be bonded. The die spends the whole IR budget
+of the specification on itself, so package and board drop come on top.
 
-The die is one level, so the whole IR budget of the specification is spent
-on the die itself. Package and board drop come on top of it and must be
-budgeted by the system.
+The static IR drop limit is 1.6% of the supply on each rail at the
+workload's own power (19.2 mV) and 2% at 1.25 times that power (24 mV).
+Every supply segment and cut must stay under 60% of its DCCURRENTDENSITY at
+1.25 times the workload's current. We judge both on two workloads: the peak
+workload of the sign-off power check, and the memory BIST run, which tests
+two macros at a time.
 
-Each of the 80 pads is listed with its number, side, bond pad position, cell
-and signal in the Zionsville-KVM pinout, which is generated from the final
-database.
+========  ====  =========  ===============  ======================
+workload  rail  IR at 1 x  IR at 1.25 x     worst EM use at 1.25 x
+========  ====  =========  ===============  ======================
+peak      VDD   0.293%     0.366% (4.4 mV)  42.5% (Metal1)
+peak      VSS   0.263%     0.328% (3.9 mV)  34.7% (Metal1)
+BIST      VDD   0.292%     0.366% (4.4 mV)  42.9% (Metal1)
+BIST      VSS   0.263%     0.328% (3.9 mV)  35.2% (Metal1)
+========  ====  =========  ===============  ======================
+
+``make supply-reports`` writes the IR and EM reports of both workloads from
+the sign-off runs on the final database. Each IR report gives every rail's
+worst drop, where it lies and the nearest pads of its net.
+
+The figures above come from post-05, whose power grid stage also drew the
+pads' TopMetal2 straps across the core and so broke TopMetal2 spacing at 81
+places (signoff-07). Those bars carried supply current as well, and the grid
+without them has not been measured yet.
+
+Power
+-----
+
+The sign-off power check gives 87.1 mW on the
+peak workload and 82.3 mW during the memory BIST, on
+the final netlist with its parasitics at 100 MHz.
 
 Clocks
 ------
@@ -34,15 +60,59 @@ Clocks
   any time. Stopping it during a video reset holds the core side of the
   pixel FIFO in reset until the clock returns.
 - ``tx_clk`` is ``clk_core`` forwarded for the external MAC's transmit
-  interface. It starts when the core leaves reset.
+  interface. It runs only while the core domain is out of reset.
 - ``link_clk`` is ``clk_core`` divided by two. The MAC's receive interface
   and the auxiliary source must launch ``rx_*`` and ``aux_*`` on it.
 
-Bring-up
---------
+The ``clk_core`` trunk is routed at twice the minimum width from the pad to
+its first branch (8 nets, 235 segments at twice the width, with 11 pin
+access stubs of at most 2 um at the minimum). The own clock check measures
+insertion delay from the ``clk_core`` pad pin to every sink, SRAM clock
+pins included, on sign-off's parasitics
+in func and bist. The specification allows 3.5 ns of insertion at the slow
+corner and 0.6 ns of skew at every corner.
 
-After ``rst_n`` rises the change table is swept (about 1,100 core cycles)
-and the chip waits with ``CONTROL.video_enable`` low. The host then:
+======  ===============  =========================
+corner  insertion delay  skew
+======  ===============  =========================
+slow    3.016 ns         0.737 ns (over the limit)
+typ     2.058 ns         0.545 ns
+fast    1.509 ns         0.439 ns
+======  ===============  =========================
+
+I/O timing
+----------
+
+A budget is the time outside the die, against the clock at its pin, with
+every input driven by ``sg13g2_buf_4`` and every output loaded with 5 pF.
+The slack is the worst over the three corners, from ``make io-timing`` on
+sign-off's timing sessions. In shift the clock is the 40 ns scan clock on
+the ``clk_core`` pad.
+
+===================  ============  ========  ========  ================================  =====================
+interface            clock         max (ns)  min (ns)  worst setup slack (ns)            worst hold slack (ns)
+===================  ============  ========  ========  ================================  =====================
+``vid_*`` inputs     ``vid_clk``   6.5       1.0       -0.041 (slow, into a scan input)  +1.527 (fast)
+``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +3.100 (slow)                     -0.060 (fast)
+``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.461 (slow)                     +4.433 (fast)
+status outputs       ``clk_core``  1.0       0         +0.967 (slow)                     +2.495 (fast)
+inputs, shift        ``clk_core``  10.0      1.0       +24.737 (slow)                    +0.195 (slow)
+outputs, shift       ``clk_core``  10.0      0         +19.978 (slow)                    +2.933 (fast)
+===================  ============  ========  ========  ================================  =====================
+
+Reset and bring-up
+------------------
+
+``rst_n`` is asynchronous and active low. It resets the functional logic at
+once and clears the BIST results, and each clock domain leaves reset on its
+own clock through its synchronizer. ``test_mode`` must be low in operation,
+because ``tx_en``, ``bist_done``, ``bist_fail`` and ``stat_video`` are held
+low while it is high.
+
+After ``rst_n`` rises the change table is swept at its 1,024 addresses, one
+a cycle in all three macros, and coding waits for the sweep
+(``STATUS.table_ready``). The chip then waits with ``CONTROL.video_enable``
+low, and the host:
 
 1. writes ``SRC_MAC_HI``/``SRC_MAC_LO`` and ``SRC_IP`` if the reset
    values don't suit, sending the request to the reset address;
@@ -53,102 +123,134 @@ and the chip waits with ``CONTROL.video_enable`` low. The host then:
 ``LINK_RATE`` is the usable rate of the Ethernet link in bytes per core
 cycle (1 Gb/s is 1.25 bytes a cycle, which the transmit port cannot carry, so
 use at most 0.95). The bucket charges the MAC's preamble, FCS and gap through
-``FRAME_OVERHEAD``, so the configured rate is the wire rate.
+``FRAME_OVERHEAD``, so the configured rate is the wire rate. ``BUCKET_DEPTH``
+must be at least 8,666 bytes at the reset overhead for every strip to keep
+its first tiles exact.
+
+A BIST run acts on the functional logic as ``rst_n`` does, after two
+synchronizer stages. ``tx_en`` falls within two core cycles of ``bist_en``
+rising and ``tx_clk`` stops, so the frame on ``tx_d`` ends short of its IPv4
+total length and the receiver must drop it. After ``rst_n`` or a BIST run
+every register, counter and queue is at its reset value and sequence and
+frame numbers start again from 0, so the host must write its configuration
+and ``video_enable`` again. The host must also send again any request left
+without an acknowledgement. A BIST run drops every such request, and a soft
+link reset can drop one queued behind the write that starts it.
 
 Test modes
 ----------
 
-- **Scan.** With ``test_mode`` and ``scan_en`` high, eight chains shift at up
-  to 25 MHz on ``clk_core``, in on ``vid_g[7:0]`` and out on ``tx_d[7:0]``.
-  The reset synchronizers are bypassed in test mode, so ``rst_n`` must be
-  held high during shift and capture.
-- **Memory BIST.** Raise ``bist_en`` with the clocks running. The functional
-  logic is held in reset, and ``bist_done`` rises after about 77,000 core
-  cycles with ``bist_fail`` showing the result. Lower ``bist_en`` to return
-  to functional mode, which starts as from reset. ``BIST_FAIL`` keeps the
-  flag of each macro until the next BIST run or ``rst_n``.
+**Scan.** Eight chains shift on ``clk_core`` at up to 25 MHz, chain ``n``
+from ``vid_g[n]`` to the ``tx_d[n]`` output register, with
+1,010 or 1,011 cells. Hold ``test_mode`` high and ``bist_en`` low,
+and raise ``scan_en`` to shift and lower it to capture. In test mode the
+clock muxes put the ``clk_core`` pad on every register and the reset
+synchronizers are bypassed, so ``rst_n`` must be held high during shift and
+capture. In shift ``tx_d`` carries the chain outputs, which are known once
+every chain has been flushed with known bits, while ``tx_en`` and the status
+outputs stay low. In capture the link domain takes ``rx_*`` and ``aux_*`` on
+every core clock cycle, while ``link_clk`` still runs at half the rate.
 
-Known limitations
------------------
+**Memory BIST.** With ``test_mode`` and ``scan_en`` low and ``clk_core``
+running:
 
-- A strip of noise, where every tile is near its longest lossless length,
-  takes 17,246 cycles at two lanes when the packetizer takes only a quarter
-  of the coder's words, above the 16,541 of the budget. That is the transmit
-  path's limit, not the coder's, and needs a link rate the port cannot carry.
-- A changed tile costs 72 to 80 cycles at two lanes rather than 64, because
-  pass 2 cannot start before the choice. A fully changed strip still codes in
-  about 5,100 cycles.
-- The reference model's chip-level timing (``zionsville_model.py``) places
-  each choice at a nominal cycle and drifts from the RTL by a few cycles a
-  tile. It is used for outcomes and packets, not cycle counts.
+1. Raise ``bist_en``. The functional logic is held in reset.
+2. ``bist_done`` rises 76,812 core cycles (768.12 us) after the first
+   ``clk_core`` edge that samples ``bist_en`` high, and ``bist_fail`` with
+   it if any read differed.
+3. Lower ``bist_en``. The chip starts as from reset, and ``bist_done``,
+   ``bist_fail`` and ``BIST_FAIL`` keep the result until the next BIST run
+   or ``rst_n``. ``BIST_FAIL`` is read over the link and has one flag per
+   macro.
+
+The length follows from ``mbist``. March C- and the mask test take 12
+one-cycle operations a word and each group one more cycle to close, so the
+six groups of 1,024 words take 12,289 cycles each and ``aux_fifo``'s 256
+words 3,073. The synchronizer, the start and finish cycles and the output
+register add 5. If ``bist_en`` falls before ``bist_done`` rises, ``bist_done`` stays low
+and ``BIST_FAIL`` keeps the flags of the reads made so far.
+
+Pinout
+------
+
+The Zionsville-KVM pinout lists each of the 80 pads with its number, side,
+bond pad centre, signal, direction, pad cell, supply domain and bond layer.
+``make pinout`` generates it from the final database and stops when the pad
+ring disagrees with the floorplan check's pad order.
 
 Hand-off views
 --------------
 
-The die is handed off as the GDS of the final stage
-(``build/zionsville/final/final.gds``, with seal ring and fill) and the views
-below, which ``make handoff`` writes from the final database into
-``build/zionsville/handoff/``. Each corner and each mode is written in an
-OpenROAD session of its own, so no view sees another corner's parasitics or
-another mode's constraints. A view is checked before it takes its name, and a
-missing input or a failed step stops the build.
+``make handoff`` builds the views below into ``build/zionsville/handoff/``
+and reads each one back. The GDS is the final stage's, with seal ring and
+fill. The other views are written from the final database, each corner and
+mode in an OpenROAD session of its own. The plain netlist leaves out fill,
+decap, pad fillers, corners and bond pads, the netlist with supplies keeps
+every cell, and each Liberty model is timed with its corner's SPEF and the
+func SDC.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 40 24
+========  ==============================================  ==========================
+view      files                                           size and time
+========  ==============================================  ==========================
+GDS       ``zionsville.gds``                              200.6 MB
+LEF       ``zionsville.lef``                              11 kB, 19 s
+netlists  ``zionsville.v``, ``zionsville_pg.v``           9.8 MB and 28.2 MB, 12 s
+SPEF      ``zionsville_slow.spef``, ``_typ``, ``_fast``   77.4 MB, 43 to 50 s each
+Liberty   ``zionsville_slow.lib``, ``_typ``, ``_fast``    36 kB, 38 to 43 s each
+SDC       ``zionsville_func.sdc``, ``_shift``, ``_bist``  19 to 20 kB, 3 to 4 s each
+========  ==============================================  ==========================
 
-   * - View
-     - File
-     - How it is made
-     - Use
-   * - LEF abstract
-     - ``zionsville.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``, once every port pin is
-       found on a bond pad
-     - Outline and pins on the pads, for package and board
-   * - Netlist
-     - ``zionsville.v``
-     - ``write_verilog`` without fill, decap, pad filler, corner and bond pad
-       cells
-     - Gate-level simulation and STA
-   * - Netlist with supplies
-     - ``zionsville_pg.v``
-     - ``write_verilog -include_pwr_gnd`` with every cell
-     - Layout versus schematic
-   * - SPEF
-     - ``zionsville_slow.spef``, ``zionsville_fast.spef``
-     - ``extract_parasitics`` with the platform's OpenRCX rules, then
-       ``write_spef``
-     - STA of the routed die
-   * - Liberty
-     - ``zionsville_slow.lib``, ``zionsville_fast.lib``
-     - ``write_timing_model`` with that corner's Liberty and SPEF alone, and
-       the func SDC with propagated clocks
-     - The die as one cell in board or system timing
-   * - SDC
-     - ``zionsville_func.sdc``, ``zionsville_shift.sdc``,
-       ``zionsville_bist.sdc``
-     - ``write_sdc`` after the mode's SDC is read with propagated clocks
-     - The constraints as the flow applied them
+``make handoff-check`` reads each view in a fresh session, as its user's
+tool would. The OpenROAD reads fail on any warning.
+
+- **GDS** (KLayout): one top cell with the LEF's outline, seal ring and
+  TopMetal2 fill, and every LEF pin on TopMetal2 pin shapes with its label.
+- **Netlists**: link against the kit's cells, with ports that match the
+  LEF's pins, and every cell of the plain netlist has a Liberty model.
+- **Liberty**: pins that match the LEF's, the corner's nominal voltage, and
+  a path from ``vid_de`` timed through the die in a wrapper.
+- **SPEF**: every driven net of the plain netlist fully annotated, the port
+  nets below apart.
+- **SDC**: every name matches an object of the plain netlist, with a clock.
+
+``make handoff-check-faults`` shows each read-back failing on a spoiled copy
+(a GDS cut short, a LEF pin moved and one left out, a cell renamed in each
+netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
+without its first net) and ``make pinout`` failing on two pads swapped. The
+Liberty, SPEF and SDC copies are taken from the slow corner and the func
+mode alone. On post-05's database all 12 read-backs pass and each of the
+nine spoiled copies is caught.
 
 Points to note when using the views:
 
-- The platform's extraction rules hold one model, so the slow and fast SPEF
-  carry the same RC and the corners differ in their Liberty alone. The
-  typical corner has no SPEF or Liberty model.
-- The Liberty model is written without the SDC's ``set_driving_cell``
-  lines, because the model counts the clock port's driving cell into every
-  arc and the user's tool adds its own drive on top.
-- ``rx_*`` and ``aux_*`` carry no timing in the Liberty model, because they
-  are timed against ``link_clk``, a clock that the die drives out. The arcs of
-  ``tx_clk`` and ``link_clk`` refer to the pins themselves. These interfaces
-  must be timed from the SDC and SPEF.
+- The kit's extraction rules hold one nominal model. The slow and fast SPEF
+  scale its capacitance by 1.12 and 0.88 through the SPEF's capacitance
+  unit, as sign-off does. Resistance is not scaled.
+- The 62 port nets between a bond pad and its pad cell have no wire and no
+  entry in the SPEF.
+- The Liberty model has no arcs for ``rx_*`` and ``aux_*``, which are timed
+  against ``link_clk``, a clock that the die drives, and none for ``tx_clk``
+  and ``link_clk``, whose arcs referred to themselves and were removed.
+  These interfaces must be timed from the SDC and SPEF.
+- Supply pins are ``INPUT`` in the LEF and ``inout`` in the netlist.
+- The read-backs show that the views read cleanly and agree with one
+  another. They do not compare the Liberty delays or the SPEF values with
+  sign-off's.
 
-None of these views has been built from a routed die yet. On the placed
-database, with placement estimates in place of SPEF, every view but the SPEF
-was written: the LEF (11 kB, 4 s), both netlists (8.8 MB and 10.6 MB, 5 s),
-each SDC (about 20 kB, 1 s) and each Liberty model (40 kB, about 40 s). The
-Liberty numbers of that run have no meaning, because its clocks propagate
-through a tree that is not built yet. The SPEF step refuses an unrouted
-database, and it has been run only on a small routed test block, not on the
-die.
+Known limitations
+-----------------
+
+- A changed tile costs about 72 to 80 cycles at two lanes rather than 64,
+  because pass 2 cannot start before the choice. On the tile coder's unit
+  testbench (throughput vectors, no stall) a fully changed strip codes in
+  4,584 to 5,128 cycles and an unchanged one in 4,102.
+- With the packetizer ready in a quarter of the cycles (``+stall=75``), the
+  same testbench codes a strip of noise, every tile near its longest
+  lossless length, in 17,446 cycles. That is above the budget of 16,541, so
+  the strip would be overrun, but it needs a link rate the port cannot carry.
+- The reference model's chip-level timing (``zionsville_model.py``) places
+  each choice at a nominal cycle and drifts from the RTL by a few cycles a
+  tile. It is used for outcomes and packets, not cycle counts.
+- Sequence numbers start again from 0 after ``rst_n`` or a BIST run, and the
+  specification does not say how a receiver that keeps each tile's latest
+  number learns of the restart. The system must tell it.

@@ -36,9 +36,24 @@ signoff-own: final-netlist
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory -k supply-reports clock-check || status=1; \
 	FLOW_CHECK_DB=$(FLOW_DIR)/final/final.odb $(FLOW_CHECK) || status=1; \
+	$(MAKE) --no-print-directory io-timing || status=1; \
 	exit $$status
 
 # LAYOUT PICTURE
 # The final GDS with the platform's layer colours, fill and seal ring included.
 routed-picture: $(FLOW_DIR)/final/final.gds scripts/layout_render.py
 	$(PYTHON_EXE) scripts/layout_render.py $< $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/routed.png 800
+
+# I/O TIMING
+# The worst setup and hold slack of each port group, for the integration
+# notes, from signoff's timing sessions of func and shift at each corner.
+IO_TIMING := $(BUILD)/io_timing.txt
+
+.PHONY: io-timing
+io-timing:
+	@mkdir -p $(BUILD); rm -f $(IO_TIMING); status=0; \
+	for mode in func shift; do for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		sta=$(SIGNOFF_OUT)/timing/$$mode/$$corner/sta.tcl; \
+		IO_STA=$$sta $(OPENROAD) scripts/io_timing.tcl > $(BUILD)/io_timing.$$mode.$$corner.log 2>&1 || status=1; \
+		grep '^io_timing' $(BUILD)/io_timing.$$mode.$$corner.log >> $(IO_TIMING) || { echo "io_timing: nothing from $$sta"; status=1; }; \
+	done; done; cat $(IO_TIMING); exit $$status

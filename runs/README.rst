@@ -45,6 +45,7 @@ post-03   52f50a1   12 macros, 52,003  post-route  -1.01     -21.86    -0.46    
 post-04   be9c60e   12 macros, 52,003  post-route  +0.07     0         -0.05      --        0    51.8%
 grt-02    a4ee762+  12 macros, 52,003  grt         -0.97     --        --         121       --   53.2%
 grt-03    f794574   12 macros, 52,003  grt         -0.69     --        --         0         --   53.0%
+post-05   e6e6f12   12 macros, 52,180  post-route  -0.04     -0.05     -0.06      0         0    52.7%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -111,6 +112,12 @@ from grt-02 on.
   column's second and third pairs (record grt-02).
 - grt-03: that gap at 90 um and the TopMetal2 stripes joined to the ring;
   no overflow, and no clock net over 8 loads (record grt-03).
+- post-05: the closure pass from an empty build folder, on the new RTL;
+  signoff-07 is the full sign-off run on it: LVS, EM, IR, transition and
+  fanout pass, DRC fails on ring joins drawn from the pads' straps, and
+  setup at two scan inputs, transmit output hold at fast, clock transition
+  at typ, one SRAM output's capacitance and the own clock skew at slow are
+  open (records post-05 and signoff-07).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
