@@ -6,10 +6,10 @@ working concrete cases through it. Each fault below was shown with a failing
 case, and the specification carries every fix. The last column names the
 tests and runs that cover each case and pass. A part that is still open is
 named as open together with the list that holds it, ``signoff/pending``,
-which also lists the bench's known weaknesses. The bench passed 12 of 12 runs in signoff-06, which came
-before the strip bank change, and the closure run's bench check judges the
-current RTL. Rows judged on the routed die name the check that judges them,
-and the closure run's record will give their figures.
+which also lists the bench's known weaknesses. Rows judged on the routed die
+name the check that judges them and give the figures of signoff-07, the
+sign-off run on post-05, which passed the bench's 12 runs on the RTL and 24
+gate-level runs on the current RTL.
 
 First review
 ------------
@@ -21,9 +21,9 @@ First review
     word. The last pair of the last read reached the                  follows the last pair: prediction r+2 to r+5,       cycles after the last pass 1 read), run by the
     choice 11 cycles after the read at two lanes (9 at                lengths r+6, accumulation r+7, choice r+8.          ``tile_coder`` unit bench at both lane counts. The
     four), against the eight allowed.                                                                                     choice's timing is judged by the ``signoff`` slack
-                                                                                                                          check, which met setup at every corner in
-                                                                                                                          signoff-06. The closure run's record will give the
-                                                                                                                          figure.
+                                                                                                                          check; in signoff-07 the only setup misses were
+                                                                                                                          two scan-input endpoints, open in
+                                                                                                                          ``signoff/pending`` (``zionsville:slack``).
 2   Bytes were charged on leaving ``tx_d`` but tiles were   high      Each packet is charged once, when admitted. The     Bench run ``rate``: wire bytes over sliding
     admitted at their choice, so about 13.6 KB was                    level is signed, and video waits while it is        windows against rate x window + depth + floor.
     admitted against a 4.7 KB allowance.                              negative.
@@ -44,30 +44,31 @@ First review
     replay and then sent under the old descriptor.                    passes its start.                                   second for the oldest packet. Bench run ``replay``
                                                                                                                           under video, and the ``packetizer`` unit bench's
                                                                                                                           heavy and wrap runs.
-7   Output hold on ``tx_d`` was -0.45 ns at both corners,   medium    About 0.6 ns of delay after each data register;     Output hold is judged by the ``signoff`` slack
-    and ten sinks exceeded the clock fanout of 8.                     two sibling leaves of one buffer.                   check in ``func`` at slow and fast, met in
-                                                                                                                          signoff-06 (+0.006 ns at fast). Clock fanout is
-                                                                                                                          judged by its electrical check, open in
-                                                                                                                          ``signoff/pending`` (``zionsville:electrical``)
-                                                                                                                          for sixteen other clock buffers. The closure run's
-                                                                                                                          record will give both figures.
-8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads,       The ``signoff`` slack check in ``func`` and
-    clock within 3.41 ns of the pad; 5 pF exceeds every               1.0 ns budget as static flags; outside pins listed  ``bist``, which met setup at every corner in
-    output pad's Liberty limit.                                       under ``[[timing.macro_pin]]``.                     signoff-06, and its electrical check, open in
-                                                                                                                          ``signoff/pending`` (``zionsville:electrical``).
-                                                                                                                          The closure run's record will give the figures.
-9   A 3.3 mm die leaves less than the 2.68 mm core inside   medium    Die derived as the core plus 2 x 337 um.            Floorplan check (``make flow-check``), whose
-    the pads.                                                                                                             utilisation part checks the core outline and its
+7   Output hold on ``tx_d`` was -0.45 ns at both            medium    About 0.6 ns of delay after each data register;     Output hold is judged by the ``signoff`` slack
+    corners, and ten sinks exceeded the clock fanout                  two sibling leaves of one buffer.                   check in ``func`` at slow and fast: signoff-07
+    of 8.                                                                                                                 missed it by 0.060 ns at fast at 7 of 12 outputs,
+                                                                                                                          open in ``signoff/pending``
+                                                                                                                          (``zionsville:slack``). Clock fanout met in
+                                                                                                                          signoff-07: no clock net drives more than 8 loads.
+8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads, 1.0   The ``signoff`` slack check in ``func`` and
+    clock within 3.41 ns of the pad; 5 pF exceeds                     ns budget as static flags; outside pins listed      ``bist``: status output setup +0.967 ns at slow in
+    every output pad's Liberty limit.                                 under ``[[timing.macro_pin]]``.                     signoff-07. Its electrical check passes at the
+                                                                                                                          status pads; its one open item in signoff-07 is an
+                                                                                                                          SRAM output (``zionsville:electrical``).
+9   A 3.3 mm die leaves less than the 2.68 mm core          medium    Die derived as the core plus 2 x 337 um.            Floorplan check (``make flow-check``), whose
+    inside the pads.                                                                                                      utilisation part checks the core outline and its
                                                                                                                           margins to the die and whose pads part checks the
                                                                                                                           pads by side. Each part fails on its own fault
-                                                                                                                          case (``make flow-check-faults``). The closure
-                                                                                                                          run's record will give its result on the current
-                                                                                                                          outline.
-10  Video input hold failed by about 0.7 ns at slow, and    medium    About 0.8 ns of delay on each video input, and      The ``signoff`` slack check. Video input hold in
-    scan input hold by about 2.0 ns in shift mode.                    2.2 ns on each scan input's net to its first cell.  ``func`` was met in signoff-06. Scan input hold in
-                                                                                                                          ``shift`` at slow is open in ``signoff/pending``
-                                                                                                                          (``zionsville:slack``, -0.054 ns at ``vid_g[7]``).
-                                                                                                                          The closure run's record will give both figures.
+                                                                                                                          case (``make flow-check-faults``). On post-05's
+                                                                                                                          final database every part passes (core 2,782.08
+                                                                                                                          um, 52.67%).
+10  Video input hold failed by about 0.7 ns at slow,        medium    About 0.8 ns of delay on each video input, and 2.2  The ``signoff`` slack check. In signoff-07 video
+    and scan input hold by about 2.0 ns in shift mode.                ns on each scan input's net to its first cell.      input hold was met in ``func`` (+1.527 ns at fast)
+                                                                                                                          and scan input hold in ``shift`` (+0.195 ns at
+                                                                                                                          slow, ``make io-timing``); the fifth scan-input
+                                                                                                                          delay cell cost func setup into two scan cells
+                                                                                                                          (-0.041 ns), open in ``signoff/pending``
+                                                                                                                          (``zionsville:slack``).
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Cases worked that held: a strip overrun (the writer's next strip reaches the
@@ -105,13 +106,15 @@ settled in the specification and the reference model.
 15  Admission "whatever the level" contradicted the floor:  medium    Auxiliary, replay and "lost" packets only at a      Model bucket test (four NACKs at level 0);
     clamped charges lost bytes, unclamped ones could wrap.            level of zero or more; one acknowledgement may      ``rate_control`` unit bench; bench run ``rate``.
                                                                       pass below zero; no charge is clamped.
-16  March C- on all twelve macros at once draws about 13    medium    BIST runs two macros at a time (seven groups).      ``mbist`` unit bench (every operation in its
-    times the workload's SRAM accesses, while IR is                                                                       group) and bench run ``bist``. Static IR with the
-    checked only at the workload.                                                                                         BIST run's activity is judged by the ``signoff``
-                                                                                                                          ir check on ``signoff/zionsville_bist.toml`` and
-                                                                                                                          by the own IR check at 1.25 times. It passed in
-                                                                                                                          signoff-01 (VDD 0.63%, VSS 0.57%), and the closure
-                                                                                                                          run's record will give the figure.
+16  March C- on all twelve macros at once draws about       medium    BIST runs two macros at a time (seven groups).      ``mbist`` unit bench and bench run ``bist``, which
+    13 times the workload's SRAM accesses, while IR is                                                                    checks each macro's ``BIST_FAIL`` flag; ``make
+    checked only at the workload.                                                                                         bist-gates`` on post-05's netlist counts every
+                                                                                                                          macro's BIST accesses and catches a stuck cell in
+                                                                                                                          ``rtx_0``. IR on the BIST workload is judged by
+                                                                                                                          ``signoff/zionsville_bist.toml`` (power, ir) and
+                                                                                                                          the own IR and EM checks at 1.25 times: 0.366% and
+                                                                                                                          42.9% in signoff-07, on a grid whose ring joins
+                                                                                                                          broke DRC (``zionsville:drc``).
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Own review
@@ -145,11 +148,19 @@ Faults found after the reviews above, each with the change that removed it.
                                                                       review of this change found that the release point  on copies of the coder that released at the last
                                                                       missed deferred tiles and the emitter (high), and   choice or never closed a deferred tile.
                                                                       left four points open (low): the ``STRIP_CYCLES``   ``strip_writer`` unit bench, model tests, bench
-                                                                      end point, a strip that is not taken, the slice of  runs ``workload`` and ``stalls``. The bench runs
-                                                                      a frame whose strip 0 is dropped, and the frame     ``early_frame`` and ``short_lines`` are open
-                                                                      number of a strip with a short line 7. The finish   until a run record shows them passing.
-                                                                      of a strip is now defined once under Bank
-                                                                      ownership. The RTL already released the bank at
-                                                                      that point, so only the text changed, and the four
+                                                                      end point, a strip that is not taken, the slice of  runs ``workload`` and ``stalls``. Bench runs
+                                                                      a frame whose strip 0 is dropped, and the frame     ``early_frame`` and ``short_lines`` pass under
+                                                                      number of a strip with a short line 7. The finish   ``make bench`` and in CI (``make bench-extra``)
+                                                                      of a strip is now defined once under Bank           and fail on the RTL before the change; sign-off's
+                                                                      ownership. The RTL already released the bank at     bench, which takes twelve runs, does not run them
+                                                                      that point, so only the text changed, and the four  (listed in ``signoff/pending``).
                                                                       low points were written as the RTL behaves.
+19  In shift ``tx_en`` was unknown after reset,             medium    ``tx_en``, ``bist_done``, ``bist_fail`` and         The four-state reset check (``make reset-x``) in
+    because its register sits in a scan chain behind                  ``stat_video`` are held low while ``test_mode`` is  func, shift and bist: passes on the RTL and on
+    registers without reset, so a MAC on the board                    high, by a gate after each register. ``tx_d``       post-05's final netlist, and fails on post-04's
+    could take frames during test. The reset X check                  carry chain data in shift and are judged after a    netlist and on a stitched stand-in without the
+    failed in shift on every routed netlist before.                   full flush.                                         gate or with a short flush (``make
+                                                                                                                          own-checks-selftest``). Bench run ``reset_core``
+                                                                                                                          checks ``tx_en`` held low in test mode and fails
+                                                                                                                          with the gate taken out.
 ==  ======================================================  ========  ==================================================  ==================================================
