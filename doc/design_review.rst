@@ -7,8 +7,8 @@ case, and the specification carries every fix. The last column names the
 tests and runs that cover each case and pass. A part that is still open is
 named as open together with the list that holds it, ``signoff/pending``,
 which also lists the bench's known weaknesses. Rows judged on the routed die
-name the check that judges them and give the figures of signoff-07, the
-sign-off run on post-05, which passed the bench's 12 runs on the RTL and 24
+name the check that judges them and give the figures of signoff-08, the
+sign-off run on post-06, which passed the bench's 12 runs on the RTL and 24
 gate-level runs on the current RTL.
 
 First review
@@ -21,8 +21,8 @@ First review
     word. The last pair of the last read reached the                  follows the last pair: prediction r+2 to r+5,       cycles after the last pass 1 read), run by the
     choice 11 cycles after the read at two lanes (9 at                lengths r+6, accumulation r+7, choice r+8.          ``tile_coder`` unit bench at both lane counts. The
     four), against the eight allowed.                                                                                     choice's timing is judged by the ``signoff`` slack
-                                                                                                                          check; in signoff-07 the only setup misses were
-                                                                                                                          two scan-input endpoints, open in
+                                                                                                                          check; in signoff-08 the only setup misses were
+                                                                                                                          three scan-input endpoints, open in
                                                                                                                           ``signoff/pending`` (``zionsville:slack``).
 2   Bytes were charged on leaving ``tx_d`` but tiles were   high      Each packet is charged once, when admitted. The     Bench run ``rate``: wire bytes over sliding
     admitted at their choice, so about 13.6 KB was                    level is signed, and video waits while it is        windows against rate x window + depth + floor.
@@ -45,29 +45,28 @@ First review
                                                                                                                           under video, and the ``packetizer`` unit bench's
                                                                                                                           heavy and wrap runs.
 7   Output hold on ``tx_d`` was -0.45 ns at both            medium    About 0.6 ns of delay after each data register;     Output hold is judged by the ``signoff`` slack
-    corners, and ten sinks exceeded the clock fanout                  two sibling leaves of one buffer.                   check in ``func`` at slow and fast: signoff-07
-    of 8.                                                                                                                 missed it by 0.060 ns at fast at 7 of 12 outputs,
-                                                                                                                          open in ``signoff/pending``
-                                                                                                                          (``zionsville:slack``). Clock fanout met in
-                                                                                                                          signoff-07: no clock net drives more than 8 loads.
+    corners, and ten sinks exceeded the clock fanout                  two sibling leaves of one buffer.                   check in ``func`` at slow and fast: met in
+    of 8.                                                                                                                 signoff-08 (+0.019 ns at fast, +0.556 ns at slow).
+                                                                                                                          Clock fanout met in signoff-08: no clock net
+                                                                                                                          drives more than 8 loads.
 8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads, 1.0   The ``signoff`` slack check in ``func`` and
-    clock within 3.41 ns of the pad; 5 pF exceeds                     ns budget as static flags; outside pins listed      ``bist``: status output setup +0.967 ns at slow in
-    every output pad's Liberty limit.                                 under ``[[timing.macro_pin]]``.                     signoff-07. Its electrical check passes at the
-                                                                                                                          status pads; its one open item in signoff-07 is an
-                                                                                                                          SRAM output (``zionsville:electrical``).
+    clock within 3.41 ns of the pad; 5 pF exceeds                     ns budget as static flags; outside pins listed      ``bist``: status output setup +1.004 ns at slow in
+    every output pad's Liberty limit.                                 under ``[[timing.macro_pin]]``.                     signoff-08. Its electrical check passes at the
+                                                                                                                          status pads; its open items in signoff-08 are two
+                                                                                                                          SRAM pins (``zionsville:electrical``).
 9   A 3.3 mm die leaves less than the 2.68 mm core          medium    Die derived as the core plus 2 x 337 um.            Floorplan check (``make flow-check``), whose
     inside the pads.                                                                                                      utilisation part checks the core outline and its
                                                                                                                           margins to the die and whose pads part checks the
                                                                                                                           pads by side. Each part fails on its own fault
-                                                                                                                          case (``make flow-check-faults``). On post-05's
+                                                                                                                          case (``make flow-check-faults``). On post-06's
                                                                                                                           final database every part passes (core 2,782.08
-                                                                                                                          um, 52.67%).
-10  Video input hold failed by about 0.7 ns at slow,        medium    About 0.8 ns of delay on each video input, and 2.2  The ``signoff`` slack check. In signoff-07 video
-    and scan input hold by about 2.0 ns in shift mode.                ns on each scan input's net to its first cell.      input hold was met in ``func`` (+1.527 ns at fast)
-                                                                                                                          and scan input hold in ``shift`` (+0.195 ns at
-                                                                                                                          slow, ``make io-timing``); the fifth scan-input
-                                                                                                                          delay cell cost func setup into two scan cells
-                                                                                                                          (-0.041 ns), open in ``signoff/pending``
+                                                                                                                          um, 52.68%).
+10  Video input hold failed by about 0.7 ns at slow,        medium    About 0.8 ns of delay on each video input, and 2.2  The ``signoff`` slack check. In signoff-08 video
+    and scan input hold by about 2.0 ns in shift mode.                ns on each scan input's net to its first cell.      input hold was met in ``func`` (+1.562 ns at fast)
+                                                                                                                          and scan input hold in ``shift`` (+0.235 ns at
+                                                                                                                          slow, ``make io-timing``); the scan-input delay
+                                                                                                                          cells cost func setup into three scan cells
+                                                                                                                          (-0.138 ns), open in ``signoff/pending``
                                                                                                                           (``zionsville:slack``).
 ==  ======================================================  ========  ==================================================  ==================================================
 
@@ -112,9 +111,8 @@ settled in the specification and the reference model.
                                                                                                                           macro's BIST accesses and catches a stuck cell in
                                                                                                                           ``rtx_0``. IR on the BIST workload is judged by
                                                                                                                           ``signoff/zionsville_bist.toml`` (power, ir) and
-                                                                                                                          the own IR and EM checks at 1.25 times: 0.366% and
-                                                                                                                          42.9% in signoff-07, on a grid whose ring joins
-                                                                                                                          broke DRC (``zionsville:drc``).
+                                                                                                                          the own IR and EM checks at 1.25 times: 0.505% and
+                                                                                                                          44.5% in signoff-08.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Own review

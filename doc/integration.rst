@@ -4,8 +4,8 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document. Measured figures are those of the latest full pass, post-05,
-from its sign-off run signoff-07 and the project's own checks on it, which
+document. Measured figures are those of the latest full pass, post-06,
+from its sign-off run signoff-08 and the project's own checks on it, which
 the run records give in full. That pass is not signed off: its open items
 stand in ``signoff/pending``.
 
@@ -29,26 +29,21 @@ two macros at a time.
 ========  ====  =========  ===============  ======================
 workload  rail  IR at 1 x  IR at 1.25 x     worst EM use at 1.25 x
 ========  ====  =========  ===============  ======================
-peak      VDD   0.293%     0.366% (4.4 mV)  42.5% (Metal1)
-peak      VSS   0.263%     0.328% (3.9 mV)  34.7% (Metal1)
-BIST      VDD   0.292%     0.366% (4.4 mV)  42.9% (Metal1)
-BIST      VSS   0.263%     0.328% (3.9 mV)  35.2% (Metal1)
+peak      VDD   0.405%     0.506% (6.1 mV)  40.5% (Metal1)
+peak      VSS   0.400%     0.499% (6.0 mV)  44.5% (Metal5)
+BIST      VDD   0.404%     0.505% (6.1 mV)  40.9% (Metal1)
+BIST      VSS   0.398%     0.497% (6.0 mV)  44.5% (Metal5)
 ========  ====  =========  ===============  ======================
 
 ``make supply-reports`` writes the IR and EM reports of both workloads from
 the sign-off runs on the final database. Each IR report gives every rail's
 worst drop, where it lies and the nearest pads of its net.
 
-The figures above come from post-05, whose power grid stage also drew the
-pads' TopMetal2 straps across the core and so broke TopMetal2 spacing at 81
-places (signoff-07). Those bars carried supply current as well, and the grid
-without them has not been measured yet.
-
 Power
 -----
 
-The sign-off power check gives 87.1 mW on the
-peak workload and 82.3 mW during the memory BIST, on
+The sign-off power check gives 87.2 mW on the
+peak workload and 82.4 mW during the memory BIST, on
 the final netlist with its parasitics at 100 MHz.
 
 Clocks
@@ -65,7 +60,7 @@ Clocks
   and the auxiliary source must launch ``rx_*`` and ``aux_*`` on it.
 
 The ``clk_core`` trunk is routed at twice the minimum width from the pad to
-its first branch (8 nets, 235 segments at twice the width, with 11 pin
+its first branch (8 nets, 227 segments at twice the width, with 11 pin
 access stubs of at most 2 um at the minimum). The own clock check measures
 insertion delay from the ``clk_core`` pad pin to every sink, SRAM clock
 pins included, on sign-off's parasitics
@@ -75,9 +70,9 @@ corner and 0.6 ns of skew at every corner.
 ======  ===============  =========================
 corner  insertion delay  skew
 ======  ===============  =========================
-slow    3.016 ns         0.737 ns (over the limit)
-typ     2.058 ns         0.545 ns
-fast    1.509 ns         0.439 ns
+slow    3.075 ns         0.752 ns (over the limit)
+typ     2.074 ns         0.553 ns
+fast    1.496 ns         0.432 ns
 ======  ===============  =========================
 
 I/O timing
@@ -92,12 +87,12 @@ the ``clk_core`` pad.
 ===================  ============  ========  ========  ================================  =====================
 interface            clock         max (ns)  min (ns)  worst setup slack (ns)            worst hold slack (ns)
 ===================  ============  ========  ========  ================================  =====================
-``vid_*`` inputs     ``vid_clk``   6.5       1.0       -0.041 (slow, into a scan input)  +1.527 (fast)
-``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +3.100 (slow)                     -0.060 (fast)
-``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.461 (slow)                     +4.433 (fast)
-status outputs       ``clk_core``  1.0       0         +0.967 (slow)                     +2.495 (fast)
-inputs, shift        ``clk_core``  10.0      1.0       +24.737 (slow)                    +0.195 (slow)
-outputs, shift       ``clk_core``  10.0      0         +19.978 (slow)                    +2.933 (fast)
+``vid_*`` inputs     ``vid_clk``   6.5       1.0       -0.138 (slow, into a scan input)  +1.562 (fast)
+``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.832 (slow)                     +0.019 (fast)
+``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.415 (slow)                     +4.440 (fast)
+status outputs       ``clk_core``  1.0       0         +1.004 (slow)                     +2.497 (fast)
+inputs, shift        ``clk_core``  10.0      1.0       +25.131 (slow)                    +0.235 (slow)
+outputs, shift       ``clk_core``  10.0      0         +19.746 (slow)                    +2.988 (fast)
 ===================  ============  ========  ========  ================================  =====================
 
 Reset and bring-up
@@ -218,8 +213,9 @@ tool would. The OpenROAD reads fail on any warning.
 netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
 without its first net) and ``make pinout`` failing on two pads swapped. The
 Liberty, SPEF and SDC copies are taken from the slow corner and the func
-mode alone. On post-05's database all 12 read-backs pass and each of the
-nine spoiled copies is caught.
+mode alone. On post-05's database, whose pad ring post-06 shares, all 12
+read-backs pass and each of the nine spoiled copies is caught. The views
+have not been built from post-06's database yet.
 
 Points to note when using the views:
 

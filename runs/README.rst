@@ -46,6 +46,7 @@ post-04   be9c60e   12 macros, 52,003  post-route  +0.07     0         -0.05    
 grt-02    a4ee762+  12 macros, 52,003  grt         -0.97     --        --         121       --   53.2%
 grt-03    f794574   12 macros, 52,003  grt         -0.69     --        --         0         --   53.0%
 post-05   e6e6f12   12 macros, 52,180  post-route  -0.04     -0.05     -0.06      0         0    52.7%
+post-06   30d855f   12 macros, 52,180  post-route  -0.14     -0.15     +0.02      0         0    52.7%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -118,6 +119,11 @@ from grt-02 on.
   setup at two scan inputs, transmit output hold at fast, clock transition
   at typ, one SRAM output's capacitance and the own clock skew at slow are
   open (records post-05 and signoff-07).
+- post-06: post-05 again from an empty build folder with signoff-07's
+  fixes; signoff-08 is the full sign-off run on it: DRC, LVS, clocks, hold,
+  EM and IR pass, and setup at three scan inputs, one SRAM input's
+  transition, one SRAM output's capacitance and the own clock skew at slow
+  are open (records post-06 and signoff-08).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -9,56 +9,56 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring.
 
-![Routed chip with seal ring and fill, run post-05 (signoff-07)](runs/routed.png)
+![Routed chip with seal ring and fill, run post-06 (signoff-08)](runs/routed.png)
 
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-The design is not signed off. Its latest full pass, post-05, was built by
+The design is not signed off. Its latest full pass, post-06, was built by
 `make signoff` from a clean clone with an empty build folder on the outline
-fixed at RTL freeze (core 2,782.08 um, die 3,460 um). Its sign-off run,
-signoff-07, ended SIGNOFF FAIL: LVS, antennas, IR, power, equivalence, the
-bench on RTL and netlists, coverage and mutants pass, and setup is met in
-shift and at typ and fast, but DRC found 81 TopMetal2 spacing markers where
-the power grid stage drew the pads' straps across the core, setup misses by
-0.041 ns at slow at two scan-input endpoints, transmit output hold by 0.060
-ns at fast, clock transition at typ at 11 pins and capacitance at one SRAM
-output, and the own clock check finds 0.737 ns of skew at slow. The fixes
-for each are committed (ad86851 to 30d855f) and a further full pass is
-needed to judge them. Every miss stands with its figure in
-`signoff/pending`, and `runs/signoff-07.rst` takes them class by class.
+fixed at RTL freeze (core 2,782.08 um, die 3,460 um, 52.72% used). Its
+sign-off run, signoff-08, passes DRC (0 markers), LVS, clocks, hold in every
+mode at every corner, antennas, power, IR, equivalence, the bench on RTL and
+netlists, coverage and mutants, and the own checks pass for EM and IR on
+both workloads, reset X, scan shift and the floorplan. Still open: setup by
+0.138 ns at slow at three scan-input endpoints (a func-mode path through the
+scan-input delay cells), transition at one SRAM input and capacitance at one
+SRAM output at slow, the own clock skew at slow (0.752 ns against 0.6), and
+the `tool:` row on the routing check's top layer. Every miss stands with its
+figure in `signoff/pending`, and the run records take them class by class
+(`runs/signoff-07.rst`, `runs/signoff-08.rst`).
 
 ## Targets
 
-Figures are from signoff-07 on post-05 (commit e6e6f12) unless the run
-column says otherwise. The IR and EM figures of post-05 rest on a grid whose
-ring joins broke DRC; the corrected grid has not been measured yet.
+Figures are from signoff-08 on post-06 (commit 30d855f) unless the run
+column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow, extracted | -0.041 ns at slow at 2 scan-input endpoints; typ +1.246, fast +1.998 | signoff-07 |
-| hold, func and bist | 0 ns at slow and fast | registers +0.139 (slow), +0.029 (fast); transmit outputs -0.060 ns at fast at 7 of 12 | signoff-07 |
-| setup and hold, shift | 40 ns at slow; 0 ns | setup +4.615 ns, hold +0.139 ns at slow; met at typ and fast | signoff-07 |
+| setup, func and bist | 10 ns at slow, extracted | -0.138 ns at slow at 3 scan-input endpoints; typ +1.194, fast +1.967 | signoff-08 |
+| hold, func and bist | 0 ns at slow and fast | met: +0.159 (slow), +0.099 (typ), +0.019 (fast, transmit outputs) | signoff-08 |
+| setup and hold, shift | 40 ns at slow; 0 ns | setup +4.686 ns, hold +0.159 ns at slow; met at typ and fast | signoff-08 |
 | placed timing | within 5% of the period at slow | -0.465 ns on `clk_core` after the tree (placement parasitics); every other group and mode positive | cts-02, 2d70040 |
-| slew, capacitance, fanout | Liberty and SDC limits | no transition or fanout miss at any corner; capacitance 65.61 fF against 64 fF at one SRAM output at slow | signoff-07 |
-| clock transition | 150 ps at clock pins | 306.21 ps at typ at 11 pins; slow and fast met | signoff-07 |
-| clock insertion / skew | at most 3.5 ns / 0.6 ns | 3.016 / 0.737 ns at slow (skew over), 2.058 / 0.545 at typ, 1.509 / 0.439 at fast, SRAM clock pins included | own clock check, signoff-07 |
-| clock trunk | twice minimum width to the first branch | 8 nets, 235 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-07 |
-| static IR drop | 2% per rail at 1.25 x | peak VDD 0.366%, VSS 0.328%; BIST VDD 0.366%, VSS 0.328% (on post-05's grid, see above) | own IR check, signoff-07 |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | peak VDD 42.5%, VSS 34.7%; BIST VDD 42.9%, VSS 35.2% (on post-05's grid, see above) | own EM check, signoff-07 |
-| DRC / LVS | clean | DRC 81 markers (TM2.b 80, TM2.bR 1), from the ring joins; LVS clean, 25 of 25 | signoff-07 |
-| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-05, floorplan check |
-| utilization | 53% +/- 0.5, square core | 52.71% by signoff, 52.67% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-07 |
-| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-07 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame` and `short_lines` pass under `make bench` | signoff-07 |
+| slew, capacitance, fanout | Liberty and SDC limits | transition 0.616 ns against 0.595 at one SRAM input and capacitance 65.44 fF against 64 at one SRAM output, at slow; no fanout miss | signoff-08 |
+| clock transition | 150 ps at clock pins | met at every corner | signoff-08 |
+| clock insertion / skew | at most 3.5 ns / 0.6 ns | 3.075 / 0.752 ns at slow (skew over), 2.074 / 0.553 at typ, 1.496 / 0.432 at fast, SRAM clock pins included | own clock check, signoff-08 |
+| clock trunk | twice minimum width to the first branch | 8 nets, 227 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-08 |
+| static IR drop | 2% per rail at 1.25 x | peak VDD 0.506%, VSS 0.499%; BIST VDD 0.505%, VSS 0.497% | own IR check, signoff-08 |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.5% (VSS Metal5) on both workloads; VDD at most 40.9% (Metal1) | own EM check, signoff-08 |
+| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-08 |
+| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-06, floorplan check |
+| utilization | 53% +/- 0.5, square core | 52.72% by signoff, 52.68% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-08 |
+| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-08 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame` and `short_lines` pass under `make bench` | signoff-08 |
 | BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-05 |
-| RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-07 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-07 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-07 |
-| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-07, size-01 |
-| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, shifted bit for bit on the final netlist | own scan shift, post-05 |
-| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, post-05 |
-| power | peak workload | 87.1 mW (clock 37.5, pads 15.0); BIST 82.3 mW | signoff-07 |
+| RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-08 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-08 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-08 |
+| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-08, size-01 |
+| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, shifted bit for bit on the final netlist | own scan shift, signoff-08 |
+| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, signoff-08 |
+| power | peak workload | 87.2 mW (clock 37.7, pads 15.0); BIST 82.4 mW | signoff-08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-05 |
 
 ## Checks
 
@@ -127,9 +127,9 @@ and calls it. `build/` may be a link to a scratch folder, for example
 
 `make signoff` rebuilds every stage from the checkout to the GDS, runs the
 full sign-off with the BIST workload's power and IR beside it, and then the
-project's own checks. In post-05 the stages took about 67 minutes from
-synthesis to the GDS (14 threads from the tree stage on) and the sign-off
-run about 38 minutes with `-j 8` on 14 cores. `make handoff` writes the
+project's own checks. In post-06 the stages took about 51 minutes from
+synthesis to the GDS with 14 threads, and the sign-off run about 36 minutes
+with `-j 8` on 14 cores. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty and SPEF for slow, typ and fast, netlists
 with and without supplies, SDC for func, shift and bist) from the final
 database into one folder and reads each back; `make pinout` writes
