@@ -143,9 +143,76 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 500 \
     -apply_ndr none \
-    -dont_use_dummy_load \
-    -repair_clock_nets
+    -dont_use_dummy_load
 log_step clock_tree_synthesis
+
+# BRANCH BUFFERS ON MACROS
+# The builder sets each branch buffer at the centre of its sinks' region and
+# moves one that falls on a macro to that macro's edge. In post-06 four of
+# them (clkbuf_8_19, 8_253, 8_254 and 8_255) stood 940 to 1,114 um from the
+# centre of their loads, which lie in the channels between the macros of a
+# column. The builder's repair then put a wire buffer on one such net, and
+# the registers behind it were the latest sinks at slow, 0.6 ns after the
+# median (skew 0.752 ns against 0.6, signoff-08). A tree buffer over 600 um
+# from the centre of its loads moves to that centre, or, where a macro
+# covers the centre, just past the macro's edge nearest to it. Long clock
+# nets are repaired after the move.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set moved_branches {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] -> x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$driver eq "" || $count == 0 || ![string match clkbuf_* [$driver getName]]} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+    if {$distance <= 600} {
+        continue
+    }
+    set margin [expr {10 * $dbu}]
+    foreach box $macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$centre_x > $x_min - $margin && $centre_x < $x_max + $margin
+            && $centre_y > $y_min - $margin && $centre_y < $y_max + $margin} {
+            set choices [list \
+                [list [expr {$centre_x - $x_min}] [expr {$x_min - $margin}] $centre_y] \
+                [list [expr {$x_max - $centre_x}] [expr {$x_max + $margin}] $centre_y] \
+                [list [expr {$centre_y - $y_min}] $centre_x [expr {$y_min - $margin}]] \
+                [list [expr {$y_max - $centre_y}] $centre_x [expr {$y_max + $margin}]]]
+            lassign [lindex [lsort -integer -index 0 $choices] 0] -> centre_x centre_y
+            break
+        }
+    }
+    $driver setLocation $centre_x $centre_y
+    lappend moved_branches [format "%s %.0f um" [$driver getName] $distance]
+}
+puts "clock tree: [llength $moved_branches] branch buffers moved to their loads ([join $moved_branches {, }])"
+repair_clock_nets
+log_step branch_buffers
 
 # LOAD GROUPS
 # Loads are halved across the wider side of their box, at the median, until

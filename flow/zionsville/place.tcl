@@ -85,7 +85,8 @@ foreach port $video_ports {
     insert_delay $net $loads $video_delay delay_[string map {[ _ ] {}} $port]
 }
 
-# The scan clock reaches the first scan cells about 3 ns after its pad: about
+# In shift mode the test mux brings the scan clock to the first scan cells,
+# the video input registers, about 3.6 ns after its pad (signoff-05): about
 # 2.2 ns on each scan input, on the net to its first scan cell alone. One
 # dlygate4sd3_1 gives 0.55 ns at slow. Four left -0.054 ns at vid_g[7] after
 # routing (signoff-06), and a fifth of the same size cost func setup on the

@@ -67,6 +67,44 @@ with_output_to_variable loads {
     report_check_types -max_capacitance -violators -format end
 }
 set sram_pins [lsort -unique [concat $sram_pins [regexp -all -inline -line {^\S+/A_DOUT\S+(?=\s)} $loads]]]
+# The full reroute below can detour a long net around a macro, so pins are
+# also picked by distance, which rerouting does not change. In signoff-08,
+# sig_1 A_ADDR[8] came to 0.616 ns against 0.595 with its driver 740 um
+# away, and sig_0 A_DOUT[45] to 65.44 fF against 64 with its loads 220 um
+# away; neither had been picked on the parasitics before the reroute. On
+# post-06, 141 SRAM inputs had a driver over 400 um away and 43 outputs a
+# load over 150 um away.
+set far_inputs 0
+set far_outputs 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> px py
+        set far 0
+        foreach other [$net getITerms] {
+            if {$other eq $iterm || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
+                continue
+            }
+            lassign [[$other getInst] getLocation] x y
+            set far [expr {max($far, (abs($x - $px) + abs($y - $py)) / double($dbu))}]
+        }
+        if {[$iterm isInputSignal] && $far > 400} {
+            lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            incr far_inputs
+        } elseif {[$iterm isOutputSignal] && $far > 150} {
+            lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            incr far_outputs
+        }
+    }
+}
+set sram_pins [lsort -unique $sram_pins]
+puts "post_route: $far_inputs SRAM inputs with a driver over 400 um away, $far_outputs outputs with a load over 150 um away"
 set sram_buffers 0
 foreach pin $sram_pins {
     set iterm [$block findITerm $pin]

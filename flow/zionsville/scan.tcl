@@ -1,4 +1,5 @@
-# Eight chains enter on the vid_g pads and end on the tx_d output registers.
+# Eight chains enter on the vid_g pads, start on the vid_g input registers
+# and end on the tx_d output registers.
 # Flops are swapped to their scan twins at the floorplan, and the chains are
 # stitched by location after global placement.
 
@@ -95,6 +96,32 @@ proc port_register {port} {
     }
 }
 
+# The register whose data input a port's pad drives, through buffers if
+# there are any, or nothing if none is found
+proc port_capture_register {port} {
+    set nets [list [core_net_of_port $port]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match sg13g2_sdf* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    return $inst
+                }
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
 # The instance at the root of a flop's clock, past any clock gates
 proc clock_root {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -130,6 +157,23 @@ proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
+    # Each chain starts on the video input register behind its own scan-in
+    # pad. The scan input then reaches a clk_video register in func mode, with
+    # the video period to spare, and the delay that holds it in shift mode
+    # stays off the crossing into clk_core: with a clk_core register first,
+    # the crossing's 10 ns bound, 6.5 ns of it outside, left 3.5 ns for the
+    # pad and that delay, and vid_g[4] missed setup by 0.138 ns at slow in
+    # signoff-08.
+    set starts {}
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set register [port_capture_register "vid_g\[$chain\]"]
+        if {$register eq ""} {
+            error "scan: vid_g\[$chain\] reaches no scan register's data input"
+        }
+        lappend starts $register
+        set is_start($register) 1
+    }
+
     set ends {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set register [port_register "tx_d\[$chain\]"]
@@ -145,7 +189,8 @@ proc scan_stitch_chains {} {
     # direction, and the order is cut into equal chains.
     set band [expr {100 * $dbu}]
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [info exists is_end($inst)]} {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [info exists is_end($inst)]
+            || [info exists is_start($inst)]} {
             continue
         }
         lassign [$inst getLocation] x y
@@ -176,7 +221,7 @@ proc scan_stitch_chains {} {
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set first [expr {$chain * $total / $scan_chains}]
         set last [expr {($chain + 1) * $total / $scan_chains - 1}]
-        set cells [lrange $order $first $last]
+        set cells [concat [list [lindex $starts $chain]] [lrange $order $first $last]]
         if {[lindex $ends $chain] ne ""} {
             lappend cells [lindex $ends $chain]
         }
