@@ -607,7 +607,8 @@ bist       0            0          1          as func
 
 In test mode the video and link clocks are taken from the core clock pad and
 the reset synchronizers are bypassed. Eight scan chains enter on
-``vid_g[7:0]`` and end on the ``tx_d[7:0]`` output registers. In capture the
+``vid_g[7:0]``, start on the video input register that each of those pads
+drives, and end on the ``tx_d[7:0]`` output registers. In capture the
 logic works as in func mode on these clocks, so the link domain takes
 ``rx_*`` and ``aux_*`` on every core clock cycle while ``link_clk`` still
 runs at half the rate.
@@ -746,10 +747,14 @@ Timing budgets
 - **Video input hold.** ``vid_clk`` reaches the input registers about 1.7 ns
   late, while data may change 1.0 ns after the edge, so about 0.8 ns of delay
   is placed on each video input.
-- **Scan input hold.** In shift mode ``clk_scan`` reaches the scan-in
-  registers about 3 ns after the south-east pad, so about 2.2 ns of delay is
-  placed on each scan input's net to its first scan cell, off the functional
-  video path.
+- **Scan input hold.** In shift mode the test mux brings ``clk_scan`` to
+  the scan-in registers, the video input registers, about 3.6 ns after the
+  south-east pad, so about 3 ns of delay is placed on each scan input's net
+  to its first scan cell, off the functional video path. Because that cell
+  is a ``clk_video`` register, func mode times the delayed net against the
+  video period; with a ``clk_core`` register first it fell under the 10 ns
+  bound of the video-to-core crossing, 6.5 ns of which lie outside the
+  chip, and missed setup by 0.138 ns at slow (signoff-08).
 - **Status outputs.** ``bist_done``, ``bist_fail`` and ``stat_video`` are
   static flags, budgeted 1.0 ns outside the chip and re-registered beside
   their south pads, because the pad alone takes 3.4 ns at 5 pF.

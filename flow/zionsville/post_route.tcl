@@ -44,8 +44,9 @@ global_route -start_incremental
 # Where a long net reached one, repair split it next to its driver and left
 # the long wire on a one-drive buffer, and rerouting moved such pins by up
 # to 0.12 ns: signoff-06 found 22 SRAM inputs at up to 0.710 ns at slow and
-# rtx_0 A_DIN[24] at 0.531 ns at typ. Every SRAM input over 0.45 ns at slow
-# gets its own buffer beside it, and a small buffer driving the net is
+# rtx_0 A_DIN[24] at 0.531 ns at typ. Every SRAM input over 0.40 ns at slow
+# (0.45 left sig_2 A_WEN at 0.546 ns once rerouted, post-07) gets its own
+# buffer beside it, and a small buffer driving the net is
 # upsized. An SRAM output allows 64 fF, and two long read nets came to 70 fF
 # (rtx_1 A_DOUT[60], aux_fifo A_DOUT[21]), so an output over 40 fF drives
 # its net through a buffer beside it (at 50 fF, sig_0 A_DOUT[45] came to
@@ -58,7 +59,7 @@ foreach inst [$block getInsts] {
 }
 set sram_pins {}
 foreach pin [get_pins -of_objects $sram_list -filter "direction == input"] {
-    if {[get_property $pin slew_max] > 0.45} {
+    if {[get_property $pin slew_max] > 0.40} {
         lappend sram_pins [get_full_name $pin]
     }
 }
@@ -73,38 +74,55 @@ set sram_pins [lsort -unique [concat $sram_pins [regexp -all -inline -line {^\S+
 # away, and sig_0 A_DOUT[45] to 65.44 fF against 64 with its loads 220 um
 # away; neither had been picked on the parasitics before the reroute. On
 # post-06, 141 SRAM inputs had a driver over 400 um away and 43 outputs a
-# load over 150 um away.
+# load over 150 um away. A net whose other end lies behind the macro, on
+# the far side of the edge that the pin faces and within the macro's width,
+# must go round or over it: in post-07, sig_1 A_DIN[10] and A_DIN[14] on the
+# macro's north edge, driven from 360 um away below its south edge, came to
+# 0.83 ns once rerouted. Such pins are buffered too.
 set far_inputs 0
 set far_outputs 0
+set behind_pins 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
         continue
     }
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
         }
         lassign [$iterm getAvgXY] -> px py
+        set north [expr {$py >= [$box yMax] - $dbu}]
+        set south [expr {$py <= [$box yMin] + $dbu}]
         set far 0
+        set behind 0
         foreach other [$net getITerms] {
             if {$other eq $iterm || ([$iterm isInputSignal] && ![$other isOutputSignal])} {
                 continue
             }
             lassign [[$other getInst] getLocation] x y
             set far [expr {max($far, (abs($x - $px) + abs($y - $py)) / double($dbu))}]
+            if {$x > [$box xMin] && $x < [$box xMax]
+                && (($north && $y < [$box yMax]) || ($south && $y > [$box yMin]))} {
+                set behind 1
+            }
         }
+        set name [$inst getName]/[[$iterm getMTerm] getName]
         if {[$iterm isInputSignal] && $far > 400} {
-            lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            lappend sram_pins $name
             incr far_inputs
         } elseif {[$iterm isOutputSignal] && $far > 150} {
-            lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            lappend sram_pins $name
             incr far_outputs
+        } elseif {$behind} {
+            lappend sram_pins $name
+            incr behind_pins
         }
     }
 }
 set sram_pins [lsort -unique $sram_pins]
-puts "post_route: $far_inputs SRAM inputs with a driver over 400 um away, $far_outputs outputs with a load over 150 um away"
+puts "post_route: $far_inputs SRAM inputs with a driver over 400 um away, $far_outputs outputs with a load over 150 um away, $behind_pins pins with the other end behind the macro"
 set sram_buffers 0
 foreach pin $sram_pins {
     set iterm [$block findITerm $pin]
