@@ -137,7 +137,8 @@ Test modes
 
 **Scan.** Eight chains shift on ``clk_core`` at up to 25 MHz, chain ``n``
 from ``vid_g[n]`` to the ``tx_d[n]`` output register, with
-1,010 or 1,011 cells. Hold ``test_mode`` high and ``bist_en`` low,
+1,010 or 1,011 cells. Each chain's first cell is the video input register
+that its ``vid_g`` pad drives. Hold ``test_mode`` high and ``bist_en`` low,
 and raise ``scan_en`` to shift and lower it to capture. In test mode the
 clock muxes put the ``clk_core`` pad on every register and the reset
 synchronizers are bypassed, so ``rst_n`` must be held high during shift and
