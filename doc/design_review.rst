@@ -7,8 +7,8 @@ case, and the specification carries every fix. The last column names the
 tests and runs that cover each case and pass. A part that is still open is
 named as open together with the list that holds it, ``signoff/pending``,
 which also lists the bench's known weaknesses. Rows judged on the routed die
-name the check that judges them and give the figures of signoff-08, the
-sign-off run on post-06, which passed the bench's 12 runs on the RTL and 24
+name the check that judges them and give the figures of signoff-09, the
+sign-off run on post-08, which passed the bench's 12 runs on the RTL and 24
 gate-level runs on the current RTL.
 
 First review
@@ -21,9 +21,8 @@ First review
     word. The last pair of the last read reached the                  follows the last pair: prediction r+2 to r+5,       cycles after the last pass 1 read), run by the
     choice 11 cycles after the read at two lanes (9 at                lengths r+6, accumulation r+7, choice r+8.          ``tile_coder`` unit bench at both lane counts. The
     four), against the eight allowed.                                                                                     choice's timing is judged by the ``signoff`` slack
-                                                                                                                          check; in signoff-08 the only setup misses were
-                                                                                                                          three scan-input endpoints, open in
-                                                                                                                          ``signoff/pending`` (``zionsville:slack``).
+                                                                                                                          check, which passes in signoff-09 (setup +0.055 ns
+                                                                                                                          at slow).
 2   Bytes were charged on leaving ``tx_d`` but tiles were   high      Each packet is charged once, when admitted. The     Bench run ``rate``: wire bytes over sliding
     admitted at their choice, so about 13.6 KB was                    level is signed, and video waits while it is        windows against rate x window + depth + floor.
     admitted against a 4.7 KB allowance.                              negative.
@@ -46,28 +45,28 @@ First review
                                                                                                                           heavy and wrap runs.
 7   Output hold on ``tx_d`` was -0.45 ns at both            medium    About 0.6 ns of delay after each data register;     Output hold is judged by the ``signoff`` slack
     corners, and ten sinks exceeded the clock fanout                  two sibling leaves of one buffer.                   check in ``func`` at slow and fast: met in
-    of 8.                                                                                                                 signoff-08 (+0.019 ns at fast, +0.556 ns at slow).
-                                                                                                                          Clock fanout met in signoff-08: no clock net
-                                                                                                                          drives more than 8 loads.
+    of 8.                                                                                                                 signoff-09 (+0.009 ns at fast, +0.530 ns at slow,
+                                                                                                                          ``make io-timing``). Clock fanout met in
+                                                                                                                          signoff-09: no clock net drives more than 8 loads.
 8   With a 2.0 ns budget the status outputs needed the      medium    Status flags re-registered beside their pads, 1.0   The ``signoff`` slack check in ``func`` and
-    clock within 3.41 ns of the pad; 5 pF exceeds                     ns budget as static flags; outside pins listed      ``bist``: status output setup +1.004 ns at slow in
-    every output pad's Liberty limit.                                 under ``[[timing.macro_pin]]``.                     signoff-08. Its electrical check passes at the
-                                                                                                                          status pads; its open items in signoff-08 are two
-                                                                                                                          SRAM pins (``zionsville:electrical``).
+    clock within 3.41 ns of the pad; 5 pF exceeds                     ns budget as static flags; outside pins listed      ``bist``: status output setup +0.947 ns at slow in
+    every output pad's Liberty limit.                                 under ``[[timing.macro_pin]]``.                     signoff-09 (``make io-timing``). Its electrical
+                                                                                                                          check passes, the status pads included.
 9   A 3.3 mm die leaves less than the 2.68 mm core          medium    Die derived as the core plus 2 x 337 um.            Floorplan check (``make flow-check``), whose
     inside the pads.                                                                                                      utilisation part checks the core outline and its
                                                                                                                           margins to the die and whose pads part checks the
                                                                                                                           pads by side. Each part fails on its own fault
-                                                                                                                          case (``make flow-check-faults``). On post-06's
+                                                                                                                          case (``make flow-check-faults``). On post-08's
                                                                                                                           final database every part passes (core 2,782.08
-                                                                                                                          um, 52.68%).
-10  Video input hold failed by about 0.7 ns at slow,        medium    About 0.8 ns of delay on each video input, and 2.2  The ``signoff`` slack check. In signoff-08 video
-    and scan input hold by about 2.0 ns in shift mode.                ns on each scan input's net to its first cell.      input hold was met in ``func`` (+1.562 ns at fast)
-                                                                                                                          and scan input hold in ``shift`` (+0.235 ns at
-                                                                                                                          slow, ``make io-timing``); the scan-input delay
-                                                                                                                          cells cost func setup into three scan cells
-                                                                                                                          (-0.138 ns), open in ``signoff/pending``
-                                                                                                                          (``zionsville:slack``).
+                                                                                                                          um, 52.74%).
+10  Video input hold failed by about 0.7 ns at slow,        medium    About 0.8 ns of delay on each video input, and      The ``signoff`` slack check. In signoff-09 video
+    and scan input hold by about 2.0 ns in shift mode.                about 3 ns on each scan input's net to its first    input hold is met in ``func`` (+1.936 ns at fast)
+                                                                      cell, the video input register behind its pad.      and scan input hold in ``shift`` (+1.177 ns at
+                                                                                                                          fast, ``make io-timing``). Each chain starts on
+                                                                                                                          the ``clk_video`` input register behind its
+                                                                                                                          ``vid_g`` pad, so the scan-input delay is timed
+                                                                                                                          against the video period in ``func`` (setup +1.891
+                                                                                                                          ns at slow).
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Cases worked that held: a strip overrun (the writer's next strip reaches the
@@ -107,12 +106,12 @@ settled in the specification and the reference model.
                                                                       pass below zero; no charge is clamped.
 16  March C- on all twelve macros at once draws about       medium    BIST runs two macros at a time (seven groups).      ``mbist`` unit bench and bench run ``bist``, which
     13 times the workload's SRAM accesses, while IR is                                                                    checks each macro's ``BIST_FAIL`` flag; ``make
-    checked only at the workload.                                                                                         bist-gates`` on post-05's netlist counts every
+    checked only at the workload.                                                                                         bist-gates`` on post-08's netlist counts every
                                                                                                                           macro's BIST accesses and catches a stuck cell in
                                                                                                                           ``rtx_0``. IR on the BIST workload is judged by
                                                                                                                           ``signoff/zionsville_bist.toml`` (power, ir) and
-                                                                                                                          the own IR and EM checks at 1.25 times: 0.505% and
-                                                                                                                          44.5% in signoff-08.
+                                                                                                                          the own IR and EM checks at 1.25 times: 0.506% and
+                                                                                                                          44.7% in signoff-09.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Own review
@@ -155,7 +154,7 @@ Faults found after the reviews above, each with the change that removed it.
                                                                       low points were written as the RTL behaves.
 19  In shift ``tx_en`` was unknown after reset,             medium    ``tx_en``, ``bist_done``, ``bist_fail`` and         The four-state reset check (``make reset-x``) in
     because its register sits in a scan chain behind                  ``stat_video`` are held low while ``test_mode`` is  func, shift and bist: passes on the RTL and on
-    registers without reset, so a MAC on the board                    high, by a gate after each register. ``tx_d``       post-05's final netlist, and fails on post-04's
+    registers without reset, so a MAC on the board                    high, by a gate after each register. ``tx_d``       post-08's final netlist, and fails on post-04's
     could take frames during test. The reset X check                  carry chain data in shift and are judged after a    netlist and on a stitched stand-in without the
     failed in shift on every routed netlist before.                   full flush.                                         gate or with a short flush (``make
                                                                                                                           own-checks-selftest``). Bench run ``reset_core``

@@ -4,10 +4,11 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document. Measured figures are those of the latest full pass, post-06,
-from its sign-off run signoff-08 and the project's own checks on it, which
-the run records give in full. That pass is not signed off: its open items
-stand in ``signoff/pending``.
+document. Measured figures are those of the release pass, post-08, from
+its sign-off run signoff-09 and the project's own checks on it, which the
+run records give in full. signoff-09 ends SIGNOFF OPEN. Its one open item
+is the ``tool:`` row on the routing check's top layer, listed in
+``signoff/pending``.
 
 Supplies
 --------
@@ -29,10 +30,10 @@ two macros at a time.
 ========  ====  =========  ===============  ======================
 workload  rail  IR at 1 x  IR at 1.25 x     worst EM use at 1.25 x
 ========  ====  =========  ===============  ======================
-peak      VDD   0.405%     0.506% (6.1 mV)  40.5% (Metal1)
-peak      VSS   0.400%     0.499% (6.0 mV)  44.5% (Metal5)
-BIST      VDD   0.404%     0.505% (6.1 mV)  40.9% (Metal1)
-BIST      VSS   0.398%     0.497% (6.0 mV)  44.5% (Metal5)
+peak      VDD   0.406%     0.508% (6.1 mV)  44.4% (Metal1)
+peak      VSS   0.398%     0.497% (6.0 mV)  44.3% (Metal5)
+BIST      VDD   0.405%     0.506% (6.1 mV)  44.7% (Metal1)
+BIST      VSS   0.395%     0.494% (5.9 mV)  44.3% (Metal5)
 ========  ====  =========  ===============  ======================
 
 ``make supply-reports`` writes the IR and EM reports of both workloads from
@@ -42,8 +43,8 @@ worst drop, where it lies and the nearest pads of its net.
 Power
 -----
 
-The sign-off power check gives 87.2 mW on the
-peak workload and 82.4 mW during the memory BIST, on
+The sign-off power check gives 86.8 mW on the
+peak workload and 82.0 mW during the memory BIST, on
 the final netlist with its parasitics at 100 MHz.
 
 Clocks
@@ -60,20 +61,20 @@ Clocks
   and the auxiliary source must launch ``rx_*`` and ``aux_*`` on it.
 
 The ``clk_core`` trunk is routed at twice the minimum width from the pad to
-its first branch (8 nets, 227 segments at twice the width, with 11 pin
+its first branch (8 nets, 217 segments at twice the width, with 10 pin
 access stubs of at most 2 um at the minimum). The own clock check measures
 insertion delay from the ``clk_core`` pad pin to every sink, SRAM clock
 pins included, on sign-off's parasitics
 in func and bist. The specification allows 3.5 ns of insertion at the slow
 corner and 0.6 ns of skew at every corner.
 
-======  ===============  =========================
+======  ===============  ========
 corner  insertion delay  skew
-======  ===============  =========================
-slow    3.075 ns         0.752 ns (over the limit)
-typ     2.074 ns         0.553 ns
-fast    1.496 ns         0.432 ns
-======  ===============  =========================
+======  ===============  ========
+slow    2.892 ns         0.535 ns
+typ     1.961 ns         0.415 ns
+fast    1.420 ns         0.342 ns
+======  ===============  ========
 
 I/O timing
 ----------
@@ -84,16 +85,16 @@ The slack is the worst over the three corners, from ``make io-timing`` on
 sign-off's timing sessions. In shift the clock is the 40 ns scan clock on
 the ``clk_core`` pad.
 
-===================  ============  ========  ========  ================================  =====================
-interface            clock         max (ns)  min (ns)  worst setup slack (ns)            worst hold slack (ns)
-===================  ============  ========  ========  ================================  =====================
-``vid_*`` inputs     ``vid_clk``   6.5       1.0       -0.138 (slow, into a scan input)  +1.562 (fast)
-``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.832 (slow)                     +0.019 (fast)
-``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.415 (slow)                     +4.440 (fast)
-status outputs       ``clk_core``  1.0       0         +1.004 (slow)                     +2.497 (fast)
-inputs, shift        ``clk_core``  10.0      1.0       +25.131 (slow)                    +0.235 (slow)
-outputs, shift       ``clk_core``  10.0      0         +19.746 (slow)                    +2.988 (fast)
-===================  ============  ========  ========  ================================  =====================
+===================  ============  ========  ========  ======================  =====================
+interface            clock         max (ns)  min (ns)  worst setup slack (ns)  worst hold slack (ns)
+===================  ============  ========  ========  ======================  =====================
+``vid_*`` inputs     ``vid_clk``   6.5       1.0       +1.891 (slow)           +1.936 (fast)
+``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.831 (slow)           +0.009 (fast)
+``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.435 (slow)           +4.446 (fast)
+status outputs       ``clk_core``  1.0       0         +0.947 (slow)           +2.477 (fast)
+inputs, shift        ``clk_core``  10.0      1.0       +24.086 (slow)          +1.177 (fast)
+outputs, shift       ``clk_core``  10.0      0         +19.702 (slow)          +3.000 (fast)
+===================  ============  ========  ========  ======================  =====================
 
 Reset and bring-up
 ------------------

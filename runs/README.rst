@@ -47,6 +47,8 @@ grt-02    a4ee762+  12 macros, 52,003  grt         -0.97     --        --       
 grt-03    f794574   12 macros, 52,003  grt         -0.69     --        --         0         --   53.0%
 post-05   e6e6f12   12 macros, 52,180  post-route  -0.04     -0.05     -0.06      0         0    52.7%
 post-06   30d855f   12 macros, 52,180  post-route  -0.14     -0.15     +0.02      0         0    52.7%
+post-07   dcb4aba   12 macros, 52,180  post-route  +0.01     0         +0.01      0         0    52.8%
+post-08   da54879   12 macros, 52,180  post-route  +0.06     0         +0.01      0         0    52.8%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -124,6 +126,16 @@ from grt-02 on.
   EM and IR pass, and setup at three scan inputs, one SRAM input's
   transition, one SRAM output's capacitance and the own clock skew at slow
   are open (records post-06 and signoff-08).
+- post-07: chains start on the video input registers, SRAM pins are also
+  picked for a buffer by distance, and tree buffers set on macros move to
+  their loads. Judged by ``signoff run --only slack,electrical`` and the
+  own clock check alone: setup, hold and the clock skew pass, and two SRAM
+  data pins driven from behind their macro do not (record post-07).
+- post-08: post-07 again from an empty build folder, with a pin buffer for
+  every SRAM pin whose other end lies behind its macro. signoff-09 is the
+  full sign-off run on it: SIGNOFF OPEN with the ``tool:`` row on the
+  routing check's top layer alone, and every own check passes (records
+  post-08 and signoff-09).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -9,56 +9,56 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring.
 
-![Routed chip with seal ring and fill, run post-06 (signoff-08)](runs/routed.png)
+![Routed chip with seal ring and fill, run post-08 (signoff-09, release 1.0)](runs/routed.png)
 
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-The design is not signed off. Its latest full pass, post-06, was built by
-`make signoff` from a clean clone with an empty build folder on the outline
-fixed at RTL freeze (core 2,782.08 um, die 3,460 um, 52.72% used). Its
-sign-off run, signoff-08, passes DRC (0 markers), LVS, clocks, hold in every
-mode at every corner, antennas, power, IR, equivalence, the bench on RTL and
-netlists, coverage and mutants, and the own checks pass for EM and IR on
-both workloads, reset X, scan shift and the floorplan. Still open: setup by
-0.138 ns at slow at three scan-input endpoints (a func-mode path through the
-scan-input delay cells), transition at one SRAM input and capacitance at one
-SRAM output at slow, the own clock skew at slow (0.752 ns against 0.6), and
-the `tool:` row on the routing check's top layer. Every miss stands with its
-figure in `signoff/pending`, and the run records take them class by class
-(`runs/signoff-07.rst`, `runs/signoff-08.rst`).
+The release pass, post-08, was built by `make signoff` from a clean clone
+with an empty build folder (commit da54879) on the outline fixed at RTL
+freeze: core 2,782.08 um, die 3,460 um, 52.79% used. Its sign-off run,
+signoff-09, ends SIGNOFF OPEN. Every check passes but one item, the
+`tool:` row on the routing check's top layer, which the floorplan check
+stands in for (see Checks). That covers DRC (0 markers), LVS, setup and
+hold in every mode at every corner, slew, capacitance and fanout, clocks,
+antennas, power, IR, equivalence, the bench on RTL and netlists, coverage
+and mutants. The own checks pass as well: EM and IR on both workloads,
+clock insertion and skew at every corner, the trunk, reset X, scan shift
+and the floorplan. The open row and the bench's known weaknesses stand in
+`signoff/pending`. The run records take each class of miss from cause to
+fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`).
 
 ## Targets
 
-Figures are from signoff-08 on post-06 (commit 30d855f) unless the run
-column says otherwise.
+Figures are from signoff-09 on post-08 (commit da54879) and the own checks
+on it, unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow, extracted | -0.138 ns at slow at 3 scan-input endpoints; typ +1.194, fast +1.967 | signoff-08 |
-| hold, func and bist | 0 ns at slow and fast | met: +0.159 (slow), +0.099 (typ), +0.019 (fast, transmit outputs) | signoff-08 |
-| setup and hold, shift | 40 ns at slow; 0 ns | setup +4.686 ns, hold +0.159 ns at slow; met at typ and fast | signoff-08 |
+| setup, func and bist | 10 ns at slow, extracted | +0.055 ns at slow (an SRAM read), +3.544 at typ, +4.182 at fast | signoff-09 |
+| hold, func and bist | 0 ns at slow and fast | +0.112 (slow), +0.072 (typ), +0.009 (fast, `tx_d[5]`) | signoff-09 |
+| setup and hold, shift | 40 ns at slow; 0 ns | setup +1.209 ns, hold +0.112 ns at slow; hold +0.046 ns at fast | signoff-09 |
 | placed timing | within 5% of the period at slow | -0.465 ns on `clk_core` after the tree (placement parasitics); every other group and mode positive | cts-02, 2d70040 |
-| slew, capacitance, fanout | Liberty and SDC limits | transition 0.616 ns against 0.595 at one SRAM input and capacitance 65.44 fF against 64 at one SRAM output, at slow; no fanout miss | signoff-08 |
-| clock transition | 150 ps at clock pins | met at every corner | signoff-08 |
-| clock insertion / skew | at most 3.5 ns / 0.6 ns | 3.075 / 0.752 ns at slow (skew over), 2.074 / 0.553 at typ, 1.496 / 0.432 at fast, SRAM clock pins included | own clock check, signoff-08 |
-| clock trunk | twice minimum width to the first branch | 8 nets, 227 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-08 |
-| static IR drop | 2% per rail at 1.25 x | peak VDD 0.506%, VSS 0.499%; BIST VDD 0.505%, VSS 0.497% | own IR check, signoff-08 |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.5% (VSS Metal5) on both workloads; VDD at most 40.9% (Metal1) | own EM check, signoff-08 |
-| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-08 |
-| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-06, floorplan check |
-| utilization | 53% +/- 0.5, square core | 52.72% by signoff, 52.68% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-08 |
-| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-08 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame` and `short_lines` pass under `make bench` | signoff-08 |
-| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-05 |
-| RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-08 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-08 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-08 |
-| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-08, size-01 |
-| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, shifted bit for bit on the final netlist | own scan shift, signoff-08 |
-| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, signoff-08 |
-| power | peak workload | 87.2 mW (clock 37.7, pads 15.0); BIST 82.4 mW | signoff-08 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-05 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, the SRAM pins included | signoff-09 |
+| clock transition | 150 ps at clock pins | 136 ps at typ | signoff-09 |
+| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.892 / 0.535 ns at slow, 1.961 / 0.415 at typ, 1.420 / 0.342 at fast, SRAM clock pins included | own clock check, signoff-09 |
+| clock trunk | twice minimum width to the first branch | 8 nets, 217 segments at twice the width (10 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-09 |
+| static IR drop | 2% per rail at 1.25 x | peak VDD 0.508%, VSS 0.497%; BIST VDD 0.506%, VSS 0.494% | own IR check, signoff-09 |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VDD Metal1, BIST); peak VDD 44.4% (Metal1), VSS 44.3% (Metal5) on both | own EM check, signoff-09 |
+| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-09 |
+| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-08, floorplan check |
+| utilization | 53% +/- 0.5, square core | 52.79% by signoff, 52.74% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-09 |
+| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-09 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame` and `short_lines` pass under `make bench` | signoff-09 |
+| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-08 |
+| RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-09 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-09 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-09 |
+| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-09, size-01 |
+| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-09 |
+| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, signoff-09 |
+| power | peak workload | 86.8 mW (clock 37.3, pads 15.0); BIST 82.0 mW | signoff-09 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | HANDOFF_RESULT | make handoff on post-08 |
 
 ## Checks
 
@@ -128,8 +128,8 @@ and calls it. `build/` may be a link to a scratch folder, for example
 `make signoff` rebuilds every stage from the checkout to the GDS, runs the
 full sign-off with the BIST workload's power and IR beside it, and then the
 project's own checks. In post-06 the stages took about 51 minutes from
-synthesis to the GDS with 14 threads, and the sign-off run about 36 minutes
-with `-j 8` on 14 cores. `make handoff` writes the
+synthesis to the GDS with 14 threads on free cores (72 minutes on eight
+cores in post-08), and the sign-off run 36 to 45 minutes with `-j 8`. `make handoff` writes the
 hand-off views (GDS, LEF, Liberty and SPEF for slow, typ and fast, netlists
 with and without supplies, SDC for func, shift and bist) from the final
 database into one folder and reads each back; `make pinout` writes
