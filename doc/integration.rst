@@ -189,12 +189,12 @@ func SDC.
 ========  ==============================================  ==========================
 view      files                                           size and time
 ========  ==============================================  ==========================
-GDS       ``zionsville.gds``                              200.6 MB
-LEF       ``zionsville.lef``                              11 kB, 19 s
-netlists  ``zionsville.v``, ``zionsville_pg.v``           9.8 MB and 28.2 MB, 12 s
-SPEF      ``zionsville_slow.spef``, ``_typ``, ``_fast``   77.4 MB, 43 to 50 s each
-Liberty   ``zionsville_slow.lib``, ``_typ``, ``_fast``    36 kB, 38 to 43 s each
-SDC       ``zionsville_func.sdc``, ``_shift``, ``_bist``  19 to 20 kB, 3 to 4 s each
+GDS       ``zionsville.gds``                              202.3 MB
+LEF       ``zionsville.lef``                              11 kB, 12 s
+netlists  ``zionsville.v``, ``zionsville_pg.v``           9.9 MB and 28.3 MB, 8 s
+SPEF      ``zionsville_slow.spef``, ``_typ``, ``_fast``   78.3 MB, 20 to 22 s each
+Liberty   ``zionsville_slow.lib``, ``_typ``, ``_fast``    32 kB, 18 s each
+SDC       ``zionsville_func.sdc``, ``_shift``, ``_bist``  19 to 20 kB, 1 to 2 s each
 ========  ==============================================  ==========================
 
 ``make handoff-check`` reads each view in a fresh session, as its user's
@@ -215,9 +215,9 @@ tool would. The OpenROAD reads fail on any warning.
 netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
 without its first net) and ``make pinout`` failing on two pads swapped. The
 Liberty, SPEF and SDC copies are taken from the slow corner and the func
-mode alone. On post-05's database, whose pad ring post-06 shares, all 12
-read-backs pass and each of the nine spoiled copies is caught. The views
-have not been built from post-06's database yet.
+mode alone. On post-08's database, the release's, all 12 read-backs pass
+(``make handoff``, one thread), and ``make handoff-check-faults`` catches
+each of the nine spoiled copies.
 
 Points to note when using the views:
 
@@ -252,3 +252,7 @@ Known limitations
 - Sequence numbers start again from 0 after ``rst_n`` or a BIST run, and the
   specification does not say how a receiver that keeps each tile's latest
   number learns of the restart. The system must tell it.
+- Two margins are thin in signoff-09. Transmit output hold at fast is
+  +0.009 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. Setup at
+  slow is +0.055 ns, on an SRAM read into the change table. A MAC that
+  needs more hold than the budget must get it from the board.

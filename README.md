@@ -14,9 +14,11 @@ an 80-pad ring.
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-The release pass, post-08, was built by `make signoff` from a clean clone
-with an empty build folder (commit da54879) on the outline fixed at RTL
-freeze: core 2,782.08 um, die 3,460 um, 52.79% used. Its sign-off run,
+The release pass, post-08, was built from a clean clone with an empty
+build folder (commit da54879) by `make final gds final-netlist`, the first
+step of `make signoff`, which then ran on the same build. It keeps the
+outline fixed at RTL freeze: core 2,782.08 um, die 3,460 um, 52.79% used.
+Its sign-off run,
 signoff-09, ends SIGNOFF OPEN. Every check passes but one item, the
 `tool:` row on the routing check's top layer, which the floorplan check
 stands in for (see Checks). That covers DRC (0 markers), LVS, setup and
@@ -25,8 +27,30 @@ antennas, power, IR, equivalence, the bench on RTL and netlists, coverage
 and mutants. The own checks pass as well: EM and IR on both workloads,
 clock insertion and skew at every corner, the trunk, reset X, scan shift
 and the floorplan. The open row and the bench's known weaknesses stand in
-`signoff/pending`. The run records take each class of miss from cause to
+`signoff/pending`, six surviving mutants among them. The run records take each class of miss from cause to
 fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`).
+
+## Release 1.0
+
+Release 1.0 is the design of commit da54879, built from an empty build
+folder as post-08 and judged by signoff-09. The commit that adds its record
+(`runs/release-1.0.rst`) is the release commit, tagged `release-1.0`. Every
+figure below names its run.
+
+- Closed: every check of signoff-09 but one, and every own check. Setup at
+  the scan inputs, the SRAM pins' transition and capacitance and the clock
+  skew at slow were the last classes to close (records post-07, post-08,
+  signoff-09).
+- Open: the `tool:` row on the routing check's top layer. `signoff run
+  --release` on the same build ends SIGNOFF FAIL on that row alone (29
+  checks pass), because under `--release` a pending row fails instead of
+  standing open. The floorplan
+  check's wire-layer part stands in (no routed wire above Metal5). The
+  bench's known weaknesses are listed in `signoff/pending`.
+- Hand-off: `make handoff` on post-08 builds the GDS, LEF, Liberty and
+  SPEF for slow, typ and fast, both netlists and the three SDCs, and reads
+  each back. The pinout is in `doc/pinout.rst`, and the supply EM and IR
+  reports of both workloads are in `runs/release-1.0/`.
 
 ## Targets
 
@@ -58,7 +82,7 @@ on it, unless the run column says otherwise.
 | scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-09 |
 | reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, signoff-09 |
 | power | peak workload | 86.8 mW (clock 37.3, pads 15.0); BIST 82.0 mW | signoff-09 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | HANDOFF_RESULT | make handoff on post-08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-08 |
 
 ## Checks
 
