@@ -34,8 +34,8 @@ fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`).
 
 Release 1.0 is the design of commit da54879, built from an empty build
 folder as post-08 and judged by signoff-09. The commit that adds its record
-(`runs/release-1.0.rst`) is the release commit, tagged `release-1.0`. Every
-figure below names its run.
+(`runs/release-1.0.rst`) is the release commit. Every figure below names
+its run.
 
 - Closed: every check of signoff-09 but one, and every own check. Setup at
   the scan inputs, the SRAM pins' transition and capacitance and the clock
