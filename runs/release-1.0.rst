@@ -171,9 +171,13 @@ Open, each listed in ``signoff/pending``:
   ``sweep_model``, ``sequence_restart``, ``bist_probe`` and
   ``bank_runs_signoff``.
 - ``mutant_survivors``: the mutants check passes (26 of 30, 18 of 20 in
-  control), but six mutants survive the bench, and no better test has
-  been written for them yet. The release run names them. This row was
-  added to the list after that run, which saw the other thirteen.
+  control), and six mutants survive the bench, as the release run names
+  them. An analysis after that run found no stimulus at the ports that
+  kills any of them. Two were proved equivalent, two are equivalent by
+  reasoning, and one was argued equivalent with its proof undecided. The
+  sixth differs only with a faulty macro, which sign-off's bench cannot
+  plant. The row gives each. It was added to the list after the release
+  run, which saw the other thirteen.
 
 Not measured by any run here: the placed-timing target reads cts-02's
 figure from an older outline (README). Glitch power is left out of the

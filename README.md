@@ -27,7 +27,9 @@ antennas, power, IR, equivalence, the bench on RTL and netlists, coverage
 and mutants. The own checks pass as well: EM and IR on both workloads,
 clock insertion and skew at every corner, the trunk, reset X, scan shift
 and the floorplan. The open row and the bench's known weaknesses stand in
-`signoff/pending`, six surviving mutants among them. The run records take each class of miss from cause to
+`signoff/pending`, six surviving mutants among them: two proved
+equivalent, three judged so by reasoning, and one visible only with a
+faulty macro. The run records take each class of miss from cause to
 fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`).
 
 ## Release 1.0
