@@ -3,8 +3,8 @@ post-05: the closure pass from an empty build folder
 
 The third full pass, on the outline fixed at RTL freeze (core 2,782.08 um,
 die 3,460 um), with the strip bank rule and the test-mode output gates in
-the RTL and the flow of the closure commits. It was built in
-``/work/pass3b``, a clean clone, with an empty build folder, by
+the RTL and the flow of the closure commits. It was built in a
+clean clone with an empty build folder, by
 ``make grt`` at commit f794574 on cores 8 to 14 with seven threads, and then
 by ``make signoff`` on cores 0 to 13 with 14 threads, which started the
 sign-off run signoff-07 once the GDS was written. The clone was pulled

@@ -1,7 +1,7 @@
 post-06: the closure pass again, with the fixes from signoff-07
 ===============================================================
 
-A full pass from a clean clone (``/work/pass3c``) with an empty build
+A full pass from a clean clone with an empty build
 folder, by ``make signoff SIGNOFF_FLAGS=--record`` on cores 0 to 13 with 14
 threads, on commit 30d855f: post-05's RTL and flow with the fixes that
 signoff-07 called for (commits ad86851 to 30d855f). The sign-off run on it

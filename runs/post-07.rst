@@ -1,7 +1,7 @@
 post-07: signoff-08's three classes, fixed at their causes
 ==========================================================
 
-A full pass from a clean clone (``/work/pass3d``) with an empty build
+A full pass from a clean clone with an empty build
 folder, by ``make final gds final-netlist`` on cores 0 to 13 with 14
 threads, on commit dcb4aba: post-06's RTL and flow with three fixes, each
 for one class that signoff-08 left open. It was judged by

@@ -1,7 +1,7 @@
 post-08: the closure pass from an empty build folder, with post-07's SRAM pin fix
 =================================================================================
 
-A full pass from a clean clone (``/work/pass3f``) with an empty build
+A full pass from a clean clone with an empty build
 folder, on commit da54879: post-07's flow, plus the post-route rule that
 buffers an SRAM pin whose driver or load lies behind its macro, and a
 0.40 ns slew pick. ``make final gds final-netlist`` ran on cores 7 to 14
@@ -11,7 +11,7 @@ SIGNOFF_FLAGS=--record`` then took that build. Its sign-off run is
 signoff-09.
 
 The same post-route stage had first run on post-07's ECO database in
-``/work/pass3d``, which had been built from an empty folder at dcb4aba.
+post-07's clone, which had been built from an empty folder at dcb4aba.
 Its final GDS and netlist are byte for byte the same as this pass's
 (md5 31f9b305f38bd2599390f465ffd8b45f for ``final.gds``). So at 14 threads
 the flow repeats exactly, whatever the cores. ``signoff run --only

@@ -6,17 +6,17 @@ by signoff-09. The release commit is the one that adds this record. Its
 runs:
 
 - **post-08**: ``make final gds final-netlist`` from a clean clone
-  (``/work/pass3f``) with an empty build folder, 14 threads on cores 7 to
+  with an empty build folder, 14 threads on cores 7 to
   14 (record post-08).
 - **signoff-09**: ``make signoff SIGNOFF_FLAGS=--record`` on that build.
   It ran the full sign-off, the BIST workload's power and ir, and every
   own check (record signoff-09).
-- **release**: ``signoff run signoff/zionsville.toml --release --out
-  /var/cache/zv_pass3f/release -j 8``, run once on the same build after
+- **release**: ``signoff run signoff/zionsville.toml --release -j 8`` with
+  an output folder of its own, run once on the same build after
   signoff-09.
 - **hand-off**: ``make handoff`` and ``make handoff-check-faults`` on the
   same build. ``make bist-gates`` and ``make pinout`` ran on
-  ``/work/pass3d``'s database and netlist. That copy was built from the
+  post-07's clone, on its database and netlist after the post-route stage. That copy was built from the
   same commit with the same thread count, and its ``final.gds`` and
   ``final.v`` are byte for byte those of post-08.
 

@@ -3,7 +3,7 @@ signoff-09: the closure pass on post-08, SIGNOFF OPEN on the tool row alone
 
 The full sign-off run on post-08 (commit da54879, pending list of
 023c701). ``make signoff FLOW_CPUS=0-13 SIGNOFF_CPUS=0-13 THREADS=14
-SIGNOFF_FLAGS=--record`` started it in ``/work/pass3f``, whose build
+SIGNOFF_FLAGS=--record`` started it in post-08's clone, whose build
 folder had been empty before post-08. The full run went with ``-j 8``,
 beside the BIST workload's power and ir run, and the own checks came
 after. The run took about 45 minutes (DRC 1,744 s, LVS 2,388 s), and the
@@ -24,7 +24,7 @@ the 62 signal ports as nets above Metal5, because their pins are the bond
 pads' own TopMetal2. Tried again with signoff 1.6d, it gave the same 62
 ports. The floorplan check's wire-layer part stands in: 69,131 routed
 nets, none of them above Metal5. A dry run of the full sign-off on
-``/work/pass3d``'s copy of the same GDS, before this one and with the
+post-07's clone's copy of the same GDS (post-08), before this one and with the
 previous record, gave the same verdict. Its only other failure was the
 ``record`` check (11,604 excepted endpoints against 11,616 recorded),
 which this run's ``--record`` renewed. All figures of the two runs are
