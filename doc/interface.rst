@@ -240,11 +240,12 @@ Resets and BIST
   that strip is dropped and counted in ``STRIP_DROPS``.
 - **Soft link reset.** The acknowledgement of the write is queued before
   the reset starts and is sent, as is every acknowledgement queued before
-  it. The request next in the queue of two is still carried out and
-  acknowledged if the write's acknowledgement is the only one waiting,
-  because it is taken in the cycle before the reset. The other request
-  waiting and every frame whose ``rx_dv`` rose before the release are
-  dropped without an acknowledgement or a count. NACK numbers already passed
+  it. A request waiting behind the write and every frame whose ``rx_dv``
+  rose before the release are dropped without an acknowledgement or a
+  count. A request waits only while two acknowledgements are queued, and
+  the second of them leaves at least ten cycles after the first, so the
+  next request is never ready in the cycle before the reset, where the
+  registers would still take it. NACK numbers already passed
   to the packetizer stay in its queue, and complete auxiliary packets stay in
   the FIFO.
 - **BIST in traffic.** ``bist_en`` passes a two-stage synchronizer and then

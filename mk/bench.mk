@@ -6,14 +6,16 @@ BENCH_MODELS := tests/models/kit_cells.v $(BENCH_SRAM)/RM_IHPSG13_1P_core_behavi
 	$(BENCH_SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(BENCH_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 BENCH_RTL   := $(wildcard rtl/*.v)
 BENCH_TB    := tb/zionsville_tb.sv $(wildcard tb/*.svh)
-BENCH_RUNS  := workload registers replay aux rate refresh errors bist reset_core reset_video reset_link stalls early_frame short_lines
+BENCH_RUNS  := workload registers replay aux rate refresh errors bist reset_core reset_video reset_link stalls early_frame short_lines \
+	reset_drop link_queue
 BENCH_PROGRAM := $(BENCH_DIR)/obj/zionsville_tb
 
-# Sign-off's bench takes twelve runs, the first twelve here. The strip bank
-# runs come after them and are run by CI through bench-extra.
-BENCH_EXTRA_RUNS := early_frame short_lines
+# Sign-off's bench takes twelve runs, the first twelve here. The strip bank,
+# video reset and link reset runs come after them and are run by CI through
+# bench-extra.
+BENCH_EXTRA_RUNS := early_frame short_lines reset_drop link_queue
 
-.PHONY: bench bench-build bench-extra
+.PHONY: bench bench-build bench-extra bench-extra-selftest
 bench: $(BENCH_PROGRAM)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -40,6 +42,42 @@ $(BENCH_PROGRAM): $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS)
 	$(BENCH_VERILATOR) --Mdir $(BENCH_DIR)/obj -o zionsville_tb \
 		$(BENCH_MODELS) $(BENCH_RTL) tb/zionsville_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 		|| { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# LATE RUNS ON MUTANTS
+# Each line of tests/cases/bench/mutants.txt names a mutant, the run that
+# must fail on it, an RTL file and a sed expression. The bench is built on a
+# copy of rtl/ with that file changed, one build a mutant, and the run must
+# end in BENCH FAIL. A mutant whose expression changes nothing, a failed
+# build, a run without verdict (a time-out of 900 s included) and an empty
+# list count as misses. BENCH_MUTANT_LIST=tests/cases/bench/mutant_no_change.txt
+# is a bad list, on which the target must fail.
+BENCH_MUTANT_DIR  := $(BUILD)/bench_mutants
+BENCH_MUTANT_LIST := tests/cases/bench/mutants.txt
+
+bench-extra-selftest: $(BENCH_MUTANT_LIST) $(BENCH_TB) $(BENCH_MODELS)
+	@rm -f $(BENCH_MUTANT_DIR)/missed; mkdir -p $(BENCH_MUTANT_DIR); \
+	[ -s $(BENCH_MUTANT_LIST) ] || { echo "bench-extra-selftest FAIL: $(BENCH_MUTANT_LIST) names no mutant"; exit 1; }; \
+	while read -r name run file expression; do \
+		dir=$(BENCH_MUTANT_DIR)/$$name; rm -rf $$dir; mkdir -p $$dir/rtl; \
+		cp $(BENCH_RTL) $$dir/rtl/; \
+		sed -i "$$expression" $$dir/$$file; \
+		if cmp -s $$file $$dir/$$file; then \
+			printf '%-26s %-12s MISS: the expression changes nothing\n' $$name $$run; echo $$name >> $(BENCH_MUTANT_DIR)/missed; continue; \
+		fi; \
+		if ! $(BENCH_VERILATOR) --Mdir $$dir/obj -o zionsville_tb $(BENCH_MODELS) $$dir/rtl/*.v tb/zionsville_tb.sv \
+			> $$dir/build.log 2>&1 < /dev/null; then \
+			printf '%-26s %-12s MISS: build failed\n' $$name $$run; echo $$name >> $(BENCH_MUTANT_DIR)/missed; continue; \
+		fi; \
+		timeout 900 $$dir/obj/zionsville_tb +verilator+seed+1 +test=$$run +period_ns=10 > $$dir/$$run.log 2>&1 < /dev/null; \
+		verdict=$$(grep -v '^- \|^FIGURE ' $$dir/$$run.log | grep -v '^\s*$$' | tail -n 1); \
+		first=$$(grep -m 1 'ERROR: ' $$dir/$$run.log | sed 's/^.*ERROR: //'); \
+		case "$$verdict" in \
+			"BENCH FAIL"*) printf '%-26s %-12s PASS: %s; first error: %s\n' $$name $$run "$$verdict" "$$first" ;; \
+			*) printf '%-26s %-12s MISS: %s\n' $$name $$run "$${verdict:-no verdict}"; echo $$name >> $(BENCH_MUTANT_DIR)/missed ;; \
+		esac; \
+	done < $(BENCH_MUTANT_LIST); \
+	if [ -s $(BENCH_MUTANT_DIR)/missed ]; then echo "bench-extra-selftest FAIL: $$(tr '\n' ' ' < $(BENCH_MUTANT_DIR)/missed)"; exit 1; fi; \
+	echo "bench-extra-selftest PASS"
 
 # BIST PROBE
 # Built with BIST_PROBE, the bench counts each macro's BIST accesses on its

@@ -28,26 +28,31 @@ own-checks: reset-x scan-shift supply-checks clock-check
 
 # RESET X
 # On the RTL by default, or on NETLIST=path with the kit's cell models.
-# Every mode's static pins are run: func, shift and bist. Shift judges tx_d
-# after RESET_X_FLUSH cycles of known bits on vid_g, which must be at least
-# the longest chain. The RTL has no chains, so there tx_d is judged on the
-# RTL's own behaviour.
-RESET_X_MODES := func shift bist
+# Every mode's static pins are run: func, shift, capture and bist. Shift
+# judges tx_d after RESET_X_FLUSH cycles of known bits on vid_g, which must be
+# at least the longest chain. The RTL has no chains, so there tx_d is judged
+# on the RTL's own behaviour. RESET_X_DIR and RESET_X_RTL let the self-test
+# run a mutated copy of the RTL in a folder of its own.
+RESET_X_MODES ?= func shift capture bist
 RESET_X_FLUSH ?= 2048
+RESET_X_DIR ?= $(OWN_DIR)/reset_x
+RESET_X_RTL ?= $(OWN_RTL)
 NETLIST ?=
 
 reset-x:
-	$(call own_compile,$(OWN_DIR)/reset_x/sim.vvp,reset_x_tb,tests/reset_x/reset_x_tb.v \
-		$(if $(NETLIST),$(NETLIST),$(OWN_RTL)) $(OWN_SRAMS) $(OWN_CELLS))
-	@echo "reset_x: $(if $(NETLIST),netlist $(NETLIST),RTL of design.json)"
+	$(call own_compile,$(RESET_X_DIR)/sim.vvp,reset_x_tb,tests/reset_x/reset_x_tb.v \
+		$(if $(NETLIST),$(NETLIST),$(RESET_X_RTL)) $(OWN_SRAMS) $(OWN_CELLS))
+	@echo "reset_x: $(if $(NETLIST),netlist $(NETLIST),RTL $(if $(filter $(OWN_RTL),$(RESET_X_RTL)),of design.json,in $(dir $(firstword $(RESET_X_RTL)))))"
 	@status=0; for mode in $(RESET_X_MODES); do \
-		vvp -n $(OWN_DIR)/reset_x/sim.vvp +mode=$$mode +flush_cycles=$(RESET_X_FLUSH) > $(OWN_DIR)/reset_x/$$mode.log 2>&1 || status=1; \
-		grep '^reset_x' $(OWN_DIR)/reset_x/$$mode.log || { echo "reset_x FAIL $$mode: no verdict"; status=1; }; \
+		vvp -n $(RESET_X_DIR)/sim.vvp +mode=$$mode +flush_cycles=$(RESET_X_FLUSH) > $(RESET_X_DIR)/$$mode.log 2>&1 || status=1; \
+		grep '^reset_x' $(RESET_X_DIR)/$$mode.log || { echo "reset_x FAIL $$mode: no verdict"; status=1; }; \
 	done; exit $$status
 
 # The shift rule on a stitched stand-in, which must pass as it stands and
 # fail with tx_en straight from its register or with a flush shorter than
-# its chains. The self-test below runs it first.
+# its chains. The self-test below runs it first. Capture alone must then
+# fail on the RTL mutant below and on the stand-in top whose tx_d[0] leaves
+# reset at 1.
 OWN_RESET_X_CHAINS = $(MAKE) --no-print-directory reset-x NETLIST=$(OWN_CASES)/reset_x_chains.v
 
 .PHONY: reset-x-selftest
@@ -59,7 +64,23 @@ reset-x-selftest:
 	expect pass reset_x_chains $(OWN_RESET_X_CHAINS); \
 	expect fail reset_x_ungated $(OWN_RESET_X_CHAINS) OWN_DEFINES=-DRESET_X_UNGATED; \
 	expect fail reset_x_short_flush $(OWN_RESET_X_CHAINS) RESET_X_FLUSH=16; \
+	rm -rf $(RESET_X_MUTANT) && mkdir -p $(RESET_X_MUTANT) && cp $(OWN_RTL) $(RESET_X_MUTANT)/ && \
+		sed -i 's/assign rst_core_n = test_mode ? rst_n_pad : core_sync_n;/assign rst_core_n = test_mode ? 1'"'"'b1 : core_sync_n;/' \
+		$(RESET_X_MUTANT)/clock_reset.v; \
+	if [ ! -f $(RESET_X_MUTANT)/clock_reset.v ] || cmp -s rtl/clock_reset.v $(RESET_X_MUTANT)/clock_reset.v; then \
+		echo "WRONG: the capture mutant did not apply"; surprises=$$((surprises + 1)); fi; \
+	expect fail reset_x_capture_unreset $(MAKE) --no-print-directory reset-x RESET_X_MODES=capture \
+		RESET_X_DIR=$(RESET_X_MUTANT) RESET_X_RTL="$(addprefix $(RESET_X_MUTANT)/,$(notdir $(OWN_RTL)))"; \
+	expect fail reset_x_capture_busy $(MAKE) --no-print-directory reset-x RESET_X_MODES=capture \
+		NETLIST=$(OWN_CASES)/reset_x_top.v OWN_DEFINES=-DRESET_X_BUSY; \
+	for name in reset_x_capture_unreset reset_x_capture_busy; do \
+		grep -q '^reset_x FAIL capture: ' $(OWN_DIR)/selftest/$$name.log || { echo "WRONG: $$name has no capture verdict"; surprises=$$((surprises + 1)); }; \
+	done; \
 	echo "reset X self-test: $$surprises surprises"; test $$surprises -eq 0
+
+# Capture mutant: in test mode the core domain's reset no longer comes from
+# rst_n, so capture starts with the transmit registers unknown.
+RESET_X_MUTANT = $(OWN_DIR)/reset_x_capture_mutant
 
 # SCAN SHIFT
 # NETLIST must be a stitched netlist. The kit's flops and lockup latch are

@@ -1330,3 +1330,157 @@ task automatic run_short_lines();
     if (bench.tiles_checked_lossless == 0) bench.fail("no lossless tile was sent, so none was rebuilt");
     run_end();
 endtask
+
+// DROP AFTER A VIDEO RESET
+// Frame 2's strip 0 is handed over in bank A, and a soft video reset follows
+// at once. The writer starts again in bank A, which the coder still holds at
+// the first pixel of the next frame, so that frame's strip 0 is dropped. The
+// refresh slice is 72 tiles, and that frame keeps frame 2's slice (tiles 144
+// to 215) although a size of 40 is written in the meantime. The frame after
+// it takes tiles 216 to 255 and sends every tile of the dropped strip.
+task automatic run_reset_drop();
+    longint handed;
+    int tag;
+    int id;
+    watchdog_cycles = 2000000;
+    chip_reset(20);
+    bring_up(32'h00020000, 12288, 72, 1);
+    bench.bank_strict = 1;
+    mix(0, 30, 40);
+    bench.change_tiles(0, 4, 100);
+    video_frame(4, 4);
+    video_frame(4, 4);
+    wait_quiet(3000, 200000);
+
+    // STRIP 0, THEN THE RESET
+    handed = bench.handover_count;
+    line_push(0, bench.line_period, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 8; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    while (bench.handover_count == handed) pause(10);
+    pause(300);
+    tag = bench.request_access(1, REG_CONTROL, 3, 0, 12, -1, 0);
+    id = bench.last_rx_id;
+
+    // No strip 0 can be handed over between the write and the reset, so the
+    // bench still knows the slice, which the write made it forget.
+    bench.slice_known = 1;
+    void'(bench.request_access(1, REG_REFRESH_SLICE, 40, 0, 12, -1, 0));
+    bench.tile_sent.delete();
+    bench.change_tiles(0, 1, 100);
+
+    // FRAME RIGHT AFTER IT
+    // A frame start 100 video cycles after the request is taken (the reset
+    // ends within 80), on a short blank line.
+    while (!bench.rx_done[id]) @(posedge clk_core);
+    repeat (100) @(negedge vid_clk);
+    bench.video_taking = 1;
+    line_push(0, 160, bench.sync_width, bench.active_start, 1, 0);
+    for (int line = 0; line < 32; line++) line_push(1024, bench.line_period, bench.sync_width, bench.active_start, 0, line);
+    for (int line = 0; line < 4; line++) line_push(0, bench.line_period, bench.sync_width, bench.active_start, 0, 0);
+    video_drain();
+    wait_ack(tag);
+    video_frame(4, 4);
+    wait_quiet(3000, 400000);
+
+    // CHECKS
+    $display("strip 0 of frame 2 was handed over at cycle %0d, before the video reset", bench.handover_cycles[2 * 128]);
+    if (bench.strip_drop_list.size() != 1 || bench.strip_drop_list[0] != 0) begin
+        bench.fail($sformatf("the bench dropped %0d strips, strip 0 of frame 0 after the video reset should be the only one", bench.strips_dropped));
+    end
+    for (int frame = 0; frame < 2; frame++) begin
+        int wrong;
+        int missing;
+        int wanted;
+        wrong = 0;
+        missing = 0;
+        wanted = 0;
+        for (int tile = 0; tile < 256; tile++) begin
+            bit want;
+            want = frame == 0 ? tile >= 144 && tile < 216 : tile < 64 || tile >= 216;
+            wanted += want;
+            if (bench.tile_sent.exists(frame * 6144 + tile) && !want) begin
+                if (wrong < 3) $display("  frame %0d after the reset sent tile %0d", frame, tile);
+                wrong++;
+            end
+            if (!bench.tile_sent.exists(frame * 6144 + tile) && want) begin
+                if (missing < 3) $display("  frame %0d after the reset did not send tile %0d", frame, tile);
+                missing++;
+            end
+        end
+        if (wrong > 0 || missing > 0) begin
+            bench.fail($sformatf("frame %0d after the video reset sent %0d tiles it should not and missed %0d of the %0d it should send",
+                frame, wrong, missing, wanted));
+        end
+    end
+    reg_expect(REG_VIDEO_ERRORS, bench.expected_video_errors, "VIDEO_ERRORS after the short frames");
+    check_bank_counters();
+    settle(4, 2);
+    check_tile_counters(1);
+    run_end();
+endtask
+
+// CONFIGURATION REQUEST BEHIND A LINK RESET
+// At a link rate of 1/64 byte a cycle and a bucket depth of 0, an
+// acknowledgement costs about 5,400 cycles of refill. Reads are sent until
+// one gets no acknowledgement (R2); one more read (R3) then fills the queue
+// of two acknowledgements, so the registers take no request, and the write
+// that starts a link reset (W) and a write behind it (Q) wait in the queue
+// of two requests. When R2's acknowledgement leaves, W is taken and its
+// acknowledgement joins R3's, so W's is not the only one waiting. Q is then
+// dropped by the reset without an acknowledgement or a count, and is not
+// carried out.
+// The other outcome, Q carried out because W's acknowledgement is the only
+// one waiting, cannot be set up at the ports. A request waits behind W only
+// while two acknowledgements fill their queue, W is taken in the cycle after
+// the first of them leaves, and the packet writer takes the second at least
+// ten cycles later, well after Q has lost its one chance three cycles after W.
+task automatic run_link_queue();
+    int reads [$];
+    int write_tag;
+    int queued_tag;
+    int queued_id;
+    int marker_tag;
+    longint stall_cycle;
+    longint slice;
+    watchdog_cycles = 400000;
+    chip_reset(20);
+    bring_up(32'h00008000, 12288, 64, 0);
+    reg_write(REG_LINK_RATE, 32'h00000400);
+    reg_write(REG_BUCKET_DEPTH, 0);
+
+    // ACKNOWLEDGEMENTS HELD
+    for (int i = 0; i < 4; i++) begin
+        longint start;
+        reads.push_back(bench.request_access(0, REG_ID, 0, 0, 12, -1, 0));
+        start = bench.cycle;
+        while (!bench.ack_got.exists(reads[i]) && bench.cycle - start < 1500) pause(4);
+        if (!bench.ack_got.exists(reads[i])) break;
+    end
+    if (bench.ack_got.exists(reads[reads.size() - 1])) bench.fail("every read was acknowledged at once, so the bucket holds no acknowledgement back");
+    stall_cycle = bench.cycle;
+    reads.push_back(bench.request_access(0, REG_ID, 0, 0, 12, -1, 0));
+    write_tag = bench.request_access(1, REG_CONTROL, 4, 0, 12, -1, 0);
+    queued_tag = bench.request_access(1, REG_REFRESH_SLICE, 5, 1, 12, -1, 0);
+    queued_id = bench.last_rx_id;
+
+    // RELEASE
+    wait_ack(reads[reads.size() - 2]);
+    if (!bench.rx_done[queued_id]) bench.fail("Q had not arrived when the first held acknowledgement left, so it was never queued behind W");
+    else if (bench.cycle - bench.rx_end_cycle[queued_id] < 1000)
+        bench.fail($sformatf("the first held acknowledgement left %0d cycles after Q arrived, too soon to be sure Q waited", bench.cycle - bench.rx_end_cycle[queued_id]));
+    $display("link queue: first held acknowledgement %0d cycles after the stall, %0d cycles after Q arrived",
+        bench.cycle - stall_cycle, bench.cycle - bench.rx_end_cycle[queued_id]);
+    wait_ack(write_tag);
+    marker_tag = bench.request_access(0, REG_ID, 0, 0, 100, -1, 0);
+    wait_ack(marker_tag);
+
+    // CHECKS
+    if (bench.ack_got.exists(queued_tag)) bench.fail("the request queued behind the link reset write was acknowledged, but W's acknowledgement was not the only one waiting");
+    bench.shadow[REG_REFRESH_SLICE] = 64;
+    reg_write(REG_LINK_RATE, 32'h00008000);
+    reg_write(REG_BUCKET_DEPTH, 12288);
+    reg_read(REG_REFRESH_SLICE, slice);
+    if (slice != 64) bench.fail($sformatf("REFRESH_SLICE reads %0d, so the request queued behind the link reset write was carried out", slice));
+    reg_expect(REG_RX_ERRORS, 0, "RX_ERRORS after a request dropped by a link reset");
+    run_end();
+endtask

@@ -124,6 +124,8 @@ module zionsville_tb;
             "stalls":      run_stalls();
             "early_frame": run_early_frame();
             "short_lines": run_short_lines();
+            "reset_drop":  run_reset_drop();
+            "link_queue":  run_link_queue();
             default:       bench.fail($sformatf("unknown run %s", test_name));
         endcase
         bench.finish_run();

@@ -4,7 +4,8 @@
 module reset_x_tb;
 
     // MODE
-    // +mode=func, shift or bist sets the static pins as in the mode table.
+    // +mode=func, shift, capture or bist sets the static pins as in the mode
+    // table.
     reg [8*8-1:0] mode_name;
     reg test_mode;
     reg scan_en;
@@ -12,7 +13,7 @@ module reset_x_tb;
     integer flush_cycles;
 
     // CLOCKS AND RESET
-    // In shift mode clk_core runs at the scan clock's 40 ns.
+    // In shift and capture clk_core runs at the scan clock's 40 ns.
     reg  clk_core;
     reg  vid_clk;
     reg  rst_n;
@@ -74,6 +75,11 @@ module reset_x_tb;
     // Outputs are sampled on both clock phases, so a forwarded clock that is
     // unknown in either half counts. In shift mode tx_d carries chain data,
     // which is judged only once every chain has been flushed with known bits.
+    // In test mode the gates after the registers of tx_en, bist_done,
+    // bist_fail and stat_video must hold them at 0, in shift and capture
+    // alike. Capture runs the logic as func does, on the scan clock, and with
+    // every port idle from reset no frame starts, so tx_d must read 0 there
+    // even though tx_en is held low and cannot mark the idle cycles.
     localparam RESET_CYCLES = 16;
     localparam HELD_CYCLES  = 8;
     localparam RUN_CYCLES   = 400;
@@ -101,10 +107,11 @@ module reset_x_tb;
                 if (unknown <= 5)
                     $display("reset_x %0s: unknown at %0t: tx_en=%b tx_clk=%b link_clk=%b bist_done=%b bist_fail=%b stat_video=%b",
                              mode_name, $time, tx_en, tx_clk, link_clk, bist_done, bist_fail, stat_video);
-            end else if (test_mode && tx_en) begin
+            end else if (test_mode && {tx_en, bist_done, bist_fail, stat_video} !== 4'd0) begin
                 enabled = enabled + 1;
                 if (enabled <= 5)
-                    $display("reset_x %0s: tx_en high in test mode at %0t", mode_name, $time);
+                    $display("reset_x %0s: tx_en=%b bist_done=%b bist_fail=%b stat_video=%b in test mode at %0t",
+                             mode_name, tx_en, bist_done, bist_fail, stat_video, $time);
             end
             if (^tx_d === 1'bx) begin
                 if (judge_data) begin
@@ -115,10 +122,10 @@ module reset_x_tb;
                     flush_unknown = flush_unknown + 1;
                     flush_last_unknown = $time;
                 end
-            end else if (!test_mode && tx_en === 1'b0 && tx_d !== 8'd0) begin
+            end else if (!scan_en && (test_mode || tx_en === 1'b0) && tx_d !== 8'd0) begin
                 busy = busy + 1;
                 if (busy <= 5)
-                    $display("reset_x %0s: tx_d=%b while tx_en is low at %0t", mode_name, tx_d, $time);
+                    $display("reset_x %0s: tx_d=%b while idle at %0t", mode_name, tx_d, $time);
             end
         end
     endtask
@@ -141,6 +148,10 @@ module reset_x_tb;
                     $display("reset_x FAIL shift: give +flush_cycles=<longest chain>");
                     $fatal(1);
                 end
+            end
+            "capture": begin
+                {test_mode, scan_en, bist_en} = 3'b100;
+                core_half = 20.0;
             end
             "bist":  {test_mode, scan_en, bist_en} = 3'b001;
             default: begin
@@ -192,12 +203,15 @@ module reset_x_tb;
             $display("reset_x %0s: outputs unknown at some sample:%0s", mode_name, unknown_names);
 
         if (samples == 0 || unknown != 0 || enabled != 0 || busy != 0 || data_unknown != 0) begin
-            $display("reset_x FAIL %0s: %0d of %0d samples with a control output unknown, %0d with tx_en high in test mode, %0d with tx_d unknown when judged, %0d with tx_d set while idle",
+            $display("reset_x FAIL %0s: %0d of %0d samples with a control output unknown, %0d with a gated output high in test mode, %0d with tx_d unknown when judged, %0d with tx_d set while idle",
                      mode_name, unknown, samples, enabled, data_unknown, busy);
             $fatal(1);
         end else if (mode_name == "shift") begin
-            $display("reset_x PASS shift: %0d samples over %0d cycles from reset, control outputs never unknown, tx_en low, tx_d known for %0d cycles after a flush of %0d",
+            $display("reset_x PASS shift: %0d samples over %0d cycles from reset, control outputs never unknown, gated outputs low, tx_d known for %0d cycles after a flush of %0d",
                      samples, HELD_CYCLES + flush_cycles + AFTER_FLUSH, AFTER_FLUSH, flush_cycles);
+        end else if (mode_name == "capture") begin
+            $display("reset_x PASS capture: %0d samples over %0d cycles from reset, none unknown, gated outputs low, tx_d 0",
+                     samples, HELD_CYCLES + RUN_CYCLES);
         end else
             $display("reset_x PASS %0s: %0d samples over %0d cycles from reset, none unknown, tx_d 0 while idle",
                      mode_name, samples, HELD_CYCLES + RUN_CYCLES);
