@@ -45,11 +45,23 @@ eco: $(FLOW_DIR)/eco/eco.odb
 post_route: $(FLOW_DIR)/post_route/post_route.odb
 final: $(FLOW_DIR)/final/final.odb
 
-# A stamp holds the hashes of a stage's inputs and the tool's version, and is
-# rewritten only when they change.
+# SRAM TIMING
+# Read and write slack at each macro, with the clock arrival at its clock pin
+# and at its read path's capture register. SRAM_STA names the sta.tcl of one
+# of a sign-off run's timing sessions; without it the database of SRAM_STAGE
+# is judged at slow with placement parasitics.
+SRAM_STAGE ?= cts
+SRAM_STA ?=
+.PHONY: sram-timing
+sram-timing:
+	SRAM_STA=$(SRAM_STA) FLOW_STAGE=$(SRAM_STAGE) $(OPENROAD) scripts/sram_timing.tcl
+
+# A stamp holds the hashes of a stage's inputs, the tool's version and the
+# thread count, and is rewritten only when they change. Placement and routing
+# results depend on the thread count, so a change of THREADS redoes them.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); openroad -version 2>/dev/null | head -1; $(if $(2),$(2);) } > $@.new
+	@{ sha256sum $(1); openroad -version 2>/dev/null | head -1; echo threads $(THREADS); $(if $(2),$(2);) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

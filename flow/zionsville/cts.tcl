@@ -595,6 +595,152 @@ detailed_placement
 estimate_parasitics -placement
 log_step balance
 
+# SRAM CLOCK ARRIVAL
+# An SRAM read takes 7.7 ns of the period at slow, while its write inputs
+# have at least 1.6 ns to spare. Hung at the registers' depth, the macros'
+# clock pins were the latest sinks of clk_core (2.889 ns against 2.357 ns for
+# the earliest register, slow), which cost the read paths 0.17 ns against
+# their capture registers. Each macro clock pin is therefore aimed at the
+# early side of the register sinks, the 5th percentile of their arrivals. It
+# moves to the tree net within 500 um whose arrival comes closest, through
+# its sibling buffer or straight on the net, since the pin takes 4 fF. The
+# buffer's delay is taken as measured, and the next round corrects for the
+# new wire. The tree's upper levels are full at a fanout of 8, so a level up
+# is not always free.
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+        set cell [get_cells -of_objects $pin]
+        if {$clocks ne "clk_core" || [string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [lsort -real $arrivals]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Tree nets of clk_core alone with room for one more load, without the
+# trunk, the transmit leaves and the macros' own buffers
+proc tree_taps {} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [load_count $net] >= 8} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]
+            || [regexp {^clock_(sibling|transmit|trunk)} [[$driver getInst] getName]]} {
+            continue
+        }
+        set pin [get_pins [[$driver getInst] getName]/X]
+        if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "clk_core"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        lappend taps [list $net [get_property $pin arrival_max_rise] $x $y]
+    }
+    return $taps
+}
+
+set macro_pins {}
+foreach iterm $detached {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+        set macro_wire($iterm) 0.03
+    }
+}
+set sram_reach [expr {500 * $dbu}]
+for {set round 0} {$round < 3} {incr round} {
+    set arrivals [register_arrivals]
+    set target [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]]
+    set taps [tree_taps]
+    set taken [dict create]
+    set moved 0
+    foreach iterm $macro_pins {
+        set arrival [pin_arrival $iterm]
+        if {abs($arrival - $target) <= 0.05} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        set sibling ""
+        if {[string match clock_sibling_* [[$driver getInst] getName]]} {
+            set sibling [$driver getInst]
+            set own_delay [expr {$arrival - [pin_arrival [driver_of [[$sibling findITerm A] getNet]]]}]
+            lassign [$sibling getLocation] x y
+        } else {
+            set macro_wire($iterm) [expr {$arrival - [pin_arrival $driver]}]
+            lassign [$iterm getAvgXY] -> x y
+        }
+        set best ""
+        set best_error [expr {abs($arrival - $target)}]
+        foreach tap $taps {
+            lassign $tap net tap_arrival tap_x tap_y
+            if {$net eq [$iterm getNet] || abs($tap_x - $x) + abs($tap_y - $y) > $sram_reach
+                || [load_count $net] + [expr {[dict exists $taken $net] ? [dict get $taken $net] : 0}] >= 8} {
+                continue
+            }
+            set options [list direct [expr {$tap_arrival + $macro_wire($iterm)}]]
+            if {$sibling ne "" && $net ne [[$sibling findITerm A] getNet]} {
+                lappend options buffered [expr {$tap_arrival + $own_delay}]
+            }
+            foreach {kind expected} $options {
+                set error [expr {abs($expected - $target)}]
+                if {$error < $best_error - 0.02} {
+                    set best [list $kind $net]
+                    set best_error $error
+                }
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        lassign $best kind net
+        dict incr taken $net
+        if {$kind eq "buffered"} {
+            [$sibling findITerm A] disconnect
+            [$sibling findITerm A] connect $net
+        } else {
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            if {$sibling ne ""} {
+                odb::dbInst_destroy $sibling
+                odb::dbNet_destroy $old_net
+            }
+            $iterm connect $net
+        }
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts [format "sram clock round %d: register 5th percentile %.3f ns, %d pins moved" $round $target $moved]
+    if {!$moved} {
+        break
+    }
+}
+foreach iterm $macro_pins {
+    puts [format "sram clock %s/%s: %.3f ns from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [pin_arrival $iterm] [[[driver_of [$iterm getNet]] getInst] getName]]
+}
+set arrivals [register_arrivals]
+puts [format "sram clock: registers %.3f to %.3f ns, 5th percentile %.3f ns" \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {int(0.05 * [llength $arrivals])}]]]
+detailed_placement
+estimate_parasitics -placement
+log_step sram_clock
+
 # TRUNK RULE
 # Every net from the clock pad to the first one that feeds more than one
 # buffer is routed at twice the minimum width and spacing.

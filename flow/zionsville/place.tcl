@@ -31,6 +31,86 @@ foreach blockage [$block getBlockages] {
 
 log_step global_placement
 
+# SRAM READ CONES
+# A read leaves the macro 7.7 ns into the period at slow. Global placement
+# put the bank mux and capture register of sig_2 and rtx_1 beside the other
+# macro of their bank, so their data crossed about 720 um, a macro's height
+# and three wire buffers before it was selected (post-08, sig_2 to
+# entry_signature[*], rtx_1 to read_word[*]). Every cell from a macro's data
+# outputs to the first register, that register included, moves to the
+# centre of the data pins that reach it, or just past the nearest edge of a
+# macro that covers that point. The legalizer then spreads them.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set read_sources [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        set frontier [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [$cell isFixed]} {
+                        continue
+                    }
+                    dict lappend read_sources [$cell getName] [list $pin_x $pin_y]
+                    if {[[$cell getMaster] isSequential]} {
+                        continue
+                    }
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set frontier [lsort -unique $next]
+        }
+    }
+}
+set read_clearance [expr {15 * $dbu}]
+dict for {name sources} $read_sources {
+    set sum_x 0
+    set sum_y 0
+    foreach source [lsort -unique $sources] {
+        lassign $source x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength [lsort -unique $sources]]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $read_clearance && $x < $x1 + $read_clearance && $y > $y0 - $read_clearance && $y < $y1 + $read_clearance} {
+            set edges [list [list [expr {$x - $x0}] [expr {$x0 - $read_clearance}] $y] \
+                [list [expr {$x1 - $x}] [expr {$x1 + $read_clearance}] $y] \
+                [list [expr {$y - $y0}] $x [expr {$y0 - $read_clearance}]] \
+                [list [expr {$y1 - $y}] $x [expr {$y1 + $read_clearance}]]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+        }
+    }
+    set cell [$block findInst $name]
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+puts "sram read cones: [dict size $read_sources] cells moved to their data pins"
+log_step read_cones
+
 # SCAN CHAINS
 set chain_lengths [scan_stitch_chains]
 
