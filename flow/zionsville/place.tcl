@@ -33,13 +33,15 @@ log_step global_placement
 
 # SRAM READ CONES
 # A read leaves the macro 7.7 ns into the period at slow. Global placement
-# put the bank mux and capture register of sig_2 and rtx_1 beside the other
-# macro of their bank, so their data crossed about 720 um, a macro's height
-# and three wire buffers before it was selected (post-08, sig_2 to
-# entry_signature[*], rtx_1 to read_word[*]). Every cell from a macro's data
-# outputs to the first register, that register included, moves to the
-# centre of the data pins that reach it, or just past the nearest edge of a
-# macro that covers that point. The legalizer then spreads them.
+# put the bank mux and capture register of rtx_1 beside the other macro of
+# its bank, so the data crossed about 780 um, a macro's height and three wire
+# buffers before it was selected (post-08, rtx_1 to read_word[*]). Every cell
+# from a macro's data outputs to the first register, that register included,
+# moves to the centre of the data pins that reach it. A cell whose centre
+# falls on a macro stays where it is, because pushing it past the macro's
+# edge makes the other macros' data cross that macro: the change table's
+# registers moved below sig_1 gave 4,279 overflows over sig_1 and sig_2 at
+# global route. The legalizer then spreads the cells.
 set dbu [$block getDbUnitsPerMicron]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -83,32 +85,34 @@ foreach inst [$block getInsts] {
     }
 }
 set read_clearance [expr {15 * $dbu}]
+set read_moved 0
 dict for {name sources} $read_sources {
+    set sources [lsort -unique $sources]
     set sum_x 0
     set sum_y 0
-    foreach source [lsort -unique $sources] {
+    foreach source $sources {
         lassign $source x y
         incr sum_x $x
         incr sum_y $y
     }
-    set count [llength [lsort -unique $sources]]
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
+    set x [expr {$sum_x / [llength $sources]}]
+    set y [expr {$sum_y / [llength $sources]}]
+    set covered 0
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $read_clearance && $x < $x1 + $read_clearance && $y > $y0 - $read_clearance && $y < $y1 + $read_clearance} {
-            set edges [list [list [expr {$x - $x0}] [expr {$x0 - $read_clearance}] $y] \
-                [list [expr {$x1 - $x}] [expr {$x1 + $read_clearance}] $y] \
-                [list [expr {$y - $y0}] $x [expr {$y0 - $read_clearance}]] \
-                [list [expr {$y1 - $y}] $x [expr {$y1 + $read_clearance}]]]
-            lassign [lindex [lsort -integer -index 0 $edges] 0] -> x y
+            set covered 1
         }
+    }
+    if {$covered} {
+        continue
     }
     set cell [$block findInst $name]
     set master [$cell getMaster]
     $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr read_moved
 }
-puts "sram read cones: [dict size $read_sources] cells moved to their data pins"
+puts "sram read cones: $read_moved of [dict size $read_sources] cells moved to their data pins"
 log_step read_cones
 
 # SCAN CHAINS
