@@ -33,15 +33,16 @@ log_step global_placement
 
 # SRAM READ CONES
 # A read leaves the macro 7.7 ns into the period at slow. Global placement
-# put the bank mux and capture register of rtx_1 beside the other macro of
-# its bank, so the data crossed about 780 um, a macro's height and three wire
-# buffers before it was selected (post-08, rtx_1 to read_word[*]). Every cell
-# from a macro's data outputs to the first register, that register included,
-# moves to the centre of the data pins that reach it. A cell whose centre
-# falls on a macro stays where it is, because pushing it past the macro's
-# edge makes the other macros' data cross that macro: the change table's
-# registers moved below sig_1 gave 4,279 overflows over sig_1 and sig_2 at
-# global route. The legalizer then spreads the cells.
+# hangs the strip banks' read registers in the channel between the two
+# macros of a bank, but not at their pins (post-08, strip_a_red to
+# read_word[131] through an o21ai driving a long wire). Every cell from a
+# macro's data outputs to the first register, that register included, moves
+# to the centre of the data pins that reach it when they all lie within
+# 200 um of that centre and it is off the macros. A cell fed from macros
+# that face away from each other stays where it is, because moving it makes
+# the other macros' data cross a macro: the change table's registers pulled
+# below sig_1 gave 4,279 overflows at global route, and a partial pull split
+# rtx_1's path between its two channels. The legalizer then spreads the cells.
 set dbu [$block getDbUnitsPerMicron]
 set macro_boxes {}
 foreach inst [$block getInsts] {
@@ -85,6 +86,7 @@ foreach inst [$block getInsts] {
     }
 }
 set read_clearance [expr {15 * $dbu}]
+set read_reach [expr {200 * $dbu}]
 set read_moved 0
 dict for {name sources} $read_sources {
     set sources [lsort -unique $sources]
@@ -97,14 +99,20 @@ dict for {name sources} $read_sources {
     }
     set x [expr {$sum_x / [llength $sources]}]
     set y [expr {$sum_y / [llength $sources]}]
-    set covered 0
+    set stays 0
+    foreach source $sources {
+        lassign $source source_x source_y
+        if {abs($source_x - $x) + abs($source_y - $y) > $read_reach} {
+            set stays 1
+        }
+    }
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
         if {$x > $x0 - $read_clearance && $x < $x1 + $read_clearance && $y > $y0 - $read_clearance && $y < $y1 + $read_clearance} {
-            set covered 1
+            set stays 1
         }
     }
-    if {$covered} {
+    if {$stays} {
         continue
     }
     set cell [$block findInst $name]
