@@ -3,7 +3,9 @@
 
 SHELL := /bin/bash
 BUILD := build
-THREADS ?= 8
+# Placement and routing results depend on the thread count. Release 1.0 was
+# built with 14, and at 8 the SRAM reads of sig_2 miss setup at slow.
+THREADS ?= 14
 export THREADS
 
 .PHONY: all test clean

@@ -2,7 +2,7 @@
 # Each stage starts from the previous stage's database and is redone only
 # when the content of one of its inputs changes.
 FLOW_DIR := $(BUILD)/zionsville
-FLOW_CPUS ?= 0-7
+FLOW_CPUS ?= 0-13
 FLOW_MODES := func shift bist
 FLOW_LEAN ?= 0
 export FLOW_LEAN

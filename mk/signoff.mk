@@ -3,7 +3,7 @@
 # in full and, beside it, its power and ir checks on the BIST workload, then
 # the project's own scripts on the final database and netlist. Each part runs
 # even when an earlier one fails, and the target fails when any of them did.
-SIGNOFF_CPUS ?= 0-7
+SIGNOFF_CPUS ?= 0-13
 SIGNOFF_BIST_CONFIG := signoff/zionsville_bist.toml
 FINAL_NETLIST := $(FLOW_DIR)/final/final.v
 
