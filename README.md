@@ -49,6 +49,9 @@ its run.
   standing open. The floorplan
   check's wire-layer part stands in (no routed wire above Metal5). The
   bench's known weaknesses are listed in `signoff/pending`.
+- Open: the SRAM read class holds 0.055 ns at 14 threads and fails at
+  eight (post-09). Post-09's read cone rule closes the strip banks with
+  0.74 ns or more, but the sig and rtx banks' long read nets are not fixed.
 - Hand-off: `make handoff` on post-08 builds the GDS, LEF, Liberty and
   SPEF for slow, typ and fast, both netlists and the three SDCs, and reads
   each back. The pinout is in `doc/pinout.rst`, and the supply EM and IR
@@ -150,6 +153,12 @@ the model's tests, the bench runs beyond sign-off's twelve
 sign-off run and the floorplan checks. `.ci/run` installs what is missing
 and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
+
+The Makefile's defaults are 14 threads on cores 0 to 13 (`THREADS`,
+`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that release 1.0 was built with.
+Placement and routing results depend on the thread count, and a stage's
+stamp holds it. At eight threads the SRAM reads of `sig_2` miss setup at
+slow (post-09, pending row `sram_reads`).
 
 `make signoff` rebuilds every stage from the checkout to the GDS, runs the
 full sign-off with the BIST workload's power and IR beside it, and then the
