@@ -256,3 +256,7 @@ Known limitations
   +0.009 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. Setup at
   slow is +0.055 ns, on an SRAM read into the change table. A MAC that
   needs more hold than the budget must get it from the board.
+- That setup margin holds only for the layout built with 14 threads. The
+  same flow at eight threads misses it by 0.0135 ns (post-09), so the views
+  handed off must come from a 14-thread build, which the Makefile's
+  defaults give.
