@@ -163,8 +163,8 @@ Faults found after the reviews above, each with the change that removed it.
 20  A clean ``make signoff`` at the Makefile's              high      The defaults are now release 1.0's 14 threads on    post-09: per-macro read slack at placement, after
     defaults (eight threads) missed setup at slow by                  cores 0 to 13, and each stage's stamp holds the     the tree and at sign-off for the clock and read
     0.0135 ns on ``sig_2``'s reads, while release 1.0,                thread count. A read cone rule that gathers the     cone changes at eight threads, and the failing
-    built at 14 threads, passed with 0.055 ns. The                    strip banks' read logic in their channels raised    sign-off run on them (-0.075 ns on ``sig_2``). Not
-    release's closure depended on the placement's                     them from 0.225 to 0.739 ns, but the sig and rtx    run: a repeat of release 1.0's GDS under the new
-    thread count.                                                     banks' long read nets stayed short of the +0.2 ns   defaults and a second thread count. Open in
+    built at 14 threads, passed with 0.055 ns. The                    strip banks' read logic in their channels raised    sign-off run on them (-0.075 ns on ``sig_2``); the
+    release's closure depended on the placement's                     them from 0.225 to 0.739 ns, but the sig and rtx    new defaults repeat release 1.0's GDS byte for
+    thread count.                                                     banks' long read nets stayed short of the +0.2 ns   byte. Not run: a second thread count. Open in
                                                                       aim, so the flow went back to release 1.0's.        ``signoff/pending`` (``sram_reads``).
 ==  ======================================================  ========  ==================================================  ==================================================

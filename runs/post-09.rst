@@ -112,7 +112,11 @@ it did not close the class. A next pass should start from G and give the
 long sig and rtx read nets a strong driver at the macro side. The
 ``sram_reads`` row in ``signoff/pending`` holds the open class.
 
-Not run: a build at a second thread count of G or of the reverted flow
-through the route (one at six threads was stopped at post-route when the
-flow was reverted), the release run, and the byte-for-byte repeat of
-release 1.0's ``final.gds`` under the new defaults.
+``make final gds`` at the new defaults (14 threads, cores 0 to 13) on
+commit 20f6250, from a clean clone with an empty build folder, wrote a
+``final.gds`` with md5 31f9b305f38bd2599390f465ffd8b45f. That is release
+1.0's, byte for byte.
+
+Not run: a sign-off run on that build, a build at a second thread count
+through the route (one at six threads on G was stopped at post-route when
+the flow was reverted), and the release run.
