@@ -39,6 +39,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# READ NET DRIVERS
+# Legalisation and the tree move the read cones' cells after placement, so
+# their long nets are found again on the routed database.
+drive_read_cones 150 sg13g2_buf_8 post_read_drive
+
 # SRAM PINS
 # An SRAM input allows 0.595 ns of transition at slow and 0.476 ns at typ.
 # Where a long net reached one, repair split it next to its driver and left
