@@ -6,7 +6,7 @@ zionsville,bench_strip_cycles,5059
 zionsville,cell_area_um2,1.13279e+06
 zionsville,core_area_um2,7.73997e+06
 zionsville,die_area_um2,1.19716e+07
-zionsville,excepted_endpoints,11604
+zionsville,excepted_endpoints,11608
 zionsville,exceptions,15
 zionsville,hold_slack_ns,0.012541
 zionsville,max_delays_ns,10
