@@ -6,13 +6,13 @@ zionsville,bench_strip_cycles,5059
 zionsville,cell_area_um2,1.13279e+06
 zionsville,core_area_um2,7.73997e+06
 zionsville,die_area_um2,1.19716e+07
-zionsville,excepted_endpoints,11608
+zionsville,excepted_endpoints,11604
 zionsville,exceptions,15
-zionsville,hold_slack_ns,0.012541
+zionsville,hold_slack_ns,0.009227
 zionsville,max_delays_ns,10
 zionsville,period_ns,10
 zionsville,power_mw,86.8393
-zionsville,setup_slack_ns,0.276177
+zionsville,setup_slack_ns,0.055144
 zionsville,synth_cells,112302
 zionsville,timed_endpoints,74964
 zionsville,wire_length_um,5.03493e+06
