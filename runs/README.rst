@@ -49,6 +49,11 @@ post-05   e6e6f12   12 macros, 52,180  post-route  -0.04     -0.05     -0.06    
 post-06   30d855f   12 macros, 52,180  post-route  -0.14     -0.15     +0.02      0         0    52.7%
 post-07   dcb4aba   12 macros, 52,180  post-route  +0.01     0         +0.01      0         0    52.8%
 post-08   da54879   12 macros, 52,180  post-route  +0.06     0         +0.01      0         0    52.8%
+post-09   2df4f51   12 macros, 52,180  post-route  -0.08     --        --         --        --   --
+post-10   1614e0c   12 macros, 52,180  post-route  -0.10     --        --         0         0    52.8%
+post-11   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01      0         0    52.9%
+post-12   38566f0   12 macros, 52,180  post-route  +0.20     0         -0.01      0         0    52.9%
+post-13   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01      0         0    52.9%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -136,6 +141,15 @@ from grt-02 on.
   full sign-off run on it: SIGNOFF OPEN with the ``tool:`` row on the
   routing check's top layer alone, and every own check passes (records
   post-08 and signoff-09).
+- post-09: eight threads, with the SRAM clock arrival and read cone rules;
+  setup at slow -0.075 ns on ``sig_2`` and the own clock skew at 0.701 ns
+  (record post-09).
+- post-10 to post-13: drivers on the SRAM read cones' long nets and
+  post-route repair on sign-off's slow parasitics. post-10 missed setup on
+  a logic path, post-11 (14 threads) and post-12 (eight) kept every SRAM
+  read at 0.306 ns or more, post-12 missed hold at fast by 0.011 ns, and
+  post-13, post-11 rebuilt from a clean clone, missed the own clock skew
+  at slow (0.639 ns). The flow went back to release 1.0's (record post-10).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

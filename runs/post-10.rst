@@ -1,9 +1,12 @@
-post-10 to post-12: SRAM read cones driven, and post-route repair on sign-off's slow parasitics
+post-10 to post-13: SRAM read cones driven, and post-route repair on sign-off's slow parasitics
 ================================================================================================
 
 Release 1.0 closed setup at slow with 0.055 ns on ``sig_2``'s reads, and
-only at 14 threads (post-09). The SRAM read class now keeps 0.306 ns or
-more at sign-off, at 14 threads and at eight, after two changes to the flow:
+only at 14 threads (post-09). Two changes to the flow took every SRAM read
+to 0.306 ns or more at sign-off, at 14 threads and at eight. They also
+took the own clock check's skew at slow over its 0.6 ns limit, so they
+were taken out of the flow again (7b03cb0) and release 1.0.1 is built
+with release 1.0's scripts. The changes were:
 
 - **Read cones** (1614e0c). The strip banks' read cones gather at their
   data pins after global placement, as post-09's rule G did. Then every net
@@ -42,6 +45,13 @@ All runs are at the Makefile's defaults unless noted (14 threads on cores
   510938773b10013daebdc41b44eb639e. Stage times: place 604 s, cts 150 s,
   grt 250 s, drt 1,542 s, eco 1,710 s and post_route 1,668 s, with other
   builds on the same cores.
+- **post-13**: ``make signoff`` on 38566f0 from a clean clone with an
+  empty build folder: the full sign-off run and the own checks. A
+  ``signoff run --release -j 8`` with its own output folder also ran on
+  post-11's folder, whose final.gds, final.odb and synth.v are post-13's.
+
+post-12's placement database is post-10's byte for byte. Its tree
+database is not, so the thread count acts from the tree stage on.
 
 Per-macro read slack comes from ``make sram-timing`` (``scripts/sram_timing.tcl``,
 one thread, slow). At placement and after the tree it uses placement
@@ -151,17 +161,67 @@ The BIST clock gate brings the macro's clock 0.45 ns after the BIST
 registers' at fast, against a data path of 0.55 ns. The same class holds
 0.016 ns in post-11. The post-route stage repairs setup with the slow
 corner alone and does not see hold at fast, so its resizing can take this
-margin at any thread count. This is open in ``signoff/pending``
-(``thread_hold``). A fix needs hold repair at fast after the post-route
-stage's setup repair, with the fast corner loaded alone.
+margin at any thread count. A fix needs hold repair at fast after the
+post-route stage's setup repair, with the fast corner loaded alone.
 
 Stage times for post-10 were: place 585 s, cts 148 s, grt 169 s, drt 908 s,
 eco 1,074 s and post_route 1,043 s. A second build shared the cores for the
 whole run. post-11's post-route stage took 1,060 s.
 
+post-13: the full sign-off and the own checks
+---------------------------------------------
+
+``make signoff`` on 38566f0 from a clean clone with an empty build folder
+(post-13; its clone took the commit that renewed ``runs/signoff.csv``
+before its sign-off step, which changes no flow input) wrote post-11's
+final.gds byte for byte (md5 c4e88e0fac3ef07d5af486a6d0383395), with the
+same final.odb and synth.v. The flow took 76 minutes, with other runs on
+the same cores. Both the sign-off run and ``signoff run --release`` on
+post-11's folder passed every check but two:
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed (the tool: row, top_layer)
+   FAIL  record       18 of 19 items passed
+           fail excepted_endpoints: 11608, recorded as 11604 (within 0.02)
+   SIGNOFF FAIL zionsville (not signed off): 28 passed; failed: record; open: routing
+
+DRC (3 of 3), LVS (25 of 25), bench, gatesim (24 of 24), mutants, equiv,
+power (86.75 mW) and IR passed. ``make bist-gates`` (3 of 3 runs),
+``make handoff`` (12 of 12 read-backs) and ``make handoff-check-faults``
+(9 of 9 caught) passed on post-11. The own checks on post-13: reset X in
+four modes, scan shift, EM (44.3%), IR (0.511%) and the floorplan check
+passed. The clock check did not:
+
+.. code-block:: text
+
+   clock_check clk_core slow: latest 2.981 ns at u_core.u_strip_writer.strip_a_blue.macro/A_BIST_CLK,
+     earliest 2.342 ns at u_core.u_tile_coder.u_emitter.fifo_words[187]/CLK
+   clock_check trunk: narrow clock_trunk_5_net Metal2 0.200 um wide (minimum 0.200) from (1763.04, 1842.96) to (1763.04, 1845.48)
+   clock_check FAIL: skew 0.639 ns over 0.6 ns; 1 of 217 trunk segments under twice the minimum width
+
+Release 1.0 had 0.535 ns, with ``strip_b_green``'s clock pin latest at
+2.889 ns. Here ``strip_a_blue``'s BIST clock reaches its gate through
+``clock_sibling_11``, whose input wire from ``clkbuf_8_3__f_clock_trunk_5``
+runs 374 um and takes 0.20 ns at slow. The excepted endpoint count moves
+with every repair buffer, so ``runs/signoff.csv`` would need a recording
+run on the released build.
+
+Outcome
+-------
+
+The read cone drivers close the SRAM read class at both thread counts, but
+they change the placement that the tree is built on, and the tree then
+missed the skew limit at slow by 0.039 ns. That limit is a target of the
+specification, while +0.2 ns on the SRAM reads is an aim of this work, so
+commit 7b03cb0 puts the flow and ``runs/signoff.csv`` back to release
+1.0's. The ``sram_reads`` row of ``signoff/pending`` holds the class. A
+next pass should keep the read cone drivers and balance the macros' BIST
+clock gates in the tree, judging skew at the tree stage as well as the
+reads, and add hold repair at fast after the post-route stage.
+
 Not run here
 ------------
 
-post-10's sign-off run was stopped after its timing. DRC, LVS and the
-other checks on this flow come from the release 1.0.1 build (record
-release-1.0.1).
+post-10's sign-off run was stopped after its timing. post-12 had only the
+slack check. The own checks did not run on post-10, post-11 or post-12.
