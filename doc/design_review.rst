@@ -160,11 +160,11 @@ Faults found after the reviews above, each with the change that removed it.
                                                                                                                           own-checks-selftest``). Bench run ``reset_core``
                                                                                                                           checks ``tx_en`` held low in test mode and fails
                                                                                                                           with the gate taken out.
-20  A clean ``make signoff`` at the Makefile's              high      The defaults are now release 1.0's 14 threads on    post-09: per-macro read slack at placement, after
-    defaults (eight threads) missed setup at slow by                  cores 0 to 13, and each stage's stamp holds the     the tree and at sign-off for the clock and read
-    0.0135 ns on ``sig_2``'s reads, while release 1.0,                thread count. A read cone rule that gathers the     cone changes at eight threads, and the failing
-    built at 14 threads, passed with 0.055 ns. The                    strip banks' read logic in their channels raised    sign-off run on them (-0.075 ns on ``sig_2``); the
-    release's closure depended on the placement's                     them from 0.225 to 0.739 ns, but the sig and rtx    new defaults repeat release 1.0's GDS byte for
-    thread count.                                                     banks' long read nets stayed short of the +0.2 ns   byte. Not run: a second thread count. Open in
-                                                                      aim, so the flow went back to release 1.0's.        ``signoff/pending`` (``sram_reads``).
+20  A clean ``make signoff`` at the Makefile's defaults     high      The defaults are release 1.0's 14 threads on cores  Release 1.0.1: a clean ``make signoff`` at the
+    (eight threads) missed setup at slow by 0.0135 ns on              0 to 13, and each stage's stamp holds the thread    defaults repeats release 1.0's GDS byte for byte,
+    ``sig_2``'s reads, while release 1.0, built at 14                 count. Drivers on the long read cone nets and       and ``signoff run --release`` runs on it. post-10
+    threads, passed with 0.055 ns. The release's closure              post-route repair on sign-off's slow parasitics     to post-13 record the read cone changes. The
+    depended on the placement's thread count.                         took every read to 0.306 ns or more at 14 and 8     reads' margin and the eight-thread build are open
+                                                                      threads, but the clock skew at slow to 0.639 ns,    in ``signoff/pending`` (``sram_reads``).
+                                                                      so release 1.0.1 keeps release 1.0's flow.
 ==  ======================================================  ========  ==================================================  ==================================================

@@ -4,11 +4,12 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document. Measured figures are those of the release pass, post-08, from
+document. Measured figures are those of release 1.0's pass, post-08, from
 its sign-off run signoff-09 and the project's own checks on it, which the
-run records give in full. signoff-09 ends SIGNOFF OPEN. Its one open item
-is the ``tool:`` row on the routing check's top layer, listed in
-``signoff/pending``.
+run records give in full. Release 1.0.1 (post-14, judged by signoff-10)
+rebuilt the same GDS byte for byte and gave the same figures. Both sign-off
+runs end SIGNOFF OPEN. The one open item is the ``tool:`` row on the
+routing check's top layer, listed in ``signoff/pending``.
 
 Supplies
 --------
@@ -257,6 +258,6 @@ Known limitations
   slow is +0.055 ns, on an SRAM read into the change table. A MAC that
   needs more hold than the budget must get it from the board.
 - That setup margin holds only for the layout built with 14 threads. The
-  same flow at eight threads misses it by 0.0135 ns (post-09), so the views
-  handed off must come from a 14-thread build, which the Makefile's
-  defaults give.
+  same flow at eight threads misses it by 0.0135 ns (post-09, and again in
+  release 1.0.1's record), so the views handed off must come from a
+  14-thread build, which the Makefile's defaults give.

@@ -54,6 +54,7 @@ post-10   1614e0c   12 macros, 52,180  post-route  -0.10     --        --       
 post-11   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01      0         0    52.9%
 post-12   38566f0   12 macros, 52,180  post-route  +0.20     0         -0.01      0         0    52.9%
 post-13   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01      0         0    52.9%
+post-14   7b03cb0   12 macros, 52,180  post-route  +0.06     0         +0.01      0         0    52.8%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -150,6 +151,8 @@ from grt-02 on.
   read at 0.306 ns or more, post-12 missed hold at fast by 0.011 ns, and
   post-13, post-11 rebuilt from a clean clone, missed the own clock skew
   at slow (0.639 ns). The flow went back to release 1.0's (record post-10).
+- post-14: release 1.0.1, ``make signoff`` at the defaults from a clean
+  clone; signoff-10 is its sign-off run (record release-1.0.1).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -14,23 +14,46 @@ an 80-pad ring.
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-The release pass, post-08, was built from a clean clone with an empty
-build folder (commit da54879) by `make final gds final-netlist`, the first
-step of `make signoff`, which then ran on the same build. It keeps the
-outline fixed at RTL freeze: core 2,782.08 um, die 3,460 um, 52.79% used.
-Its sign-off run,
-signoff-09, ends SIGNOFF OPEN. Every check passes but one item, the
-`tool:` row on the routing check's top layer, which the floorplan check
-stands in for (see Checks). That covers DRC (0 markers), LVS, setup and
-hold in every mode at every corner, slew, capacitance and fanout, clocks,
-antennas, power, IR, equivalence, the bench on RTL and netlists, coverage
-and mutants. The own checks pass as well: EM and IR on both workloads,
-clock insertion and skew at every corner, the trunk, reset X, scan shift
-and the floorplan. The open row and the bench's known weaknesses stand in
-`signoff/pending`, six surviving mutants among them: two proved
-equivalent, three judged so by reasoning, and one visible only with a
-faulty macro. The run records take each class of miss from cause to
-fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`).
+Release 1.0.1, post-14, was built from a clean clone with an empty build
+folder (commit 7b03cb0) by `make signoff` at the Makefile's defaults, which
+rebuilt release 1.0's GDS byte for byte and then ran the full sign-off,
+signoff-10, on it. It keeps the outline fixed at RTL freeze: core
+2,782.08 um, die 3,460 um, 52.79% used. signoff-10 ends SIGNOFF OPEN.
+Every check passes but one item, the `tool:` row on the routing check's
+top layer, which the floorplan check stands in for (see Checks). That
+covers DRC (0 markers), LVS, setup and hold in every mode at every corner,
+slew, capacitance and fanout, clocks, antennas, power, IR, equivalence, the
+bench on RTL and netlists, coverage and mutants. The own checks pass as
+well: EM and IR on both workloads, clock insertion and skew at every
+corner, the trunk, reset X, scan shift and the floorplan. The open row and
+the bench's known weaknesses stand in `signoff/pending`, the six surviving
+mutants among them: `make mutant-evidence` proves four equivalent (one of
+them in part), kills one with the BIST probe build and leaves one argued.
+The run records take each class of miss from cause to fix
+(`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`,
+`runs/post-10.rst`).
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0's design and flow, rebuilt from a clean clone
+of commit 7b03cb0 with an empty build folder as a new user would (post-14),
+and judged by signoff-10 and `signoff run --release`. Its `final.gds` has
+md5 31f9b305f38bd2599390f465ffd8b45f, release 1.0's. The commit that adds
+its record (`runs/release-1.0.1.rst`) is the release commit.
+
+- Rebuild: `make signoff` in a clean checkout, at the Makefile's defaults of
+  14 threads on cores 0 to 13 (`THREADS=14 FLOW_CPUS=0-13`).
+- Closed since 1.0: the Makefile's defaults are the release's thread count,
+  the records name no scratch folder, the bench covers a drop after a soft
+  video reset and a request queued behind a soft link reset, the reset X
+  check covers the capture state, and `make mutant-evidence` holds the
+  evidence for the six surviving mutants.
+- Open: the `tool:` row on the routing check's top layer, which fails
+  `signoff run --release` as in 1.0. The SRAM read class keeps 0.055 ns at
+  slow, short of the +0.2 ns aim, and the same flow at eight threads
+  misses it (pending row `sram_reads`). Read cone drivers that close it at
+  14 and 8 threads took the clock skew at slow to 0.639 ns, over its
+  0.6 ns limit, and are not in the release (record post-10).
 
 ## Release 1.0
 
@@ -60,7 +83,9 @@ its run.
 ## Targets
 
 Figures are from signoff-09 on post-08 (commit da54879) and the own checks
-on it, unless the run column says otherwise.
+on it, unless the run column says otherwise. Release 1.0.1's build, post-14
+(commit 7b03cb0), is the same GDS, and its runs (signoff-10, the release
+run and the own checks) gave the same figures (`runs/release-1.0.1.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -78,14 +103,14 @@ on it, unless the run column says otherwise.
 | routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-08, floorplan check |
 | utilization | 53% +/- 0.5, square core | 52.79% by signoff, 52.74% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-09 |
 | strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-09 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame` and `short_lines` pass under `make bench` | signoff-09 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame`, `short_lines`, `reset_drop` and `link_queue` pass under `make bench-extra` | signoff-09, signoff-10 |
 | BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-08 |
 | RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-09 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-09 |
 | coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-09 |
 | size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-09, size-01 |
 | scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-09 |
-| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush) and bist pass on the final netlist | own reset X, signoff-09 |
+| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush), capture and bist pass on the final netlist | own reset X, signoff-10 |
 | power | peak workload | 86.8 mW (clock 37.3, pads 15.0); BIST 82.0 mW | signoff-09 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-08 |
 
@@ -100,7 +125,7 @@ failing on a bad input (`make own-checks-selftest`, `make flow-check-faults`,
 | check | what it judges | command |
 |---|---|---|
 | scan shift | every chain shifts bit for bit from `vid_g` to `tx_d` on the final netlist | `make scan-shift NETLIST=...` |
-| reset X | no control output unknown after reset in func, shift and bist; `tx_d` in shift after a full flush | `make reset-x NETLIST=...` |
+| reset X | no control output unknown after reset in func, shift, capture and bist; `tx_d` in shift after a full flush | `make reset-x NETLIST=...` |
 | supply EM | every supply segment and cut under 60% of DCCURRENTDENSITY at 1.25 times the current, peak and BIST workloads | `make supply-reports` |
 | IR at 1.25 times | static drop at most 2% per rail at 1.25 times the power, peak and BIST workloads | `make supply-reports` |
 | clock | insertion from the pad and skew over every `clk_core` sink at each corner, SRAM clock pins included, and the trunk's width | `make clock-check` |
@@ -155,10 +180,16 @@ and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
 
 The Makefile's defaults are 14 threads on cores 0 to 13 (`THREADS`,
-`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that release 1.0 was built with.
-Placement and routing results depend on the thread count, and a stage's
-stamp holds it. At eight threads the SRAM reads of `sig_2` miss setup at
+`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0 and 1.0.1 were
+built with. The tree and routing results depend on the thread count (the
+placement database was the same at 8 and 14 threads in post-10 and
+post-12), and a stage's stamp holds it. At eight threads the SRAM reads of `sig_2` miss setup at
 slow (post-09, pending row `sram_reads`).
+
+`make mutant-evidence` runs the proofs and the BIST probe case for the six
+mutants that survive sign-off's bench, outside CI (about 13 minutes on one
+core, each proof bounded at 300 s). It ends non-zero while
+`rate_control.v:83` is not settled.
 
 `make signoff` rebuilds every stage from the checkout to the GDS, runs the
 full sign-off with the BIST workload's power and IR beside it, and then the
