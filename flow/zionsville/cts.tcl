@@ -146,6 +146,16 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 log_step clock_tree_synthesis
 
+# The cell that drives a net, or an empty string
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 # BRANCH BUFFERS ON MACROS
 # The builder sets each branch buffer at the centre of its sinks' region and
 # moves one that falls on a macro to that macro's edge. In post-06 four of
@@ -153,10 +163,17 @@ log_step clock_tree_synthesis
 # centre of their loads, which lie in the channels between the macros of a
 # column. The builder's repair then put a wire buffer on one such net, and
 # the registers behind it were the latest sinks at slow, 0.6 ns after the
-# median (skew 0.752 ns against 0.6, signoff-08). A tree buffer over 600 um
-# from the centre of its loads moves to that centre, or, where a macro
-# covers the centre, just past the macro's edge nearest to it. Long clock
-# nets are repaired after the move.
+# median (skew 0.752 ns against 0.6, signoff-08). In release 1.0.1's tree,
+# and again in post-15's, clkbuf_8_251 stood 430 um from its five loads, on
+# sig_1's west edge, while its parent stood beside them, and the change
+# table's capture registers behind it were among the latest sinks at the
+# tree stage (up to 3.83 ns at slow on placement parasitics, median 3.3).
+# Moving every buffer over 300 um from its loads moved 31 of them and made
+# the latest sink later still (post-15, second try). So a tree buffer over
+# 600 um from the centre of its loads, or over 300 um from it with its
+# parent less than half as far, moves to that centre, or, where a macro
+# covers the centre, just past the macro's edge nearest to it, in two
+# passes. Long clock nets are repaired after the move.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -165,50 +182,59 @@ foreach inst [$block getInsts] {
     }
 }
 set moved_branches {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] -> x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
+# Two passes, so that a buffer is judged against its parent's new place.
+foreach pass {1 2} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
         }
-    }
-    if {$driver eq "" || $count == 0 || ![string match clkbuf_* [$driver getName]]} {
-        continue
-    }
-    set centre_x [expr {$sum_x / $count}]
-    set centre_y [expr {$sum_y / $count}]
-    lassign [$driver getLocation] x y
-    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
-    if {$distance <= 600} {
-        continue
-    }
-    set margin [expr {10 * $dbu}]
-    foreach box $macro_boxes {
-        lassign $box x_min y_min x_max y_max
-        if {$centre_x > $x_min - $margin && $centre_x < $x_max + $margin
-            && $centre_y > $y_min - $margin && $centre_y < $y_max + $margin} {
-            set choices [list \
-                [list [expr {$centre_x - $x_min}] [expr {$x_min - $margin}] $centre_y] \
-                [list [expr {$x_max - $centre_x}] [expr {$x_max + $margin}] $centre_y] \
-                [list [expr {$centre_y - $y_min}] $centre_x [expr {$y_min - $margin}]] \
-                [list [expr {$y_max - $centre_y}] $centre_x [expr {$y_max + $margin}]]]
-            lassign [lindex [lsort -integer -index 0 $choices] 0] -> centre_x centre_y
-            break
+        set driver ""
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] -> x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
         }
+        if {$driver eq "" || $count == 0 || ![string match clkbuf_* [$driver getName]]} {
+            continue
+        }
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        lassign [$driver getLocation] x y
+        set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / double($dbu)}]
+        set parent [driver_inst [[$driver findITerm A] getNet]]
+        set parent_distance 1e12
+        if {$parent ne ""} {
+            lassign [$parent getLocation] parent_x parent_y
+            set parent_distance [expr {(abs($parent_x - $centre_x) + abs($parent_y - $centre_y)) / double($dbu)}]
+        }
+        if {$distance <= 600 && ($distance <= 300 || $parent_distance > $distance / 2)} {
+            continue
+        }
+        set margin [expr {10 * $dbu}]
+        foreach box $macro_boxes {
+            lassign $box x_min y_min x_max y_max
+            if {$centre_x > $x_min - $margin && $centre_x < $x_max + $margin
+                && $centre_y > $y_min - $margin && $centre_y < $y_max + $margin} {
+                set choices [list \
+                    [list [expr {$centre_x - $x_min}] [expr {$x_min - $margin}] $centre_y] \
+                    [list [expr {$x_max - $centre_x}] [expr {$x_max + $margin}] $centre_y] \
+                    [list [expr {$centre_y - $y_min}] $centre_x [expr {$y_min - $margin}]] \
+                    [list [expr {$y_max - $centre_y}] $centre_x [expr {$y_max + $margin}]]]
+                lassign [lindex [lsort -integer -index 0 $choices] 0] -> centre_x centre_y
+                break
+            }
+        }
+        $driver setLocation $centre_x $centre_y
+        lappend moved_branches [format "%s %.0f um" [$driver getName] $distance]
     }
-    $driver setLocation $centre_x $centre_y
-    lappend moved_branches [format "%s %.0f um" [$driver getName] $distance]
 }
 puts "clock tree: [llength $moved_branches] branch buffers moved to their loads ([join $moved_branches {, }])"
 repair_clock_nets
@@ -594,6 +620,240 @@ puts "clock balance: $balanced buffers"
 detailed_placement
 estimate_parasitics -placement
 log_step balance
+
+# MACRO CLOCK BRANCHES
+# An SRAM read leaves the macro 7.7 ns into the 10 ns period at slow, while
+# its write inputs have 1.6 ns or more to spare. The sibling leaves put the
+# macro clock pins at the late edge of the sinks: in release 1.0.1 at slow
+# (signoff-10's parasitics) A_CLK came 2.415 to 2.734 ns after the pad and
+# A_BIST_CLK, one clock gate further, up to 2.892 ns, against 2.357 to
+# 2.801 ns for the registers (median 2.455); at its tree stage the wire from
+# a sibling's parent to the macro took up to 0.19 ns (clock_sibling_10,
+# 465 um). Each macro gets a branch of its own instead: a chain of
+# buf_16, 300 um apart, from a buffer of the tree above its old sibling,
+# along the channel that its pins face, to a net that feeds the BIST clock
+# gate directly and A_CLK through one more buf_16, so that A_BIST_CLK comes
+# one gate after the chain as A_CLK comes one buffer after it. The level of
+# the tree that each branch leaves from is chosen by timing, as below, to
+# put A_CLK near the 2nd percentile of the register clock pins' arrivals at
+# slow, the early side of the sinks.
+
+# The nets a branch may leave from: the old sibling's input net and the
+# input nets of the tree buffers above it, while they feed two loads or
+# more (the trunk above feeds one and keeps its rule).
+proc branch_points {net} {
+    set nets {}
+    while {[load_count $net] >= 2} {
+        lappend nets $net
+        set driver [driver_inst $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $nets
+}
+
+# A point just outside any macro, on the side nearest to it
+proc off_macros {x y} {
+    set margin [expr {8 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    foreach box $::macro_boxes {
+        lassign $box x_min y_min x_max y_max
+        if {$x > $x_min - $margin && $x < $x_max + $margin && $y > $y_min - $margin && $y < $y_max + $margin} {
+            set choices [list \
+                [list [expr {$x - $x_min}] [expr {$x_min - $margin}] $y] \
+                [list [expr {$x_max - $x}] [expr {$x_max + $margin}] $y] \
+                [list [expr {$y - $y_min}] $x [expr {$y_min - $margin}]] \
+                [list [expr {$y_max - $y}] $x [expr {$y_max + $margin}]]]
+            lassign [lindex [lsort -integer -index 0 $choices] 0] -> x y
+            return [list $x $y]
+        }
+    }
+    return [list $x $y]
+}
+
+# A chain from the driver of a net to a point, first along y and then along
+# x, whose last buffer drives the given net, with extra buffers beyond one
+# every 300 um where more delay is wanted. It returns its cells.
+proc branch_chain {from_net to_x to_y end_net prefix {extra 0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[driver_inst $from_net] getLocation] from_x from_y
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {max(1, int(ceil(double($length) / (300 * $dbu)))) + $extra}]
+    set leg [expr {abs($to_y - $from_y)}]
+    set cells {}
+    set net $from_net
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {double($length) * $index / $count}]
+        if {$along <= $leg} {
+            set x $from_x
+            set y [expr {$from_y + ($to_y >= $from_y ? 1 : -1) * $along}]
+        } else {
+            set x [expr {$from_x + ($to_x >= $from_x ? 1 : -1) * ($along - $leg)}]
+            set y $to_y
+        }
+        lassign [off_macros [expr {int($x)}] [expr {int($y)}]] x y
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${prefix}_$index]
+        if {$index == $count - 1} {
+            set output $end_net
+        } else {
+            set output [odb::dbNet_create $block ${prefix}_$index]
+            $output setSigType CLOCK
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend cells $buffer
+        set net $output
+    }
+    return $cells
+}
+
+proc remove_chain {cells} {
+    foreach buffer $cells {
+        set output [[$buffer findITerm X] getNet]
+        set last [expr {[string match clock_macro_entry_* [$output getName]]}]
+        odb::dbInst_destroy $buffer
+        if {!$last} {
+            odb::dbNet_destroy $output
+        }
+    }
+}
+
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "clk_core"} {
+            continue
+        }
+        # Register names keep the netlist's escaped brackets.
+        set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "macro clock branches: no instance $name"
+        }
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [lsort -real $arrivals]
+}
+
+# The macros, their clock pins, their BIST clock gates and the point in the
+# channel that their pins face
+set macro_entries {}
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$inst findITerm A_CLK]
+    set gate [$block findInst [string map {.macro .bist_clock_gate.u_cell} [$inst getName]]]
+    if {$gate eq "NULL"} {
+        error "macro clock branches: no BIST clock gate for [$inst getName]"
+    }
+    set gate_pin [$gate findITerm CLK]
+    set points [branch_points [[[driver_inst [$clock_pin getNet]] findITerm A] getNet]]
+    # The old siblings go.
+    foreach pin [list $clock_pin $gate_pin] {
+        set sibling [driver_inst [$pin getNet]]
+        if {![string match clock_sibling_* [$sibling getName]]} {
+            error "macro clock branches: [$inst getName] is not on a sibling leaf"
+        }
+        set net [$pin getNet]
+        $pin disconnect
+        if {[load_count $net] == 0} {
+            odb::dbInst_destroy $sibling
+            odb::dbNet_destroy $net
+        }
+    }
+    lassign [$clock_pin getAvgXY] -> pin_x pin_y
+    set box [$inst getBBox]
+    set side [expr {$pin_y <= [$box yMin] + $dbu ? -1 : 1}]
+    set channel_y [expr {$pin_y + $side * 8 * $dbu}]
+    set entry [odb::dbNet_create $block clock_macro_entry_$index]
+    $entry setSigType CLOCK
+    $clock_pin connect [clock_buffer_at clock_macro_$index sg13g2_buf_16 $entry $pin_x $channel_y]
+    $gate_pin connect $entry
+    lappend macro_entries [list [$inst getName] $entry $pin_x $channel_y $points]
+    incr index
+}
+
+# Each branch is timed as it is built, macro by macro, from the lowest level
+# up, with the branches built so far in place: levels timed with every
+# macro hung at one level at once came up to 0.3 ns off once the branches
+# were mixed. At the first level whose A_CLK arrival is no later than
+# 0.06 ns after the target, the branch is timed again with one more buffer
+# (about 0.1 ns), and the nearest of the three (that level, with and without
+# the buffer, and the level below) is taken. An arrival over 0.02 ns ahead
+# of the earliest register counts as far off, since the macro would then
+# set the skew.
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set target [lindex $arrivals [expr {int(0.02 * [llength $arrivals])}]]
+set floor [expr {[lindex $arrivals 0] - 0.02}]
+proc branch_cost {arrival} {
+    set cost [expr {abs($arrival - $::target)}]
+    if {$arrival < $::floor} {
+        set cost [expr {$cost + 1.0}]
+    }
+    return $cost
+}
+puts [format "macro clock branches: target %.3f ns (2nd percentile of %d register clock pins, %.3f to %.3f ns)" \
+    $target [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+proc time_branch {name point x y entry_net prefix extra} {
+    set chain [branch_chain $point $x $y $entry_net $prefix $extra]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    remove_chain $chain
+    return $arrival
+}
+set chains [dict create]
+set index 0
+foreach entry $macro_entries {
+    lassign $entry name entry_net x y points
+    set prefix clock_macro_${index}_branch
+    set tried {}
+    set options {}
+    for {set level 0} {$level < [llength $points]} {incr level} {
+        if {[load_count [lindex $points $level]] >= 8} {
+            continue
+        }
+        set arrival [time_branch $name [lindex $points $level] $x $y $entry_net $prefix 0]
+        lappend tried [format "%d:%.3f" $level $arrival]
+        if {$arrival > $target + 0.06} {
+            set options [list [list [branch_cost $arrival] $level 0 $arrival]]
+            continue
+        }
+        lappend options [list [branch_cost $arrival] $level 0 $arrival]
+        set slower [time_branch $name [lindex $points $level] $x $y $entry_net $prefix 1]
+        lappend tried [format "%d+1:%.3f" $level $slower]
+        lappend options [list [branch_cost $slower] $level 1 $slower]
+        break
+    }
+    if {![llength $options]} {
+        error "macro clock branches: no tree net with room for $name"
+    }
+    lassign [lindex [lsort -real -index 0 $options] 0] cost level extra
+    dict set chains $index [list $level $extra [branch_chain [lindex $points $level] $x $y $entry_net $prefix $extra]]
+    puts "macro clock branches: $name A_CLK by level ([join $tried {, }]), level $level with $extra more"
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set index 0
+foreach entry $macro_entries {
+    lassign $entry name entry_net x y points
+    lassign [dict get $chains $index] level extra chain
+    puts [format "macro clock branches: %-42s level %d from %s, %d buffers, A_CLK %.3f ns, A_BIST_CLK %.3f ns" \
+        $name $level [[driver_inst [lindex $points $level]] getName] [llength $chain] \
+        [get_property [get_pins $name/A_CLK] arrival_max_rise] [get_property [get_pins $name/A_BIST_CLK] arrival_max_rise]]
+    incr index
+}
+log_step macro_branches
 
 # TRUNK RULE
 # Every net from the clock pad to the first one that feeds more than one

@@ -31,6 +31,98 @@ foreach blockage [$block getBlockages] {
 
 log_step global_placement
 
+# SRAM READ CONES
+# A read leaves the macro 7.7 ns into the period at slow. Global placement
+# hangs the strip banks' read registers in the channel between the two
+# macros of a bank, but not at their pins (post-08, strip_a_red to
+# read_word[131] through an o21ai driving a long wire). Every cell from a
+# macro's data outputs to the first register, that register included, moves
+# to the centre of the data pins that reach it when they all lie within
+# 200 um of that centre and it is off the macros. A cell fed from macros
+# that face away from each other stays where it is, because moving it makes
+# the other macros' data cross a macro: the change table's registers pulled
+# below sig_1 gave 4,279 overflows at global route, and a partial pull split
+# rtx_1's path between its two channels. The legalizer then spreads the cells.
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set read_sources [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] -> pin_x pin_y
+        set frontier [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {![$load isInputSignal] || [[$cell getMaster] isBlock] || [$cell isFixed]} {
+                        continue
+                    }
+                    dict lappend read_sources [$cell getName] [list $pin_x $pin_y]
+                    if {[[$cell getMaster] isSequential]} {
+                        continue
+                    }
+                    foreach output [$cell getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+            set frontier [lsort -unique $next]
+        }
+    }
+}
+set read_clearance [expr {15 * $dbu}]
+set read_reach [expr {200 * $dbu}]
+set read_moved 0
+dict for {name sources} $read_sources {
+    set sources [lsort -unique $sources]
+    set sum_x 0
+    set sum_y 0
+    foreach source $sources {
+        lassign $source x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $sources]}]
+    set y [expr {$sum_y / [llength $sources]}]
+    set stays 0
+    foreach source $sources {
+        lassign $source source_x source_y
+        if {abs($source_x - $x) + abs($source_y - $y) > $read_reach} {
+            set stays 1
+        }
+    }
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $read_clearance && $x < $x1 + $read_clearance && $y > $y0 - $read_clearance && $y < $y1 + $read_clearance} {
+            set stays 1
+        }
+    }
+    if {$stays} {
+        continue
+    }
+    set cell [$block findInst $name]
+    set master [$cell getMaster]
+    $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr read_moved
+}
+puts "sram read cones: $read_moved of [dict size $read_sources] cells moved to their data pins"
+log_step read_cones
+
 # SCAN CHAINS
 set chain_lengths [scan_stitch_chains]
 
@@ -144,6 +236,12 @@ if {!$lean} {
     repair_timing -setup
 }
 log_step repair_timing
+
+# READ NET DRIVERS
+if {!$lean} {
+    drive_read_cones 150 sg13g2_buf_8 read_drive
+}
+log_step read_drivers
 
 # DETAILED PLACEMENT
 detailed_placement

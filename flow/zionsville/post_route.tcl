@@ -19,7 +19,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $dir/routed.spef
-read_spef $dir/routed.spef
+# Signoff reads the slow corner as this extraction with a capacitance unit of
+# 1.12 pF. On the nominal one, repair ended at +0.21 ns, and sign-off then
+# put u_nack_queue.read_index to u_transmit.read_address at -0.100 ns
+# (post-10), so the slow copy is what repair judges.
+exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slow.spef
+if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
+    error "post_route: no capacitance unit to scale in routed.spef"
+}
+read_spef $dir/routed_slow.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 report_worst_slack -max
@@ -38,6 +46,11 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# READ NET DRIVERS
+# Legalisation and the tree move the read cones' cells after placement, so
+# their long nets are found again on the routed database.
+drive_read_cones 150 sg13g2_buf_8 post_read_drive
 
 # SRAM PINS
 # An SRAM input allows 0.595 ns of transition at slow and 0.476 ns at typ.
