@@ -267,6 +267,49 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators -format end
 log_step repair
 
+# SRAM INPUT HOLD
+# An SRAM input needs about 1 ns of hold at slow. The tree stage repairs
+# hold on placement parasitics, and there the macro branches' arrival came
+# up to 0.25 ns earlier against the registers than sign-off found. In
+# post-15 five SRAM inputs then missed hold at slow by up to 0.273 ns
+# (sig_2 A_DIN[5] from update_signature_q[5]) and sixteen at fast by up to
+# 0.096 ns; each of those at fast had less than 0.3 ns of hold at slow. The
+# setup repair above does not see hold. So every SRAM input, clocks aside,
+# with under 0.4 ns of hold at slow on these parasitics and over 1.5 ns of
+# setup gets a delay cell beside it (about 0.55 ns at slow and 0.25 ns at
+# fast), kept from further change. The write inputs had 3.3 ns of setup or
+# more in post-15.
+set sram_hold_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_clock]} {
+            continue
+        }
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {![string is double -strict $hold] || ![string is double -strict $setup]} {
+            error "post_route: no slack at [get_full_name $pin]"
+        }
+        if {$hold < 0.4 && $setup > 1.5} {
+            lappend sram_hold_cells [post_route_insert $iterm sg13g2_dlygate4sd3_1 sram_hold_[llength $sram_hold_cells]]
+        }
+    }
+}
+global_connect
+foreach inst $sram_hold_cells {
+    $inst setDoNotTouch 1
+}
+puts "post_route: [llength $sram_hold_cells] delay cells on SRAM inputs with under 0.4 ns of hold at slow"
+log_step sram_hold
+
 # LEGALISE
 # Only new and resized cells may move. The rest are locked for the placer
 # and get their status back afterwards.
