@@ -3,8 +3,10 @@
 
 SHELL := /bin/bash
 BUILD := build
-# Placement and routing results depend on the thread count. Release 1.0 was
-# built with 14, and at 8 the SRAM reads of sig_2 miss setup at slow.
+# Placement and routing results depend on the thread count. The releases are
+# built with 14. At 8 the flow gives another GDS; with release 1.0's flow it
+# missed setup at slow on sig_2's reads, and with release 1.0.2's it passes
+# (records release-1.0.1 and post-15).
 THREADS ?= 14
 export THREADS
 

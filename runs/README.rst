@@ -55,6 +55,9 @@ post-11   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01    
 post-12   38566f0   12 macros, 52,180  post-route  +0.20     0         -0.01      0         0    52.9%
 post-13   38566f0   12 macros, 52,180  post-route  +0.28     0         +0.01      0         0    52.9%
 post-14   7b03cb0   12 macros, 52,180  post-route  +0.06     0         +0.01      0         0    52.8%
+post-15   aabd260   12 macros, 52,180  post-route  +0.13     0         -0.27      0         0    --
+post-16   709e38d   12 macros, 52,180  post-route  +0.14     0         +0.01      0         0    52.9%
+post-17   709e38d   12 macros, 52,180  post-route  +0.20     0         +0.02      0         0    52.9%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -153,6 +156,14 @@ from grt-02 on.
   at slow (0.639 ns). The flow went back to release 1.0's (record post-10).
 - post-14: release 1.0.1, ``make signoff`` at the defaults from a clean
   clone; signoff-10 is its sign-off run (record release-1.0.1).
+- post-15: macro clock branches at the early side of the tree, with the
+  read cones and slow post-route parasitics back; hold failed at SRAM
+  inputs at sign-off (record post-15).
+- post-16: post-15's folder with the post-route stage's SRAM input delay
+  cells; slack passes at 14 threads, ``sig_2``'s reads at 0.138 ns; post-16
+  area from the post-route stage (record post-15).
+- post-17: post-16's flow at eight threads from a clean clone; slack passes
+  with every SRAM read at 0.204 ns or more (record post-15).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

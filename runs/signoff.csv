@@ -3,16 +3,16 @@ zionsville,bench_cycles,165682
 zionsville,bench_peak_end_ns,1.60222e+06
 zionsville,bench_peak_start_ns,237425
 zionsville,bench_strip_cycles,5059
-zionsville,cell_area_um2,1.13279e+06
+zionsville,cell_area_um2,1.14166e+06
 zionsville,core_area_um2,7.73997e+06
 zionsville,die_area_um2,1.19716e+07
-zionsville,excepted_endpoints,11604
+zionsville,excepted_endpoints,11630
 zionsville,exceptions,15
-zionsville,hold_slack_ns,0.009227
+zionsville,hold_slack_ns,0.012961
 zionsville,max_delays_ns,10
 zionsville,period_ns,10
-zionsville,power_mw,86.8393
-zionsville,setup_slack_ns,0.055144
+zionsville,power_mw,87.4028
+zionsville,setup_slack_ns,0.138472
 zionsville,synth_cells,112302
-zionsville,timed_endpoints,74964
-zionsville,wire_length_um,5.03493e+06
+zionsville,timed_endpoints,74977
+zionsville,wire_length_um,5.05075e+06
