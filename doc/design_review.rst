@@ -161,10 +161,18 @@ Faults found after the reviews above, each with the change that removed it.
                                                                                                                           checks ``tx_en`` held low in test mode and fails
                                                                                                                           with the gate taken out.
 20  A clean ``make signoff`` at the Makefile's defaults     high      The defaults are release 1.0's 14 threads on cores  Release 1.0.1: a clean ``make signoff`` at the
-    (eight threads) missed setup at slow by 0.0135 ns on              0 to 13, and each stage's stamp holds the thread    defaults repeats release 1.0's GDS byte for byte,
-    ``sig_2``'s reads, while release 1.0, built at 14                 count. Drivers on the long read cone nets and       and ``signoff run --release`` runs on it. post-10
-    threads, passed with 0.055 ns. The release's closure              post-route repair on sign-off's slow parasitics     to post-13 record the read cone changes. The
-    depended on the placement's thread count.                         took every read to 0.306 ns or more at 14 and 8     reads' margin and the eight-thread build are open
-                                                                      threads, but the clock skew at slow to 0.639 ns,    in ``signoff/pending`` (``sram_reads``).
-                                                                      so release 1.0.1 keeps release 1.0's flow.
+    (eight threads) missed setup at slow by 0.0135 ns on              0 to 13, and each stage's stamp holds the thread    defaults repeats release 1.0's GDS byte for byte.
+    ``sig_2``'s reads, while release 1.0, built at 14                 count. In release 1.0.2 each SRAM's clock leaves    Release 1.0.2: signoff-11 on post-16 (14 threads)
+    threads, passed with 0.055 ns. The release's closure              the tree on a branch of its own, timed to reach     passes setup with 0.138 ns, every own check
+    depended on the placement's thread count.                         the early side of the register sinks; the read      passes, and a clean eight-thread build (post-17)
+                                                                      cones' long nets get strong drivers; the            passes the slack check with 0.204 ns (record
+                                                                      post-route stage repairs on sign-off's slow         post-15). ``sig_2``'s reads stay under the +0.2 ns
+                                                                      parasitics and puts a delay cell at each SRAM       aim at 14 threads (``sram_reads`` in
+                                                                      input short of hold.                                ``signoff/pending``).
+21  The first build with the macro clock branches           high      After its setup repair, the post-route stage puts   post-16 and post-17 pass the slack check in every
+    (post-15) missed hold at SRAM inputs at sign-off, by              a delay cell beside every SRAM input with under     mode at every corner (hold +0.013 ns at 14
+    up to 0.273 ns at slow and 0.096 ns at fast: the tree             0.4 ns of hold at slow on the routed parasitics     threads, +0.016 ns at eight); signoff-11 puts the
+    stage's estimate put the branches earlier against the             and over 1.5 ns of setup (709e38d).                 input that missed at +0.288 ns at slow (record
+    registers than the extraction, and no stage after the                                                                 post-15).
+    tree repaired hold at the macros.
 ==  ======================================================  ========  ==================================================  ==================================================

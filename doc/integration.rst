@@ -4,12 +4,14 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document. Measured figures are those of release 1.0's pass, post-08, from
-its sign-off run signoff-09 and the project's own checks on it, which the
-run records give in full. Release 1.0.1 (post-14, judged by signoff-10)
-rebuilt the same GDS byte for byte and gave the same figures. Both sign-off
-runs end SIGNOFF OPEN. The one open item is the ``tool:`` row on the
-routing check's top layer, listed in ``signoff/pending``.
+document. Measured figures are those of release 1.0.2's build, post-16,
+from its sign-off run signoff-11 and the project's own checks on it, which
+the run records give in full (``runs/post-15.rst``,
+``runs/release-1.0.2.rst``). Releases 1.0 and 1.0.1 share one GDS, whose
+figures are in ``runs/release-1.0.1.rst``; 1.0.2 has the same RTL, ports
+and pad ring. Every sign-off run of the three ends SIGNOFF OPEN. The one
+open item is the ``tool:`` row on the routing check's top layer, listed in
+``signoff/pending``.
 
 Supplies
 --------
@@ -31,10 +33,10 @@ two macros at a time.
 ========  ====  =========  ===============  ======================
 workload  rail  IR at 1 x  IR at 1.25 x     worst EM use at 1.25 x
 ========  ====  =========  ===============  ======================
-peak      VDD   0.406%     0.508% (6.1 mV)  44.4% (Metal1)
-peak      VSS   0.398%     0.497% (6.0 mV)  44.3% (Metal5)
-BIST      VDD   0.405%     0.506% (6.1 mV)  44.7% (Metal1)
-BIST      VSS   0.395%     0.494% (5.9 mV)  44.3% (Metal5)
+peak      VDD   0.413%     0.516% (6.2 mV)  40.1% (Metal1)
+peak      VSS   0.391%     0.488% (5.9 mV)  44.7% (Metal5)
+BIST      VDD   0.411%     0.514% (6.2 mV)  40.8% (Metal1)
+BIST      VSS   0.390%     0.487% (5.8 mV)  44.7% (Metal5)
 ========  ====  =========  ===============  ======================
 
 ``make supply-reports`` writes the IR and EM reports of both workloads from
@@ -44,8 +46,8 @@ worst drop, where it lies and the nearest pads of its net.
 Power
 -----
 
-The sign-off power check gives 86.8 mW on the
-peak workload and 82.0 mW during the memory BIST, on
+The sign-off power check gives 87.4 mW on the
+peak workload and 82.6 mW during the memory BIST, on
 the final netlist with its parasitics at 100 MHz.
 
 Clocks
@@ -62,8 +64,10 @@ Clocks
   and the auxiliary source must launch ``rx_*`` and ``aux_*`` on it.
 
 The ``clk_core`` trunk is routed at twice the minimum width from the pad to
-its first branch (8 nets, 217 segments at twice the width, with 10 pin
-access stubs of at most 2 um at the minimum). The own clock check measures
+its first branch (8 nets, 240 segments at twice the width, with 11 pin
+access stubs of at most 2 um at the minimum). Each SRAM's clock leaves the
+tree on a branch of its own, which puts its clock pins at the early side of
+the register sinks. The own clock check measures
 insertion delay from the ``clk_core`` pad pin to every sink, SRAM clock
 pins included, on sign-off's parasitics
 in func and bist. The specification allows 3.5 ns of insertion at the slow
@@ -72,9 +76,9 @@ corner and 0.6 ns of skew at every corner.
 ======  ===============  ========
 corner  insertion delay  skew
 ======  ===============  ========
-slow    2.892 ns         0.535 ns
-typ     1.961 ns         0.415 ns
-fast    1.420 ns         0.342 ns
+slow    2.917 ns         0.550 ns
+typ     1.994 ns         0.448 ns
+fast    1.453 ns         0.375 ns
 ======  ===============  ========
 
 I/O timing
@@ -89,12 +93,12 @@ the ``clk_core`` pad.
 ===================  ============  ========  ========  ======================  =====================
 interface            clock         max (ns)  min (ns)  worst setup slack (ns)  worst hold slack (ns)
 ===================  ============  ========  ========  ======================  =====================
-``vid_*`` inputs     ``vid_clk``   6.5       1.0       +1.891 (slow)           +1.936 (fast)
-``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.831 (slow)           +0.009 (fast)
-``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.435 (slow)           +4.446 (fast)
-status outputs       ``clk_core``  1.0       0         +0.947 (slow)           +2.477 (fast)
-inputs, shift        ``clk_core``  10.0      1.0       +24.086 (slow)          +1.177 (fast)
-outputs, shift       ``clk_core``  10.0      0         +19.702 (slow)          +3.000 (fast)
+``vid_*`` inputs     ``vid_clk``   6.5       1.0       +1.812 (slow)           +1.997 (fast)
+``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.831 (slow)           +0.013 (fast)
+``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.478 (slow)           +4.423 (fast)
+status outputs       ``clk_core``  1.0       0         +0.992 (slow)           +2.515 (fast)
+inputs, shift        ``clk_core``  10.0      1.0       +24.077 (slow)          +1.191 (fast)
+outputs, shift       ``clk_core``  10.0      0         +19.704 (slow)          +2.997 (fast)
 ===================  ============  ========  ========  ======================  =====================
 
 Reset and bring-up
@@ -216,9 +220,12 @@ tool would. The OpenROAD reads fail on any warning.
 netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
 without its first net) and ``make pinout`` failing on two pads swapped. The
 Liberty, SPEF and SDC copies are taken from the slow corner and the func
-mode alone. On post-08's database, the release's, all 12 read-backs pass
-(``make handoff``, one thread), and ``make handoff-check-faults`` catches
-each of the nine spoiled copies.
+mode alone. On post-08's database, releases 1.0's and 1.0.1's, all 12
+read-backs pass (``make handoff``, one thread), and ``make
+handoff-check-faults`` catches each of the nine spoiled copies. Neither has
+run on release 1.0.2's database (post-16); the views of 1.0.2 are to be
+built and read back with ``make handoff`` on it before they are handed
+off.
 
 Points to note when using the views:
 
@@ -253,11 +260,12 @@ Known limitations
 - Sequence numbers start again from 0 after ``rst_n`` or a BIST run, and the
   specification does not say how a receiver that keeps each tile's latest
   number learns of the restart. The system must tell it.
-- Two margins are thin in signoff-09. Transmit output hold at fast is
-  +0.009 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. Setup at
-  slow is +0.055 ns, on an SRAM read into the change table. A MAC that
-  needs more hold than the budget must get it from the board.
-- That setup margin holds only for the layout built with 14 threads. The
-  same flow at eight threads misses it by 0.0135 ns (post-09, and again in
-  release 1.0.1's record), so the views handed off must come from a
-  14-thread build, which the Makefile's defaults give.
+- Two margins are thin in signoff-11. Transmit output hold at fast is
+  +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. Setup at
+  slow is +0.138 ns, on an SRAM read of ``sig_2`` into the change table. A
+  MAC that needs more hold than the budget must get it from the board.
+- The layout depends on the thread count. Release 1.0.2 is built with 14
+  threads, which the Makefile's defaults give; the same flow at eight
+  threads gives another layout that also passes setup and hold at sign-off
+  (post-17, setup +0.204 ns). With release 1.0's flow, the eight-thread
+  layout missed setup by 0.0135 ns (post-09, release-1.0.1).
