@@ -220,12 +220,10 @@ tool would. The OpenROAD reads fail on any warning.
 netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
 without its first net) and ``make pinout`` failing on two pads swapped. The
 Liberty, SPEF and SDC copies are taken from the slow corner and the func
-mode alone. On post-08's database, releases 1.0's and 1.0.1's, all 12
-read-backs pass (``make handoff``, one thread), and ``make
-handoff-check-faults`` catches each of the nine spoiled copies. Neither has
-run on release 1.0.2's database (post-16); the views of 1.0.2 are to be
-built and read back with ``make handoff`` on it before they are handed
-off.
+mode alone. On post-16's database, release 1.0.2's, all 12 read-backs
+pass (``make handoff`` on one core), and ``make handoff-check-faults``
+catches each of the nine spoiled copies, as they did on post-08's (releases
+1.0 and 1.0.1).
 
 Points to note when using the views:
 

@@ -9,29 +9,58 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring.
 
-![Routed chip with seal ring and fill, run post-08 (signoff-09, release 1.0)](runs/routed.png)
+![Routed chip with seal ring and fill, run post-16 (signoff-11, release 1.0.2)](runs/routed.png)
 
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-Release 1.0.1, post-14, was built from a clean clone with an empty build
-folder (commit 7b03cb0) by `make signoff` at the Makefile's defaults, which
-rebuilt release 1.0's GDS byte for byte and then ran the full sign-off,
-signoff-10, on it. It keeps the outline fixed at RTL freeze: core
-2,782.08 um, die 3,460 um, 52.79% used. signoff-10 ends SIGNOFF OPEN.
-Every check passes but one item, the `tool:` row on the routing check's
-top layer, which the floorplan check stands in for (see Checks). That
-covers DRC (0 markers), LVS, setup and hold in every mode at every corner,
-slew, capacitance and fanout, clocks, antennas, power, IR, equivalence, the
-bench on RTL and netlists, coverage and mutants. The own checks pass as
-well: EM and IR on both workloads, clock insertion and skew at every
-corner, the trunk, reset X, scan shift and the floorplan. The open row and
-the bench's known weaknesses stand in `signoff/pending`, the six surviving
-mutants among them: `make mutant-evidence` proves four equivalent (one of
-them in part), kills one with the BIST probe build and leaves one argued.
-The run records take each class of miss from cause to fix
-(`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`,
-`runs/post-10.rst`).
+Release 1.0.2, post-16, was built at the Makefile's defaults (14 threads)
+with the flow of commit 709e38d, and judged by the full sign-off run
+signoff-11 and the release run. It keeps release 1.0's RTL and the outline
+fixed at RTL freeze: core 2,782.08 um, die 3,460 um, 52.90% used.
+signoff-11 ends SIGNOFF OPEN. Every check passes but one item, the `tool:`
+row on the routing check's top layer, which the floorplan check stands in
+for (see Checks). That covers DRC (0 markers), LVS, setup and hold in
+every mode at every corner, slew, capacitance and fanout, clocks, antennas,
+power, IR, equivalence, the bench on RTL and netlists, coverage and
+mutants. signoff-11 wrote `runs/signoff.csv` anew (`--record`), and the
+release run on the same build passes the record check, 19 of 19, and fails
+on the `tool:` row alone. The own checks pass as well: EM and IR on both workloads, clock
+insertion and skew at every corner, the trunk, reset X, scan shift and the
+floorplan. The open row, the SRAM read margin of `sig_2` and the bench's
+known weaknesses stand in `signoff/pending`, the six surviving mutants
+among them: `make mutant-evidence` proves four equivalent (one of them in
+part), kills one with the BIST probe build and leaves one argued. The run
+records take each class of miss from cause to fix (`runs/signoff-08.rst`,
+`runs/post-07.rst`, `runs/signoff-09.rst`, `runs/post-10.rst`,
+`runs/post-15.rst`).
+
+## Release 1.0.2
+
+Release 1.0.2 is release 1.0's RTL and constraints with a new clock tree
+for the twelve SRAMs, drivers and placement for their read data, and hold
+delay cells at their inputs after the route (record `runs/post-15.rst`).
+Its build, post-16, has `final.gds` md5 6abb51007ffcc23b5344e74581f90c8a.
+The commit that adds its record (`runs/release-1.0.2.rst`) is the release
+commit.
+
+- Rebuild: `make signoff` in a clean checkout, at the Makefile's defaults of
+  14 threads on cores 0 to 13 (`THREADS=14 FLOW_CPUS=0-13`). A clean
+  `make final gds` of 709e38d at those defaults repeated post-16's
+  `final.gds` byte for byte.
+- Closed since 1.0.1: the macro clock pins are no longer the latest sinks.
+  Each SRAM's clock leaves the tree on a branch of its own, timed at the
+  tree stage to reach the early side of the register sinks; the read cones'
+  long nets get strong drivers, and the post-route stage repairs on
+  sign-off's slow parasitics. Every SRAM read at slow has 0.138 ns or more
+  at 14 threads (0.055 ns in 1.0.1), eleven of the twelve macros 0.446 ns
+  or more. A build at eight threads from a clean clone (post-17) passes
+  setup and hold at sign-off, with every read at 0.204 ns or more.
+- Open: the `tool:` row on the routing check's top layer, which fails
+  `signoff run --release` as in 1.0 and 1.0.1. `sig_2`'s reads at 14
+  threads keep 0.138 ns, 0.06 ns short of the +0.2 ns aim, because the
+  tree stage's estimate of its clock branch is 0.19 ns more favourable than
+  sign-off's extraction (pending row `sram_reads`).
 
 ## Release 1.0.1
 
@@ -82,37 +111,37 @@ its run.
 
 ## Targets
 
-Figures are from signoff-09 on post-08 (commit da54879) and the own checks
-on it, unless the run column says otherwise. Release 1.0.1's build, post-14
-(commit 7b03cb0), is the same GDS, and its runs (signoff-10, the release
-run and the own checks) gave the same figures (`runs/release-1.0.1.rst`).
+Figures are from signoff-11 on post-16 (release 1.0.2, flow of commit
+709e38d) and the own checks on it, unless the run column says otherwise.
+Release 1.0 and 1.0.1's figures are in `runs/release-1.0.1.rst`, beside
+1.0.2's in `runs/release-1.0.2.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow, extracted | +0.055 ns at slow (an SRAM read), +3.544 at typ, +4.182 at fast | signoff-09 |
-| hold, func and bist | 0 ns at slow and fast | +0.112 (slow), +0.072 (typ), +0.009 (fast, `tx_d[5]`) | signoff-09 |
-| setup and hold, shift | 40 ns at slow; 0 ns | setup +1.209 ns, hold +0.112 ns at slow; hold +0.046 ns at fast | signoff-09 |
+| setup, func and bist | 10 ns at slow, extracted | +0.138 ns at slow (an SRAM read of `sig_2`), +3.571 at typ, +5.118 at fast; +0.204 ns at slow in the eight-thread build | signoff-11, post-17 |
+| hold, func and bist | 0 ns at slow and fast | +0.288 (slow), +0.155 (typ), +0.013 (fast, `tx_d[5]`) | signoff-11 |
+| setup and hold, shift | 40 ns at slow; 0 ns | setup +4.086 ns, hold +0.288 ns at slow; hold +0.030 ns at fast | signoff-11 |
 | placed timing | within 5% of the period at slow | -0.465 ns on `clk_core` after the tree (placement parasitics); every other group and mode positive | cts-02, 2d70040 |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, the SRAM pins included | signoff-09 |
-| clock transition | 150 ps at clock pins | 136 ps at typ | signoff-09 |
-| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.892 / 0.535 ns at slow, 1.961 / 0.415 at typ, 1.420 / 0.342 at fast, SRAM clock pins included | own clock check, signoff-09 |
-| clock trunk | twice minimum width to the first branch | 8 nets, 217 segments at twice the width (10 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-09 |
-| static IR drop | 2% per rail at 1.25 x | peak VDD 0.508%, VSS 0.497%; BIST VDD 0.506%, VSS 0.494% | own IR check, signoff-09 |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VDD Metal1, BIST); peak VDD 44.4% (Metal1), VSS 44.3% (Metal5) on both | own EM check, signoff-09 |
-| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-09 |
-| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-08, floorplan check |
-| utilization | 53% +/- 0.5, square core | 52.79% by signoff, 52.74% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-09 |
-| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-09 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame`, `short_lines`, `reset_drop` and `link_queue` pass under `make bench-extra` | signoff-09, signoff-10 |
-| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-08 |
-| RTL against the final netlist | equal | proved: 14 outputs, 8,106 registers, 3,300 macro inputs | signoff-09 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-09 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-09 |
-| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-09, size-01 |
-| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-09 |
-| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush), capture and bist pass on the final netlist | own reset X, signoff-10 |
-| power | peak workload | 86.8 mW (clock 37.3, pads 15.0); BIST 82.0 mW | signoff-09 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-08 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, the SRAM pins included | signoff-11 |
+| clock transition | 150 ps at clock pins | 134 ps at typ | signoff-11 |
+| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.917 / 0.550 ns at slow, 1.994 / 0.448 at typ, 1.453 / 0.375 at fast, SRAM clock pins included | own clock check, signoff-11 |
+| clock trunk | twice minimum width to the first branch | 8 nets, 240 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-11 |
+| static IR drop | 2% per rail at 1.25 x | peak VDD 0.516%, VSS 0.488%; BIST VDD 0.514%, VSS 0.487% | own IR check, signoff-11 |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VSS Metal5, both workloads); VDD 40.8% (Metal1, BIST) | own EM check, signoff-11 |
+| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-11 |
+| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-16, floorplan check |
+| utilization | 53% +/- 0.5, square core | 52.90% by signoff, 52.86% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-11 |
+| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-11 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame`, `short_lines`, `reset_drop` and `link_queue` pass under `make bench-extra` | signoff-11, CI on 709e38d |
+| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-16 |
+| RTL against the final netlist | equal | proved: 14 outputs, 8,091 of 8,139 registers' next states, 3,300 macro inputs; no difference in 64 random runs of 20,000 cycles | signoff-11 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-11 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-11 |
+| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-11, size-01 |
+| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-11 |
+| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush), capture and bist pass on the final netlist | own reset X, signoff-11 |
+| power | peak workload | 87.4 mW; BIST 82.6 mW | signoff-11 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-16 |
 
 ## Checks
 
@@ -126,7 +155,7 @@ failing on a bad input (`make own-checks-selftest`, `make flow-check-faults`,
 |---|---|---|
 | scan shift | every chain shifts bit for bit from `vid_g` to `tx_d` on the final netlist | `make scan-shift NETLIST=...` |
 | reset X | no control output unknown after reset in func, shift, capture and bist; `tx_d` in shift after a full flush | `make reset-x NETLIST=...` |
-| supply EM | every supply segment and cut under 60% of DCCURRENTDENSITY at 1.25 times the current, peak and BIST workloads | `make supply-reports` |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VSS Metal5, both workloads); VDD 40.8% (Metal1, BIST) | own EM check, signoff-11 |
 | IR at 1.25 times | static drop at most 2% per rail at 1.25 times the power, peak and BIST workloads | `make supply-reports` |
 | clock | insertion from the pad and skew over every `clk_core` sink at each corner, SRAM clock pins included, and the trunk's width | `make clock-check` |
 | floorplan | utilisation, keep-outs, pads by side, macro orientation, chains, routing layers | `make flow-check` |
@@ -180,11 +209,13 @@ and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
 
 The Makefile's defaults are 14 threads on cores 0 to 13 (`THREADS`,
-`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0 and 1.0.1 were
-built with. The tree and routing results depend on the thread count (the
-placement database was the same at 8 and 14 threads in post-10 and
-post-12), and a stage's stamp holds it. At eight threads the SRAM reads of `sig_2` miss setup at
-slow (post-09, pending row `sram_reads`).
+`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0, 1.0.1 and 1.0.2
+were built with. The tree and routing results depend on the thread count
+(the placement database was the same at 8 and 14 threads in post-10 and
+post-12, and again in post-15 and post-17), and a stage's stamp holds it.
+With release 1.0's flow the SRAM reads of `sig_2` missed setup at slow at
+eight threads (post-09); with release 1.0.2's, the eight-thread build
+passes the slack check (post-17).
 
 `make mutant-evidence` runs the proofs and the BIST probe case for the six
 mutants that survive sign-off's bench, outside CI (about 13 minutes on one
