@@ -49,7 +49,8 @@ Tree-stage tries
 The clock branches were judged at the tree stage before any build went
 further (a clone of aabd260 with uncommitted changes, 14 threads, starting
 from release 1.0.1's synthesis; the own clock check with placement
-parasitics, so every figure is an estimate):
+parasitics, so every figure is an estimate). The tries that shaped the
+method:
 
 - Every macro hung at one level at once, each level timed in turn: levels
   came up to 0.3 ns off once the branches were mixed, and the register
