@@ -58,6 +58,7 @@ post-14   7b03cb0   12 macros, 52,180  post-route  +0.06     0         +0.01    
 post-15   aabd260   12 macros, 52,180  post-route  +0.13     0         -0.27      0         0    --
 post-16   709e38d   12 macros, 52,180  post-route  +0.14     0         +0.01      0         0    52.9%
 post-17   709e38d   12 macros, 52,180  post-route  +0.20     0         +0.02      0         0    52.9%
+post-18   5fe6460   12 macros, 52,180  post-route  +0.26     0         +0.01      0         0    --
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -164,6 +165,10 @@ from grt-02 on.
   area from the post-route stage (record post-15).
 - post-17: post-16's flow at eight threads from a clean clone; slack passes
   with every SRAM read at 0.204 ns or more (record post-15).
+- post-18: trial on branch ``post-18-trim``, not on main: post-16's folder
+  with the macro branches trimmed on the routed parasitics; slack passes
+  with every SRAM read at 0.264 ns or more, hold at fast +0.006 ns; no full
+  sign-off (record post-15).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -1,4 +1,4 @@
-post-15 to post-17: macro clock branches at the early side of the tree, and SRAM input hold after the route
+post-15 to post-18: macro clock branches at the early side of the tree, and SRAM input hold after the route
 ============================================================================================================
 
 Release 1.0.1 kept ``sig_2``'s reads at 0.055 ns of setup at slow (14
@@ -225,9 +225,39 @@ Outcome
   extracted parasitics, for example at the post-route stage, whose full
   reroute can take a shorter chain.
 
+post-18: branches trimmed on extracted parasitics (trial)
+--------------------------------------------------------
+
+A trial of that next step, on branch ``post-18-trim`` (5fe6460), not on
+main: after reading the routed parasitics, the post-route stage removes the
+chain buffer nearest the macro from each branch whose A_CLK comes over
+0.08 ns after the registers' 2nd percentile at slow, where the chain has
+two buffers or more. On a copy of post-16's build folder (``make final``
+redid the post-route and final stages), it trimmed ``sig_2`` (0.166 ns
+late), ``strip_a_blue`` (0.226), ``strip_a_green`` (0.188) and
+``strip_b_green`` (0.176), and then put delay cells on 343 SRAM inputs
+where post-16 had 476. ``signoff run --only slack`` and the own clock check
+on it:
+
+.. code-block:: text
+
+   PASS  slack  60 of 60 items passed, 132 s
+         figures: setup_slack_ns=0.26388 hold_slack_ns=0.006029
+         hold/func/fast_1p32V_m40C: 0.006054 ns, u_core.u_mbist.address[4] to strip_a_blue.macro/A_BIST_ADDR[4]
+   clock_check PASS: insertion delay 2.937 ns, skew 0.577 ns at slow; 1.468 ns, 0.390 ns at fast
+
+Every SRAM read at slow has 0.264 ns or more (``sig_2`` 0.264, ``rtx_1``
+0.408, the rest 0.946 or more), which meets the +0.2 ns aim at 14 threads.
+Hold at fast falls to +0.006 ns on a BIST address input of a trimmed macro,
+skew at slow rises to 0.577 ns, and fewer SRAM inputs got a delay cell:
+the hold step judges the trimmed clock nets on the parasitics of the nets
+before the trim. The trial had no full sign-off, no own checks but the
+clock check, and no eight-thread build, so it is not in release 1.0.2.
+
 Not run here
 ------------
 
 post-15's sign-off run was stopped after the slack check; its own checks
 did not run. post-17 had the slack check alone, and its GDS was not
-streamed.
+streamed. post-18 had the slack check and the clock check at slow and
+fast alone.

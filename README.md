@@ -60,7 +60,10 @@ commit.
   `signoff run --release` as in 1.0 and 1.0.1. `sig_2`'s reads at 14
   threads keep 0.138 ns, 0.06 ns short of the +0.2 ns aim, because the
   tree stage's estimate of its clock branch is 0.19 ns more favourable than
-  sign-off's extraction (pending row `sram_reads`).
+  sign-off's extraction (pending row `sram_reads`). A trial that trims the
+  branches on the routed parasitics (post-18, branch `post-18-trim`, not on
+  main) gave every read 0.264 ns or more, with hold at fast at +0.006 ns,
+  and has had no full sign-off.
 
 ## Release 1.0.1
 
