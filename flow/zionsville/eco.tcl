@@ -179,6 +179,90 @@ global_connect
 detailed_placement
 log_step edits
 
+# MACRO BRANCH TRIM
+# The tree stage times each macro's clock branch on placement parasitics, and
+# there sig_2's branch looked 0.19 ns earlier against the registers than
+# sign-off found (post-15), which left its reads 0.138 ns of setup at slow in
+# release 1.0.2. Here, on the first routed parasitics, a branch whose A_CLK
+# comes over 0.08 ns after the registers' 2nd percentile at slow loses the
+# chain buffer nearest the macro, where the chain has two or more, unless
+# A_CLK would then come over 0.02 ns ahead of the earliest register (less
+# that buffer's delay), where the macro would set the skew. The reroute
+# below routes the joined net, so the post-route stage judges SRAM input
+# hold on the trimmed branches' own wires. A trial of the same trim at the
+# post-route stage (post-18) judged hold on the wires from before the trim.
+proc trim_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set trim_arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[lmap clock [get_property $pin clocks] {get_full_name $clock}] ne "clk_core"} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for [get_full_name $pin]"
+    }
+    if {![[$inst getMaster] isBlock]} {
+        lappend trim_arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set trim_arrivals [lsort -real $trim_arrivals]
+set trim_target [lindex $trim_arrivals [expr {int(0.02 * [llength $trim_arrivals])}]]
+set trim_floor [expr {[lindex $trim_arrivals 0] - 0.02}]
+puts [format "eco: branch trim target %.3f ns, floor %.3f ns (%d register clock pins at slow)" \
+    $trim_target $trim_floor [llength $trim_arrivals]]
+set trimmed 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro_buffer [trim_driver [[$inst findITerm A_CLK] getNet]]
+    if {$macro_buffer eq "" || ![string match clock_macro_* [$macro_buffer getName]]} {
+        error "eco: [$inst getName] has no macro clock buffer"
+    }
+    set entry [[$macro_buffer findITerm A] getNet]
+    set last [trim_driver $entry]
+    set before [[$last findITerm A] getNet]
+    set chain_driver [trim_driver $before]
+    set arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+    set last_name [get_full_name [get_cells [$last getName]]]
+    set delay [expr {[get_property [get_pins $last_name/X] arrival_max_rise] - [get_property [get_pins $last_name/A] arrival_max_rise]}]
+    set excess [expr {$arrival - $trim_target}]
+    set line [format "eco: %-42s A_CLK %.3f ns, %+.3f ns from target, last buffer %s %.3f ns" \
+        [$inst getName] $arrival $excess [$last getName] $delay]
+    if {$excess <= 0.08 || ![string match clock_macro_*_branch_* [$last getName]]
+            || $chain_driver eq "" || ![string match clock_macro_*_branch_* [$chain_driver getName]]} {
+        puts "$line: kept"
+        continue
+    }
+    if {$arrival - $delay < $trim_floor} {
+        puts "$line: kept, the floor"
+        continue
+    }
+    set loads {}
+    foreach iterm [$entry getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $before
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $entry
+    puts "$line: trimmed"
+    incr trimmed
+}
+puts "eco: $trimmed macro branches trimmed"
+log_step trim
+
 # REPAIR
 # Slew and capacitance first (SRAM data inputs, long nets), then setup and
 # hold in the functional mode, without removing buffers, so that only cells
