@@ -47,6 +47,53 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ONE-DRIVE BUFFERS ON LONG NETS
+# The full reroute below can lengthen a long net, and on a one-drive buffer
+# that costs a path far more than the repair's 0.2 ns margin. In post-20
+# (eight threads) the ECO stage's repair had left fanout30774, a buf_1, on a
+# 585 um net with eight loads: 132 fF here (0.834 ns of transition, under
+# the repair's 0.85 ns aim), and 239 fF once rerouted, where it gave
+# 1.50 ns of transition and 1.20 ns of delay, and took
+# u_length_engine.later_groups[3] to u_predictor.mapped[12] to +0.036 ns at
+# sign-off. So every sg13g2_buf_1 and buf_2 whose net spans over 400 um and
+# whose output has under 0.5 ns of setup slack at slow becomes a buf_4
+# before repair; its net's parasitics stand, since only the driver changes.
+set one_drive_upsized 0
+set buf_4 [$db findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2} || [$inst isDoNotTouch]} {
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] -> x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 400 * $dbu} {
+        continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/X]
+    if {[get_property $pin is_clock]} {
+        continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+        continue
+    }
+    if {$slack < 0.5} {
+        $inst swapMaster $buf_4
+        incr one_drive_upsized
+    }
+}
+puts "post_route: $one_drive_upsized one-drive buffers on nets over 400 um with under 0.5 ns of setup slack upsized to buf_4"
+
 # READ NET DRIVERS
 # Legalisation and the tree move the read cones' cells after placement, so
 # their long nets are found again on the routed database.
