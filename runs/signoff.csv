@@ -3,16 +3,16 @@ zionsville,bench_cycles,165682
 zionsville,bench_peak_end_ns,1.60222e+06
 zionsville,bench_peak_start_ns,237425
 zionsville,bench_strip_cycles,5059
-zionsville,cell_area_um2,1.14166e+06
+zionsville,cell_area_um2,1.1411e+06
 zionsville,core_area_um2,7.73997e+06
 zionsville,die_area_um2,1.19716e+07
-zionsville,excepted_endpoints,11630
+zionsville,excepted_endpoints,11634
 zionsville,exceptions,15
-zionsville,hold_slack_ns,0.012961
+zionsville,hold_slack_ns,0.012982
 zionsville,max_delays_ns,10
 zionsville,period_ns,10
-zionsville,power_mw,87.4028
-zionsville,setup_slack_ns,0.138472
+zionsville,power_mw,87.3336
+zionsville,setup_slack_ns,0.270077
 zionsville,synth_cells,112302
-zionsville,timed_endpoints,74977
-zionsville,wire_length_um,5.05075e+06
+zionsville,timed_endpoints,74979
+zionsville,wire_length_um,5.05434e+06
