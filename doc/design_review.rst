@@ -166,13 +166,23 @@ Faults found after the reviews above, each with the change that removed it.
     threads, passed with 0.055 ns. The release's closure              the tree on a branch of its own, timed to reach     passes setup with 0.138 ns, every own check
     depended on the placement's thread count.                         the early side of the register sinks; the read      passes, and a clean eight-thread build (post-17)
                                                                       cones' long nets get strong drivers; the            passes the slack check with 0.204 ns (record
-                                                                      post-route stage repairs on sign-off's slow         post-15). ``sig_2``'s reads stay under the +0.2 ns
-                                                                      parasitics and puts a delay cell at each SRAM       aim at 14 threads (``sram_reads`` in
-                                                                      input short of hold.                                ``signoff/pending``).
+                                                                      post-route stage repairs on sign-off's slow         post-15). Release 1.0.3: signoff-12 on post-22, a
+                                                                      parasitics and puts a delay cell at each SRAM       clean ``make signoff`` at the defaults, passes
+                                                                      input short of hold. In release 1.0.3 the ECO       setup with 0.270 ns, every SRAM read at 0.270 ns
+                                                                      stage trims each branch that comes over 0.08 ns     or more, and a second build (post-23) repeats its
+                                                                      late against the registers on the first routed      GDS byte for byte; at eight threads post-21
+                                                                      parasitics (78696d1).                               passes with 0.259 ns, every read at 0.321 ns or
+                                                                                                                          more (record post-19).
 21  The first build with the macro clock branches           high      After its setup repair, the post-route stage puts   post-16 and post-17 pass the slack check in every
     (post-15) missed hold at SRAM inputs at sign-off, by              a delay cell beside every SRAM input with under     mode at every corner (hold +0.013 ns at 14
     up to 0.273 ns at slow and 0.096 ns at fast: the tree             0.4 ns of hold at slow on the routed parasitics     threads, +0.016 ns at eight); signoff-11 puts the
     stage's estimate put the branches earlier against the             and over 1.5 ns of setup (709e38d).                 input that missed at +0.288 ns at slow (record
     registers than the extraction, and no stage after the                                                                 post-15).
     tree repaired hold at the macros.
+22  The eight-thread build with the branch trim (post-20)   medium    Before its repair, the post-route stage makes each  post-21 (eight threads) passes the slack check
+    passed setup by only 0.036 ns, on a length engine                 ``buf_1`` and ``buf_2`` whose net spans over        with 0.259 ns and post-22 (14 threads, signoff-12)
+    path: a ``buf_1`` that the ECO stage's repair left on             400 um and whose output has under 0.5 ns of setup   with 0.270 ns; the rule upsized 21 and 19 buffers
+    a 585 um net with eight loads held 132 fF before the              slack a ``buf_4`` (65e4997).                        (record post-19).
+    final reroute, under the repair's transition aim, and
+    239 fF after it (1.20 ns of delay).
 ==  ======================================================  ========  ==================================================  ==================================================

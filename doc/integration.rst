@@ -4,14 +4,15 @@ Integration notes
 Zionsville-KVM is delivered as one flat die, ``zionsville``, with its pad
 ring, seal ring and fill. These notes cover what a board or a system
 designer needs beyond the port and register tables of the interface
-document. Measured figures are those of release 1.0.2's build, post-16,
-from its sign-off run signoff-11 and the project's own checks on it, which
-the run records give in full (``runs/post-15.rst``,
-``runs/release-1.0.2.rst``). Releases 1.0 and 1.0.1 share one GDS, whose
-figures are in ``runs/release-1.0.1.rst``; 1.0.2 has the same RTL, ports
-and pad ring. Every sign-off run of the three ends SIGNOFF OPEN. The one
-open item is the ``tool:`` row on the routing check's top layer, listed in
-``signoff/pending``.
+document. Measured figures are those of release 1.0.3's build, post-22,
+from its sign-off run signoff-12 and the project's own checks on it, which
+the run records give in full (``runs/post-19.rst``,
+``runs/release-1.0.3.rst``). Releases 1.0 and 1.0.1 share one GDS, whose
+figures are in ``runs/release-1.0.1.rst``, and 1.0.2's are in
+``runs/release-1.0.2.rst``; 1.0.2 and 1.0.3 have the same RTL, ports and
+pad ring. Every sign-off run of the four releases ends SIGNOFF OPEN. The
+one open item is the ``tool:`` row on the routing check's top layer,
+listed in ``signoff/pending``.
 
 Supplies
 --------
@@ -33,9 +34,9 @@ two macros at a time.
 ========  ====  =========  ===============  ======================
 workload  rail  IR at 1 x  IR at 1.25 x     worst EM use at 1.25 x
 ========  ====  =========  ===============  ======================
-peak      VDD   0.413%     0.516% (6.2 mV)  40.1% (Metal1)
+peak      VDD   0.413%     0.516% (6.2 mV)  40.7% (Metal1)
 peak      VSS   0.391%     0.488% (5.9 mV)  44.7% (Metal5)
-BIST      VDD   0.411%     0.514% (6.2 mV)  40.8% (Metal1)
+BIST      VDD   0.411%     0.514% (6.2 mV)  41.4% (Metal1)
 BIST      VSS   0.390%     0.487% (5.8 mV)  44.7% (Metal5)
 ========  ====  =========  ===============  ======================
 
@@ -46,8 +47,8 @@ worst drop, where it lies and the nearest pads of its net.
 Power
 -----
 
-The sign-off power check gives 87.4 mW on the
-peak workload and 82.6 mW during the memory BIST, on
+The sign-off power check gives 87.3 mW on the
+peak workload and 82.5 mW during the memory BIST, on
 the final netlist with its parasitics at 100 MHz.
 
 Clocks
@@ -64,10 +65,11 @@ Clocks
   and the auxiliary source must launch ``rx_*`` and ``aux_*`` on it.
 
 The ``clk_core`` trunk is routed at twice the minimum width from the pad to
-its first branch (8 nets, 240 segments at twice the width, with 11 pin
+its first branch (8 nets, 225 segments at twice the width, with 11 pin
 access stubs of at most 2 um at the minimum). Each SRAM's clock leaves the
 tree on a branch of its own, which puts its clock pins at the early side of
-the register sinks. The own clock check measures
+the register sinks; after the first route, a branch that comes late against
+the registers loses one buffer. The own clock check measures
 insertion delay from the ``clk_core`` pad pin to every sink, SRAM clock
 pins included, on sign-off's parasitics
 in func and bist. The specification allows 3.5 ns of insertion at the slow
@@ -76,9 +78,9 @@ corner and 0.6 ns of skew at every corner.
 ======  ===============  ========
 corner  insertion delay  skew
 ======  ===============  ========
-slow    2.917 ns         0.550 ns
-typ     1.994 ns         0.448 ns
-fast    1.453 ns         0.375 ns
+slow    2.928 ns         0.557 ns
+typ     2.000 ns         0.447 ns
+fast    1.458 ns         0.376 ns
 ======  ===============  ========
 
 I/O timing
@@ -93,12 +95,12 @@ the ``clk_core`` pad.
 ===================  ============  ========  ========  ======================  =====================
 interface            clock         max (ns)  min (ns)  worst setup slack (ns)  worst hold slack (ns)
 ===================  ============  ========  ========  ======================  =====================
-``vid_*`` inputs     ``vid_clk``   6.5       1.0       +1.812 (slow)           +1.997 (fast)
+``vid_*`` inputs     ``vid_clk``   6.5       1.0       +1.823 (slow)           +2.000 (fast)
 ``tx_en``, ``tx_d``  ``tx_clk``    4.5       0         +2.831 (slow)           +0.013 (fast)
-``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.478 (slow)           +4.423 (fast)
-status outputs       ``clk_core``  1.0       0         +0.992 (slow)           +2.515 (fast)
-inputs, shift        ``clk_core``  10.0      1.0       +24.077 (slow)          +1.191 (fast)
-outputs, shift       ``clk_core``  10.0      0         +19.704 (slow)          +2.997 (fast)
+``rx_*``, ``aux_*``  ``link_clk``  11.0      2.0       +0.485 (slow)           +4.424 (fast)
+status outputs       ``clk_core``  1.0       0         +0.980 (slow)           +2.518 (fast)
+inputs, shift        ``clk_core``  10.0      1.0       +24.076 (slow)          +1.198 (fast)
+outputs, shift       ``clk_core``  10.0      0         +19.702 (slow)          +2.999 (fast)
 ===================  ============  ========  ========  ======================  =====================
 
 Reset and bring-up
@@ -194,12 +196,12 @@ func SDC.
 ========  ==============================================  ==========================
 view      files                                           size and time
 ========  ==============================================  ==========================
-GDS       ``zionsville.gds``                              202.3 MB
-LEF       ``zionsville.lef``                              11 kB, 12 s
-netlists  ``zionsville.v``, ``zionsville_pg.v``           9.9 MB and 28.3 MB, 8 s
-SPEF      ``zionsville_slow.spef``, ``_typ``, ``_fast``   78.3 MB, 20 to 22 s each
-Liberty   ``zionsville_slow.lib``, ``_typ``, ``_fast``    32 kB, 18 s each
-SDC       ``zionsville_func.sdc``, ``_shift``, ``_bist``  19 to 20 kB, 1 to 2 s each
+GDS       ``zionsville.gds``                              202.2 MB
+LEF       ``zionsville.lef``                              11 kB, 8 s
+netlists  ``zionsville.v``, ``zionsville_pg.v``           9.9 MB and 28.3 MB, 7 s
+SPEF      ``zionsville_slow.spef``, ``_typ``, ``_fast``   78.3 MB, 21 to 24 s each
+Liberty   ``zionsville_slow.lib``, ``_typ``, ``_fast``    32 kB, 22 to 23 s each
+SDC       ``zionsville_func.sdc``, ``_shift``, ``_bist``  19 to 20 kB, 2 to 3 s each
 ========  ==============================================  ==========================
 
 ``make handoff-check`` reads each view in a fresh session, as its user's
@@ -220,10 +222,10 @@ tool would. The OpenROAD reads fail on any warning.
 netlist, a Liberty file cut short, an unknown port in the SDC, a SPEF
 without its first net) and ``make pinout`` failing on two pads swapped. The
 Liberty, SPEF and SDC copies are taken from the slow corner and the func
-mode alone. On post-16's database, release 1.0.2's, all 12 read-backs
+mode alone. On post-22's database, release 1.0.3's, all 12 read-backs
 pass (``make handoff`` on one core), and ``make handoff-check-faults``
 catches each of the nine spoiled copies, as they did on post-08's (releases
-1.0 and 1.0.1).
+1.0 and 1.0.1) and post-16's (release 1.0.2).
 
 Points to note when using the views:
 
@@ -258,12 +260,12 @@ Known limitations
 - Sequence numbers start again from 0 after ``rst_n`` or a BIST run, and the
   specification does not say how a receiver that keeps each tile's latest
   number learns of the restart. The system must tell it.
-- Two margins are thin in signoff-11. Transmit output hold at fast is
-  +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. Setup at
-  slow is +0.138 ns, on an SRAM read of ``sig_2`` into the change table. A
-  MAC that needs more hold than the budget must get it from the board.
-- The layout depends on the thread count. Release 1.0.2 is built with 14
+- One margin is thin in signoff-12: transmit output hold at fast is
+  +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
+  needs more hold than the budget must get it from the board. Setup at slow
+  is +0.270 ns, on an SRAM read of ``sig_2`` into the change table.
+- The layout depends on the thread count. Release 1.0.3 is built with 14
   threads, which the Makefile's defaults give; the same flow at eight
   threads gives another layout that also passes setup and hold at sign-off
-  (post-17, setup +0.204 ns). With release 1.0's flow, the eight-thread
+  (post-21, setup +0.259 ns). With release 1.0's flow, the eight-thread
   layout missed setup by 0.0135 ns (post-09, release-1.0.1).

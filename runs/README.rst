@@ -59,6 +59,11 @@ post-15   aabd260   12 macros, 52,180  post-route  +0.13     0         -0.27    
 post-16   709e38d   12 macros, 52,180  post-route  +0.14     0         +0.01      0         0    52.9%
 post-17   709e38d   12 macros, 52,180  post-route  +0.20     0         +0.02      0         0    52.9%
 post-18   5fe6460   12 macros, 52,180  post-route  +0.26     0         +0.01      0         0    --
+post-19   78696d1   12 macros, 52,180  post-route  +0.29     0         +0.01      0         0    52.9%
+post-20   78696d1   12 macros, 52,180  post-route  +0.04     0         +0.02      0         0    52.9%
+post-21   65e4997   12 macros, 52,180  post-route  +0.26     0         +0.02      0         0    52.9%
+post-22   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
+post-23   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -169,6 +174,19 @@ from grt-02 on.
   with the macro branches trimmed on the routed parasitics; slack passes
   with every SRAM read at 0.264 ns or more, hold at fast +0.006 ns; no full
   sign-off (record post-15).
+- post-19: the macro clock branches trimmed at the ECO stage on the first
+  routed parasitics, in post-16's folder; slack passes with every SRAM read
+  at 0.291 ns or more (record post-19).
+- post-20: the same at eight threads in post-17's folder; slack passes at
+  +0.036 ns on a logic path behind a one-drive buffer that the reroute
+  slowed (record post-19).
+- post-21: post-20's folder with one-drive buffers on long nets upsized
+  before the post-route repair; slack passes at +0.259 ns, every SRAM read
+  at 0.321 ns or more (record post-19).
+- post-22: release 1.0.3, ``make signoff`` at the defaults from a clean
+  clone; signoff-12 is its sign-off run (records post-19, release-1.0.3).
+- post-23: 65e4997 in post-19's folder; final.gds repeats post-22's byte
+  for byte (record post-19).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -63,7 +63,7 @@ the 1.0.2 column signoff-11 and its own checks.
 figure                             1.0.1                                       1.0.2
 =================================  ==========================================  ==========================================
 final.gds md5                      31f9b305f38bd2599390f465ffd8b45f            6abb51007ffcc23b5344e74581f90c8a
-setup, func and bist               +0.055 / +3.544 / +4.182 ns (slow/typ/fast)  +0.138 / +3.571 / +5.118 ns
+setup, func and bist               slow/typ/fast: +0.055 / +3.544 / +4.182 ns  +0.138 / +3.571 / +5.118 ns
 hold, func and bist                +0.112 / +0.072 / +0.009 ns                 +0.288 / +0.155 / +0.013 ns
 setup and hold, shift, slow        +1.209 ns / +0.112 ns                       +4.086 ns / +0.288 ns
 hold, shift, fast                  +0.046 ns                                   +0.030 ns
