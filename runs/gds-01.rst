@@ -45,19 +45,19 @@ wires already stand.
 
 From the kit's density deck, as signoff ran it:
 
-=========  ======  ==========  ======  ========
-layer      tiles   tile space  limits  density
-=========  ======  ==========  ======  ========
-Activ       29,048  --         35-55   38.20%
-GatPoly     29,048  --         15-     20.53%
-Metal1     204,263  1.20       35-60   45.18%
-Metal2     213,469  1.20       35-60   40.83%
-Metal3     159,544  2.55       35-60   46.95%
-Metal4     152,596  2.90       35-60   46.98%
-Metal5     256,711  1.95       35-60   48.44%
-TopMetal1   22,786  7.10       25-70   45.80%
-TopMetal2   25,627  5.20       25-70   43.64%
-=========  ======  ==========  ======  ========
+=========  =======  ==========  ======  ========
+layer      tiles    tile space  limits  density
+=========  =======  ==========  ======  ========
+Activ       29,048  --          35-55   38.20%
+GatPoly     29,048  --          15-     20.53%
+Metal1     204,263  1.20        35-60   45.18%
+Metal2     213,469  1.20        35-60   40.83%
+Metal3     159,544  2.55        35-60   46.95%
+Metal4     152,596  2.90        35-60   46.98%
+Metal5     256,711  1.95        35-60   48.44%
+TopMetal1   22,786  7.10        25-70   45.80%
+TopMetal2   25,627  5.20        25-70   43.64%
+=========  =======  ==========  ======  ========
 
 Before fill the die held 24.2% Activ, 6.6% GatPoly and 28.0% Metal1. The
 deck's 800 um windows found nothing.

@@ -69,7 +69,7 @@ own checks, the 1.0.1 column the release run and signoff-10's own checks.
 figure                             1.0                                         1.0.1
 =================================  ==========================================  ==========================================
 final.gds md5                      31f9b305f38bd2599390f465ffd8b45f            31f9b305f38bd2599390f465ffd8b45f
-setup, func and bist               +0.055 / +3.544 / +4.182 ns (slow/typ/fast)  +0.055 / +3.544 / +4.182 ns
+setup, func and bist               slow/typ/fast: +0.055 / +3.544 / +4.182 ns  +0.055 / +3.544 / +4.182 ns
 hold, func and bist                +0.112 / +0.072 / +0.009 ns                 +0.112 / +0.072 / +0.009 ns
 setup and hold, shift, slow        +1.209 ns / +0.112 ns                       +1.209 ns / +0.112 ns
 hold, shift, fast                  +0.046 ns                                   +0.046 ns

@@ -44,8 +44,9 @@ func   fast    2.066   0.052
 shift  slow    0.842   0.101
 shift  typ     4.350   0.134
 shift  fast    5.817   0.069
-bist   as func
 =====  ======  ======  =====
+
+The bist mode gives the func figures at every corner.
 
 Own checks on the same database: scan shift passes (8 chains of 998), the
 clock check passes (insertion 2.942 ns and skew 0.541 ns at slow, 1.948 and
