@@ -9,31 +9,60 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring.
 
-![Routed chip with seal ring and fill, run post-16 (signoff-11, release 1.0.2)](runs/routed.png)
+![Routed chip with seal ring and fill, run post-22 (signoff-12, release 1.0.3)](runs/routed.png)
 
 The die is one flat level, `zionsville`, so there is no hierarchy whose
 timing would have to be joined: signoff times the whole die flat.
 
-Release 1.0.2, post-16, was built at the Makefile's defaults (14 threads)
-with the flow of commit 709e38d, and judged by the full sign-off run
-signoff-11 and the release run. It keeps release 1.0's RTL and the outline
-fixed at RTL freeze: core 2,782.08 um, die 3,460 um, 52.90% used.
-signoff-11 ends SIGNOFF OPEN. Every check passes but one item, the `tool:`
-row on the routing check's top layer, which the floorplan check stands in
-for (see Checks). That covers DRC (0 markers), LVS, setup and hold in
-every mode at every corner, slew, capacitance and fanout, clocks, antennas,
-power, IR, equivalence, the bench on RTL and netlists, coverage and
-mutants. signoff-11 wrote `runs/signoff.csv` anew (`--record`), and the
-release run on the same build passes the record check, 19 of 19, and fails
-on the `tool:` row alone. The own checks pass as well: EM and IR on both workloads, clock
-insertion and skew at every corner, the trunk, reset X, scan shift and the
-floorplan. The open row, the SRAM read margin of `sig_2` and the bench's
-known weaknesses stand in `signoff/pending`, the six surviving mutants
-among them: `make mutant-evidence` proves four equivalent (one of them in
-part), kills one with the BIST probe build and leaves one argued. The run
-records take each class of miss from cause to fix (`runs/signoff-08.rst`,
-`runs/post-07.rst`, `runs/signoff-09.rst`, `runs/post-10.rst`,
-`runs/post-15.rst`).
+Release 1.0.3, post-22, was built by `make signoff` at the Makefile's
+defaults (14 threads) from a clean clone with an empty build folder, with
+the flow of commit 65e4997, and judged by its full sign-off run signoff-12
+and the release run. It keeps release 1.0's RTL and the outline fixed at
+RTL freeze: core 2,782.08 um, die 3,460 um, 52.89% used. signoff-12 ends
+SIGNOFF OPEN. Every check passes but one item, the `tool:` row on the
+routing check's top layer, which the floorplan check stands in for (see
+Checks). That covers DRC (0 markers), LVS, setup and hold in every mode at
+every corner, slew, capacitance and fanout, clocks, antennas, power, IR,
+equivalence, the bench on RTL and netlists, coverage and mutants.
+signoff-12 wrote `runs/signoff.csv` anew (`--record`), and the release run
+on the same build passes the record check, 19 of 19, and fails on the
+`tool:` row alone. The own checks pass as well: EM and IR on
+both workloads, clock insertion and skew at every corner, the trunk, reset
+X, scan shift and the floorplan. Every SRAM read at slow has 0.270 ns or
+more at 14 threads and 0.321 ns or more at eight, against the +0.2 ns aim.
+The open row and the bench's known weaknesses stand in `signoff/pending`,
+the six surviving mutants among them: `make mutant-evidence` proves four
+equivalent (one of them in part), kills one with the BIST probe build and
+leaves one argued. The run records take each class of miss from cause to
+fix (`runs/signoff-08.rst`, `runs/post-07.rst`, `runs/signoff-09.rst`,
+`runs/post-10.rst`, `runs/post-15.rst`, `runs/post-19.rst`).
+
+## Release 1.0.3
+
+Release 1.0.3 is release 1.0.2's RTL, constraints and clock tree with the
+SRAM clock branches trimmed on the first routed parasitics and one-drive
+buffers on long near-critical nets upsized before the post-route repair
+(record `runs/post-19.rst`). Its build, post-22, has `final.gds` md5
+1b4b7738dc9fe43a575faffda006f9f8. The commit that adds its record
+(`runs/release-1.0.3.rst`) is the release commit.
+
+- Rebuild: `make signoff` in a clean checkout, at the Makefile's defaults of
+  14 threads on cores 0 to 13 (`THREADS=14 FLOW_CPUS=0-13`). post-22 is
+  such a build, from an empty build folder (its clone was fast-forwarded
+  from 78696d1 to 65e4997, a change to the post-route script alone, before
+  that stage ran); a second build of 65e4997 in another folder (post-23)
+  repeated its `final.gds` byte for byte.
+- Closed since 1.0.2: `sig_2`'s reads. The ECO stage, on the drt stage's
+  extracted wires, takes one buffer off each SRAM clock branch that comes
+  over 0.08 ns late against the registers' 2nd percentile (four of the
+  twelve), and the post-route stage judges SRAM input hold on the rerouted
+  branches. Every SRAM read at slow has 0.270 ns or more (0.138 ns in
+  1.0.2). A build at eight threads (post-21) passes setup and hold at
+  sign-off with +0.259 ns, every read at 0.321 ns or more; its first try
+  (post-20) passed at only +0.036 ns on a logic path behind a one-drive
+  buffer that the final reroute slowed, which 65e4997 closes.
+- Open: the `tool:` row on the routing check's top layer, which fails
+  `signoff run --release` as in every release.
 
 ## Release 1.0.2
 
@@ -60,10 +89,10 @@ commit.
   `signoff run --release` as in 1.0 and 1.0.1. `sig_2`'s reads at 14
   threads keep 0.138 ns, 0.06 ns short of the +0.2 ns aim, because the
   tree stage's estimate of its clock branch is 0.19 ns more favourable than
-  sign-off's extraction (pending row `sram_reads`). A trial that trims the
-  branches on the routed parasitics (post-18, branch `post-18-trim`, not on
-  main) gave every read 0.264 ns or more, with hold at fast at +0.006 ns,
-  and has had no full sign-off.
+  sign-off's extraction (pending row `sram_reads`, closed in release
+  1.0.3). A trial that trims the branches on the routed parasitics
+  (post-18, branch `post-18-trim`, not on main) gave every read 0.264 ns
+  or more, with hold at fast at +0.006 ns, and had no full sign-off.
 
 ## Release 1.0.1
 
@@ -114,37 +143,38 @@ its run.
 
 ## Targets
 
-Figures are from signoff-11 on post-16 (release 1.0.2, flow of commit
-709e38d) and the own checks on it, unless the run column says otherwise.
-Release 1.0 and 1.0.1's figures are in `runs/release-1.0.1.rst`, beside
-1.0.2's in `runs/release-1.0.2.rst`.
+Figures are from signoff-12 on post-22 (release 1.0.3, flow of commit
+65e4997) and the own checks on it, unless the run column says otherwise.
+Release 1.0 and 1.0.1's figures are in `runs/release-1.0.1.rst`, 1.0.2's
+beside them in `runs/release-1.0.2.rst`, and 1.0.3's beside 1.0.2's in
+`runs/release-1.0.3.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow, extracted | +0.138 ns at slow (an SRAM read of `sig_2`), +3.571 at typ, +5.118 at fast; +0.204 ns at slow in the eight-thread build | signoff-11, post-17 |
-| hold, func and bist | 0 ns at slow and fast | +0.288 (slow), +0.155 (typ), +0.013 (fast, `tx_d[5]`) | signoff-11 |
-| setup and hold, shift | 40 ns at slow; 0 ns | setup +4.086 ns, hold +0.288 ns at slow; hold +0.030 ns at fast | signoff-11 |
+| setup, func and bist | 10 ns at slow, extracted | +0.270 ns at slow (an SRAM read of `sig_2`), +3.576 at typ, +5.121 at fast; +0.259 ns at slow in the eight-thread build | signoff-12, post-21 |
+| hold, func and bist | 0 ns at slow and fast | +0.339 (slow), +0.162 (typ), +0.013 (fast, `tx_d[5]`) | signoff-12 |
+| setup and hold, shift | 40 ns at slow; 0 ns | setup +3.996 ns, hold +0.307 ns at slow; hold +0.049 ns at fast | signoff-12 |
 | placed timing | within 5% of the period at slow | -0.465 ns on `clk_core` after the tree (placement parasitics); every other group and mode positive | cts-02, 2d70040 |
-| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, the SRAM pins included | signoff-11 |
-| clock transition | 150 ps at clock pins | 134 ps at typ | signoff-11 |
-| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.917 / 0.550 ns at slow, 1.994 / 0.448 at typ, 1.453 / 0.375 at fast, SRAM clock pins included | own clock check, signoff-11 |
-| clock trunk | twice minimum width to the first branch | 8 nets, 240 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-11 |
-| static IR drop | 2% per rail at 1.25 x | peak VDD 0.516%, VSS 0.488%; BIST VDD 0.514%, VSS 0.487% | own IR check, signoff-11 |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VSS Metal5, both workloads); VDD 40.8% (Metal1, BIST) | own EM check, signoff-11 |
-| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-11 |
-| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-16, floorplan check |
-| utilization | 53% +/- 0.5, square core | 52.90% by signoff, 52.86% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-11 |
-| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-11 |
-| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame`, `short_lines`, `reset_drop` and `link_queue` pass under `make bench-extra` | signoff-11, CI on 709e38d |
-| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-16 |
-| RTL against the final netlist | equal | proved: 14 outputs, 8,091 of 8,139 registers' next states, 3,300 macro inputs; no difference in 64 random runs of 20,000 cycles | signoff-11 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-11 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-11 |
-| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-11, size-01 |
-| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-11 |
-| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush), capture and bist pass on the final netlist | own reset X, signoff-11 |
-| power | peak workload | 87.4 mW; BIST 82.6 mW | signoff-11 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-16 |
+| slew, capacitance, fanout | Liberty and SDC limits | met at every corner, the SRAM pins included | signoff-12 |
+| clock transition | 150 ps at clock pins | 134 ps at typ | signoff-12 |
+| clock insertion / skew | at most 3.5 ns / 0.6 ns | 2.928 / 0.557 ns at slow, 2.000 / 0.447 at typ, 1.458 / 0.376 at fast, SRAM clock pins included | own clock check, signoff-12 |
+| clock trunk | twice minimum width to the first branch | 8 nets, 225 segments at twice the width (11 pin-access stubs of at most 2 um at the minimum) | own clock check, signoff-12 |
+| static IR drop | 2% per rail at 1.25 x | peak VDD 0.516%, VSS 0.488%; BIST VDD 0.514%, VSS 0.487% | own IR check, signoff-12 |
+| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VSS Metal5, both workloads); VDD 41.4% (Metal1, BIST) | own EM check, signoff-12 |
+| DRC / LVS | clean | DRC 0 markers (main and density rules); LVS clean, 25 of 25 | signoff-12 |
+| routing | Metal1 to Metal5, no overflow | 0 overflow at global route, 0 router violations, no routed net above Metal5 | post-22, floorplan check |
+| utilization | 53% +/- 0.5, square core | 52.89% by signoff, 52.85% by the floorplan check; core 2,782.08 um, die 3,460 um | signoff-12 |
+| strip coding time | at most 16,541 cycles a strip | 5,059 cycles (bench `workload`) | signoff-12 |
+| testbench | all runs pass, RTL and netlists | 12 of 12 on RTL, 24 of 24 gate-level runs; `early_frame`, `short_lines`, `reset_drop` and `link_queue` pass under `make bench-extra` | signoff-12, CI on 65e4997 |
+| BIST on the final netlist | every macro | all 12 macros pass, each with its own BIST_FAIL flag and access count; a stuck cell in `rtx_0` flags `rtx_0` alone | make bist-gates on post-22 |
+| RTL against the final netlist | equal | proved: 14 outputs, 8,092 of 8,139 registers' next states, 3,300 macro inputs; no difference in 64 random runs of 20,000 cycles | signoff-12 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff-12 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | signoff-12 |
+| size | about 32,000 instances (estimate) | 52,180 logic cells at `LANES` = 2 (52,484 at the first synthesis, 72,036 at 4) | signoff-12, size-01 |
+| scan | eight balanced chains, vid_g to tx_d | 4 chains of 1,010 and 4 of 1,011, each starting on its `vid_g` input register, shifted bit for bit on the final netlist | own scan shift, signoff-12 |
+| reset X | no control output unknown after reset | func, shift (after a 2,048-bit flush), capture and bist pass on the final netlist | own reset X, signoff-12 |
+| power | peak workload | 87.3 mW; BIST 82.5 mW | signoff-12 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | built and read back: 12 of 12 read-backs pass, 9 of 9 spoiled copies caught | make handoff on post-22 |
 
 ## Checks
 
@@ -158,7 +188,7 @@ failing on a bad input (`make own-checks-selftest`, `make flow-check-faults`,
 |---|---|---|
 | scan shift | every chain shifts bit for bit from `vid_g` to `tx_d` on the final netlist | `make scan-shift NETLIST=...` |
 | reset X | no control output unknown after reset in func, shift, capture and bist; `tx_d` in shift after a full flush | `make reset-x NETLIST=...` |
-| supply EM | under 60% of DCCURRENTDENSITY at 1.25 x | worst 44.7% (VSS Metal5, both workloads); VDD 40.8% (Metal1, BIST) | own EM check, signoff-11 |
+| supply EM | every supply segment and cut under 60% of DCCURRENTDENSITY at 1.25 times the current, peak and BIST workloads | `make supply-reports` |
 | IR at 1.25 times | static drop at most 2% per rail at 1.25 times the power, peak and BIST workloads | `make supply-reports` |
 | clock | insertion from the pad and skew over every `clk_core` sink at each corner, SRAM clock pins included, and the trunk's width | `make clock-check` |
 | floorplan | utilisation, keep-outs, pads by side, macro orientation, chains, routing layers | `make flow-check` |
@@ -212,13 +242,13 @@ and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
 
 The Makefile's defaults are 14 threads on cores 0 to 13 (`THREADS`,
-`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0, 1.0.1 and 1.0.2
-were built with. The tree and routing results depend on the thread count
+`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0 to 1.0.3 were
+built with. The tree and routing results depend on the thread count
 (the placement database was the same at 8 and 14 threads in post-10 and
 post-12, and again in post-15 and post-17), and a stage's stamp holds it.
 With release 1.0's flow the SRAM reads of `sig_2` missed setup at slow at
-eight threads (post-09); with release 1.0.2's, the eight-thread build
-passes the slack check (post-17).
+eight threads (post-09); with release 1.0.2's and 1.0.3's, the
+eight-thread builds pass the slack check (post-17, post-21).
 
 `make mutant-evidence` runs the proofs and the BIST probe case for the six
 mutants that survive sign-off's bench, outside CI (about 13 minutes on one
