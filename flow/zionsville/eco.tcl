@@ -9,10 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ECO
 # Fixes to the routed database, from signoff's first run on it, as scripted
-# steps so that the final database rebuilds from the committed files. The
-# stage is not yet in the chain to the final database: its detailed route
-# stops with DRT-1010 (a non-orthogonal wire) on three nets by the east
-# column that the edits did not touch.
+# steps so that the final database rebuilds from the committed files. It
+# reads the drt stage's database, and the post-route stage reads its own.
 
 # NET NAMES
 # The tree stage named each net that it made after the cell driving it, and a
