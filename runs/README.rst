@@ -64,6 +64,7 @@ post-20   78696d1   12 macros, 52,180  post-route  +0.04     0         +0.02    
 post-21   65e4997   12 macros, 52,180  post-route  +0.26     0         +0.02      0         0    52.9%
 post-22   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
 post-23   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
+post-24   5659714   12 macros, 52,180  eco         --        --        --         --        0    --
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -187,6 +188,9 @@ from grt-02 on.
   clone; signoff-12 is its sign-off run (records post-19, release-1.0.3).
 - post-23: 65e4997 in post-19's folder; final.gds repeats post-22's byte
   for byte (record post-19).
+- post-24: the ECO script's header comment corrected, in post-23's folder;
+  the ECO database and final.gds are post-23's byte for byte (record
+  post-19).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -34,8 +34,8 @@ Runs
 
 All at the Makefile's defaults unless noted (14 threads on cores 0 to 13).
 Every flow stage up to drt has the same inputs in 709e38d, 78696d1 and
-65e4997, and its database is the same byte for byte in each build of one
-thread count (post-22's place, cts and drt databases equal post-16's).
+65e4997, and at 14 threads its database came out the same byte for byte
+in each build (post-22's place, cts and drt databases equal post-16's).
 
 - **post-19**: 78696d1 in a clone whose build folder held post-16's stages
   up to drt; ``make final gds`` redid eco, post_route, final and the GDS.
@@ -244,6 +244,16 @@ post-23: the same build again
 final stages and the GDS): final.gds md5
 1b4b7738dc9fe43a575faffda006f9f8, and post_route.odb and final.odb equal
 post-22's byte for byte.
+
+post-24: a comment in the ECO script
+------------------------------------
+
+After the release commit, the ECO script's header lost a sentence that had
+been stale since b6122cd (it said the stage was not yet in the chain to the
+final database). In post-23's folder ``make final gds`` then redid the ECO
+stage, whose database came out the same byte for byte
+(e9ef977d73b66fae93b68f3c71cae654), so the later stages' stamps held; the
+GDS was streamed again with md5 1b4b7738dc9fe43a575faffda006f9f8.
 
 Not run here
 ------------
