@@ -153,7 +153,10 @@ count. post-22 and post-23, two builds of 65e4997 in different folders,
 wrote the same final.gds (md5 1b4b7738dc9fe43a575faffda006f9f8) and the
 same post-route and final databases; post-22's place, cts and drt
 databases equal post-16's, and its eco database post-19's. The commits
-after 65e4997 change no input of the flow.
+after 65e4997 up to the release commit change no input of the flow. Of the
+commits after it, 5659714 changes a comment in the ECO script, and
+post-23's folder rebuilt the ECO stage with it to the same database and
+the same final.gds (post-24, record post-19).
 
 Stage runtimes
 --------------
