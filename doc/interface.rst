@@ -112,11 +112,12 @@ address  name                  type  reset         contents
 0x1C     ``STRIP_CYCLES``      RO    0             core cycles of the last strip coded
 0x1D     ``STRIP_CYCLES_MAX``  RO    0             largest ``STRIP_CYCLES`` since reset
 0x1E     ``STRIP_DROPS``       RO    0             strips dropped because the coder held their bank
+0x1F     ``SESSION``           RW    0             session carried by every packet and NACK
 =======  ====================  ====  ============  ===============================================
 
 Writable registers narrower than 32 bits read 0 in their upper bits.
-``CONTROL`` keeps bit 0, and ``DST_MAC_HI``, ``SRC_MAC_HI`` and
-``CONFIG_PORT`` keep bits 15:0 of a write. ``FRAME_OVERHEAD`` and
+``CONTROL`` keeps bit 0, and ``DST_MAC_HI``, ``SRC_MAC_HI``,
+``CONFIG_PORT`` and ``SESSION`` keep bits 15:0 of a write. ``FRAME_OVERHEAD`` and
 ``REFRESH_SLICE`` store their largest value (255 and 6,144) for a larger
 write, as ``BUCKET_DEPTH`` does.
 
@@ -156,8 +157,8 @@ Register accesses
 - **Video enable.** While ``video_enable`` is 0 the coder takes no new
   strip. A strip taken before it was cleared, including one waiting for the
   coder, is coded to its end.
-- **Full refresh.** A "lost" answer, a write of ``full_refresh`` and the
-  sweep after reset start the same sweep. A request while a sweep runs
+- **Full refresh.** A "lost" answer, a write of ``full_refresh``, a write
+  of ``SESSION`` and the sweep after reset start the same sweep. A request while a sweep runs
   restarts it from the first word.
 - **Refresh slice.** A new ``REFRESH_SLICE`` applies from the next strip 0
   handed to the coder.
@@ -168,7 +169,12 @@ Register accesses
 - **Address registers.** A packet numbered after the acknowledgement of a
   write to ``DST_MAC``, ``SRC_MAC``, ``SRC_IP``, ``DST_IP`` or ``UDP_PORTS``
   carries the new value, and one numbered before it may carry either. A
-  replay carries the addresses of its original. A frame whose first byte
+  replay carries the addresses of its original.
+- **Session.** A packet numbered after the acknowledgement of a write to
+  ``SESSION`` carries the new value, as does the acknowledgement itself, and
+  one numbered before it may carry either. A NACK is checked against
+  ``SESSION`` as it arrives. A NACK for the acknowledgement or an earlier
+  number may get a "lost" answer even when it carries the new value. A frame whose first byte
   arrives after the acknowledgement of a write to ``SRC_MAC``, ``SRC_IP`` or
   ``CONFIG_PORT`` is checked against the new value.
 
@@ -237,12 +243,14 @@ Resets and BIST
   strip was handed over with. Frame numbers then start again from 0, and the
   refresh slice goes on from where it was. The writer starts again in bank
   A, so if the coder still holds bank A at the next strip's first pixel,
-  that strip is dropped and counted in ``STRIP_DROPS``.
+  that strip is dropped and counted in ``STRIP_DROPS``. ``SESSION`` and the
+  sequence numbers go on.
 - **Soft link reset.** The acknowledgement of the write is queued before
   the reset starts and is sent, as is every acknowledgement queued before
   it. A request waiting behind the write and every frame whose ``rx_dv``
   rose before the release are dropped without an acknowledgement or a
-  count. A request waits only while two acknowledgements are queued, and
+  count, and so is a NACK being received. ``SESSION`` and the sequence
+  numbers go on. A request waits only while two acknowledgements are queued, and
   the second of them leaves at least ten cycles after the first, so the
   next request is never ready in the cycle before the reset, where the
   registers would still take it. NACK numbers already passed
@@ -255,8 +263,10 @@ Resets and BIST
   request not yet acknowledged gets no acknowledgement, the strip being
   coded is lost, and every writable register, counter and queue returns to
   its reset value. When ``bist_en`` falls the chip starts as from reset,
-  with sequence and frame numbers from 0. The host must then write its
-  configuration and ``video_enable`` again.
+  with sequence and frame numbers from 0 and ``SESSION`` at 0. The host must
+  then write its configuration, a new ``SESSION`` and ``video_enable`` again.
+  The new ``SESSION`` differs from 0 and from the last value written, as the
+  Zionsville-KVM specification sets out under Sessions.
 - **BIST stopped early.** If ``bist_en`` falls before ``bist_done`` rises,
   the run stops with ``bist_done`` low, and ``BIST_FAIL`` keeps the flags of
   the reads made so far until the next run clears them at its start.

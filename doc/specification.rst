@@ -423,17 +423,20 @@ type         code  fields                                          payload
 ===========  ====  ==============================================  ===============
 video tile   0x01  43 mode (0 lossless, 1 palette, 2 fallback),    coded tile
                    46 frame number, 48 tile index, 50 coded bit
-                   count
-auxiliary    0x02  46 byte count                                   auxiliary bytes
+                   count, 52 session
+auxiliary    0x02  46 byte count, 52 session                       auxiliary bytes
 ack          0x03  43 status (0 done, 1 bad address), 46 tag,      none
-                   48 address, 49 write flag, 52 register value
-                   after the access
-lost         0x04  46 sequence number that cannot be replayed      none
+                   48 address, 49 write flag, 50 session, 52
+                   register value after the access
+lost         0x04  46 sequence number that cannot be replayed,     none
+                   52 session
 ===========  ====  ==============================================  ===============
 
 Unused bytes are zero. Every packet sent for the first time takes the next
-sequence number (16 bits, from 0 after reset), whatever its type. The frame
-number counts frames of video from 0 after a video or core reset.
+sequence number (16 bits, from 0 after reset), whatever its type. The
+session field (16 bits) is ``SESSION`` as the packet is written into the
+ring (see Sessions). The frame number counts frames of video from 0 after a
+video or core reset.
 
 Received frames are Ethernet II frames without preamble or FCS. A frame is
 taken only if ``rx_er`` stays low, its destination is ``SRC_MAC``, its
@@ -448,8 +451,7 @@ fails one decides. A destination MAC or UDP port byte that differs makes
 the frame ignored. ``rx_er`` with a byte, any other field that differs, a
 request code other than the three below, or a NACK count other than 1 or 2
 makes it bad. A frame that passes every byte but ends early is bad. The
-lengths needed are 52 bytes for a write, 47 for a read, and 46 or 48 for a
-NACK of one or two numbers. The register address is the one byte at 46 (the
+lengths needed are 52 bytes for a write, 47 for a read and 50 for a NACK. The register address is the one byte at 46 (the
 acknowledgement repeats it at 48), and bytes 43 and 47 of a write or read
 are ignored. Writes and reads wait for the registers in a queue of two, and
 a request that arrives while two wait is dropped and counted in
@@ -460,7 +462,8 @@ request      code  bytes 43 to 51
 ===========  ====  ==========================================================
 write        0x10  44 tag, 46 address, 48 data (32 bits)
 read         0x11  44 tag, 46 address
-NACK         0x20  43 count (1 or 2), 44 first sequence number, 46 second
+NACK         0x20  43 count (1 or 2), 44 first sequence number, 46 second,
+                   48 session
 ===========  ====  ==========================================================
 
 Retransmit and replay
@@ -510,17 +513,93 @@ are taken only once admitted.
 - A NACK that arrives while the queue is full is dropped and counted in
   ``NACKS_DROPPED``.
 
-The receiver keeps, for each tile, the sequence number of its latest update,
-and ignores a tile packet whose number is older (in 16-bit serial number
-arithmetic). A replay of an old packet therefore never overwrites a newer
-picture. A "lost" answer settles a number only if it is below the newest the
-receiver had received when it sent the NACK. The chip may still send a packet
-under a higher number later, and the receiver keeps waiting for it.
+Within one session (below), the receiver keeps for each tile the sequence
+number of its latest update, and ignores a tile packet whose number is older
+(in 16-bit serial number arithmetic). A replay of an old packet therefore
+never overwrites a newer picture. A "lost" answer settles a number only if it
+is below the newest the receiver had received when it sent the NACK. The chip
+may still send a packet under a higher number later, and the receiver keeps
+waiting for it.
 
 These rules are model-checked at a small size in Murphi: two NACKs in one
 frame with the second for the oldest packet, ring overwrite, lost answers with
 their sweep, and the change table's read at pass 1 start and write after the
-choice, with a sweep between them.
+choice, with a sweep between them. A third model adds restarts and session
+writes in mid-traffic (see Sessions).
+
+Sessions
+~~~~~~~~
+
+Sequence numbers start again from 0 after every restart (``rst_n`` or a BIST
+run), and no state of the chip survives a restart, so the chip cannot tell
+the receiver which numbering a packet belongs to. The host does: after each
+restart it writes ``SESSION`` (16 bits, reset value 0) with its
+configuration, and every packet carries that value. We call the packets
+that carry one value a session. The reset value names no session, because
+every restart shares it.
+
+The chip keeps these rules.
+
+- Every packet carries ``SESSION`` as it stands when the packet's word with
+  bytes 48 to 55 is written into the ring. A replay is the original's bytes,
+  so it carries the original's session.
+- A NACK is taken only if its session equals ``SESSION`` and ``SESSION`` is
+  not 0. Any other NACK is dropped and counted in ``NACKS_DROPPED``, like a
+  NACK that finds the queue full.
+- Every write of ``SESSION``, whatever its value, sets a floor in the
+  descriptor table at the packet being written, or at the next packet if
+  none is. A NACK for a number at or below the floor gets a "lost" answer,
+  because that packet may carry the old value. So does a NACK taken before
+  the write and looked up after it.
+- Every write of ``SESSION`` also starts a full sweep of the change table, as
+  ``full_refresh`` does, so every tile goes out again under the new value.
+- The acknowledgement of a ``SESSION`` write carries the new value.
+
+The host and the receiver are one party, which sends the requests and takes
+the packets. It keeps two values: the current session ``S``, and the value
+``P`` of its last ``SESSION`` write, pending until a packet carries it.
+
+- After each restart, its first write of ``SESSION`` is a value other than 0
+  and other than the last value it wrote, and comes with or before
+  ``video_enable``.
+- The first packet that carries ``P`` makes ``P`` the current session. On
+  the wire, packets written after the write follow every packet written
+  before it, apart from a replay looked up before the write, which carries
+  its original's session.
+- A tile packet is shown only if it carries ``S``, and then by the rule
+  above within ``S``. A tile with no update under ``S`` takes any packet of
+  ``S``. Packets that carry any other value, 0 included, are never shown.
+- A NACK carries ``S``, and asks only for numbers missed under ``S``. The
+  receiver sends no NACK while ``S`` is unknown or 0.
+- A "lost" answer settles a number only if it carries ``S``.
+- A frame that ends before its IPv4 total length is dropped. A restart cuts
+  the frame on ``tx_d`` short, and the MAC still adds a valid FCS.
+- Acknowledgements are matched by tag, whatever session they carry.
+
+Outcomes:
+
+- **Restart.** Tiles from before the restart carry the old session and
+  tiles after it carry the new one, so no tile from before a restart is
+  shown over a later one, however many restarts come before the host's
+  write. A NACK sent before the restart and arriving after it carries the
+  old session and is dropped. Acknowledgements sent before the host's write
+  carry 0, and a NACK for one of them is never sent or answered.
+- **Soft video or link reset.** Neither changes ``SESSION``, the floor or
+  the numbering. A link reset drops a NACK that is being received.
+- **A write while traffic runs.** Packets written after the write carry the
+  new value and the sweep sends every tile again under it. The receiver
+  keeps showing tiles of the old session until the first packet of the new
+  one arrives.
+- **Bound.** After a restart, the picture equals the source at the end of
+  the first frame, counted from the host's ``SESSION`` and ``video_enable``
+  writes, in which no tile was deferred or sent as fallback and no tile
+  packet was lost. A lost tile packet moves the bound to its replay, or to
+  the end of the sweep that its "lost" answer starts.
+
+The mechanism costs two header bytes in every packet, in bytes that were
+unused, and four bytes of NACK length, which a MAC's padding to 60 bytes
+already gives. It adds 24 flip-flops: ``SESSION`` (16), the write pulse (1)
+and the floor count (7).
 
 Auxiliary port
 --------------
@@ -577,8 +656,8 @@ the write's acknowledgement is queued, and a write during a pulse starts its
 
 While ``bist_en`` is high the functional logic of all three domains is held
 in reset and the memory BIST runs. When it falls the chip starts as from
-reset, with every tile unsent and the ring empty. The BIST results stay until
-the next ``rst_n`` or BIST run.
+reset, with every tile unsent, the ring empty and ``SESSION`` at 0. The
+BIST results stay until the next ``rst_n`` or BIST run.
 
 Memory BIST
 -----------
