@@ -171,8 +171,9 @@ Register accesses
   carries the new value, and one numbered before it may carry either. A
   replay carries the addresses of its original.
 - **Session.** A packet numbered after the acknowledgement of a write to
-  ``SESSION`` carries the new value, as does the acknowledgement itself, and
-  one numbered before it may carry either. A NACK is checked against
+  ``SESSION`` carries the new value or a later one, as does the
+  acknowledgement itself, and one numbered before it may carry either. A
+  write of 0 leaves no NACK answered and no tile shown until the next write. A NACK is checked against
   ``SESSION`` as it arrives. A NACK for the acknowledgement or an earlier
   number may get a "lost" answer even when it carries the new value. A frame whose first byte
   arrives after the acknowledgement of a write to ``SRC_MAC``, ``SRC_IP`` or
@@ -265,8 +266,9 @@ Resets and BIST
   its reset value. When ``bist_en`` falls the chip starts as from reset,
   with sequence and frame numbers from 0 and ``SESSION`` at 0. The host must
   then write its configuration, a new ``SESSION`` and ``video_enable`` again.
-  The new ``SESSION`` differs from 0 and from the last value written, as the
-  Zionsville-KVM specification sets out under Sessions.
+  The new ``SESSION`` differs from 0, from the receiver's current session
+  and from the last value written, as the Zionsville-KVM specification sets
+  out under Sessions.
 - **BIST stopped early.** If ``bist_en`` falls before ``bist_done`` rises,
   the run stops with ``bist_done`` low, and ``BIST_FAIL`` keeps the flags of
   the reads made so far until the next run clears them at its start.

@@ -514,8 +514,12 @@ are taken only once admitted.
   ``NACKS_DROPPED``.
 
 Within one session (below), the receiver keeps for each tile the sequence
-number of its latest update, and ignores a tile packet whose number is older
-(in 16-bit serial number arithmetic). A replay of an old packet therefore
+number of its latest update, and ignores a tile packet whose number is older.
+Numbers are compared extended to 32 bits: each received number is taken as
+the one within 32,767 of the newest number received in the session. A tile
+left unchanged for more than 32,768 packets would otherwise compare in
+plain 16-bit serial arithmetic as newer than its next update. A replay is
+never more than 64 packets behind, so the extension is exact. A replay of an old packet therefore
 never overwrites a newer picture. A "lost" answer settles a number only if it
 is below the newest the receiver had received when it sent the NACK. The chip
 may still send a packet under a higher number later, and the receiver keeps
@@ -548,20 +552,25 @@ The chip keeps these rules.
   NACK that finds the queue full.
 - Every write of ``SESSION``, whatever its value, sets a floor in the
   descriptor table at the packet being written, or at the next packet if
-  none is. A NACK for a number at or below the floor gets a "lost" answer,
+  none is. The floor and the new value take effect at the same clock edge. A NACK for a number at or below the floor gets a "lost" answer,
   because that packet may carry the old value. So does a NACK taken before
   the write and looked up after it.
 - Every write of ``SESSION`` also starts a full sweep of the change table, as
   ``full_refresh`` does, so every tile goes out again under the new value.
-- The acknowledgement of a ``SESSION`` write carries the new value.
+- The acknowledgement of a ``SESSION`` write carries ``SESSION`` as its
+  word with bytes 48 to 55 is written, which is the written value or, after
+  a second write close behind, a later one. Its bytes 52 to 55 hold the
+  written value.
 
 The host and the receiver are one party, which sends the requests and takes
 the packets. It keeps two values: the current session ``S``, and the value
 ``P`` of its last ``SESSION`` write, pending until a packet carries it.
 
-- After each restart, its first write of ``SESSION`` is a value other than 0
-  and other than the last value it wrote, and comes with or before
-  ``video_enable``.
+- It never writes 0. After each restart, its first write of ``SESSION`` is a
+  value other than ``S`` and ``P``, and comes with or before
+  ``video_enable``. A host that cannot tell whether a restart came between
+  a write and its retry writes a fresh value rather than the same one. A
+  16-bit count that skips 0 meets both rules.
 - The first packet that carries ``P`` makes ``P`` the current session. On
   the wire, packets written after the write follow every packet written
   before it, apart from a replay looked up before the write, which carries
@@ -570,10 +579,18 @@ the packets. It keeps two values: the current session ``S``, and the value
   above within ``S``. A tile with no update under ``S`` takes any packet of
   ``S``. Packets that carry any other value, 0 included, are never shown.
 - A NACK carries ``S``, and asks only for numbers missed under ``S``. The
-  receiver sends no NACK while ``S`` is unknown or 0.
+  receiver sends no NACK while ``S`` is unknown or 0. When ``P`` becomes
+  current, the receiver asks under it for every number missed after the
+  newest number it had received, whatever that packet carried. A number at
+  or below the floor gets a "lost" answer, and one above it carries ``P``.
 - A "lost" answer settles a number only if it carries ``S``.
 - A frame that ends before its IPv4 total length is dropped. A restart cuts
-  the frame on ``tx_d`` short, and the MAC still adds a valid FCS.
+  the frame on ``tx_d`` short, and the MAC still adds a valid FCS. The MAC
+  pads a cut frame to 60 bytes, so a packet of 60 bytes or less (an
+  acknowledgement, a "lost" answer, a single-colour tile) cut after byte 53
+  is taken whole. Such a tile can show a wrong colour until the next
+  session replaces it, and the host reads again a register whose
+  acknowledgement arrived around a restart.
 - Acknowledgements are matched by tag, whatever session they carry.
 
 Outcomes:
@@ -589,17 +606,19 @@ Outcomes:
 - **A write while traffic runs.** Packets written after the write carry the
   new value and the sweep sends every tile again under it. The receiver
   keeps showing tiles of the old session until the first packet of the new
-  one arrives.
+  one arrives. A write of 0 stops the picture and every answer to a NACK
+  until the next write of another value.
 - **Bound.** After a restart, the picture equals the source at the end of
   the first frame, counted from the host's ``SESSION`` and ``video_enable``
   writes, in which no tile was deferred or sent as fallback and no tile
-  packet was lost. A lost tile packet moves the bound to its replay, or to
-  the end of the sweep that its "lost" answer starts.
+  packet was lost. A lost tile packet moves the bound to its replay, or, if
+  a "lost" answer comes instead, to the end of the first frame after that
+  answer's sweep in which nothing was deferred, sent as fallback or lost.
 
 The mechanism costs two header bytes in every packet, in bytes that were
 unused, and four bytes of NACK length, which a MAC's padding to 60 bytes
-already gives. It adds 24 flip-flops: ``SESSION`` (16), the write pulse (1)
-and the floor count (7).
+already gives. It adds 23 flip-flops, ``SESSION`` (16) and the floor count
+(7), and about 180 logic cells.
 
 Auxiliary port
 --------------

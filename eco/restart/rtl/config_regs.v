@@ -37,7 +37,7 @@ module config_regs (
     output wire [15:0]  dst_port,
     output wire [15:0]  config_port,
     output wire [15:0]  session,
-    output wire         session_write,     // one-cycle pulse
+    output wire         session_write,     // the write cycle
 
     // STATUS
     input  wire         video_locked,
@@ -147,7 +147,6 @@ module config_regs (
     reg         video_reset_pulse;
     reg         link_reset_pulse;
     reg         refresh_pulse;
-    reg         session_pulse;
     wire        control_write;
     wire        session_written;
     wire        control_readback;
@@ -251,7 +250,6 @@ module config_regs (
             video_reset_pulse <= 1'b0;
             link_reset_pulse  <= 1'b0;
             refresh_pulse     <= 1'b0;
-            session_pulse     <= 1'b0;
         end else begin
             if (control_readback & current_data[1]) begin
                 video_reset_left <= RESET_CYCLES;
@@ -268,7 +266,6 @@ module config_regs (
             video_reset_pulse <= (video_reset_left != 5'd0);
             link_reset_pulse  <= (link_reset_left != 5'd0);
             refresh_pulse     <= (control_write & current_data[3]) | session_written;
-            session_pulse     <= session_written;
         end
     end
 
@@ -408,6 +405,6 @@ module config_regs (
     assign dst_port         = udp_ports[15:0];
     assign config_port      = config_port_value;
     assign session          = session_value;
-    assign session_write    = session_pulse;
+    assign session_write    = session_written;
 
 endmodule

@@ -8,7 +8,7 @@ module packet_descriptors (
     input  wire [10:0]  record_start,
     input  wire         complete,          // its last word is written
     input  wire         invalidate,        // the oldest valid packet is given up
-    input  wire         session_write,     // packets so far may carry the old session
+    input  wire         session_write,     // SESSION changes at this edge
     output wire [15:0]  next_sequence,     // number of the packet being written
     output wire [10:0]  start_read,        // oldest_start, or lookup_start in a lookup cycle
     output wire         ring_empty,
