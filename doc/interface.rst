@@ -267,8 +267,8 @@ Resets and BIST
   with sequence and frame numbers from 0 and ``SESSION`` at 0. The host must
   then write its configuration, a new ``SESSION`` and ``video_enable`` again.
   The new ``SESSION`` differs from 0, from the receiver's current session
-  and from the last value written, as the Zionsville-KVM specification sets
-  out under Sessions.
+  and from every value written since that session became current, as the
+  Zionsville-KVM specification sets out under Sessions.
 - **BIST stopped early.** If ``bist_en`` falls before ``bist_done`` rises,
   the run stops with ``bist_done`` low, and ``BIST_FAIL`` keeps the flags of
   the reads made so far until the next run clears them at its start.

@@ -566,11 +566,12 @@ The host and the receiver are one party, which sends the requests and takes
 the packets. It keeps two values: the current session ``S``, and the value
 ``P`` of its last ``SESSION`` write, pending until a packet carries it.
 
-- It never writes 0. After each restart, its first write of ``SESSION`` is a
-  value other than ``S`` and ``P``, and comes with or before
-  ``video_enable``. A host that cannot tell whether a restart came between
-  a write and its retry writes a fresh value rather than the same one. A
-  16-bit count that skips 0 meets both rules.
+- It never writes 0, and each write of ``SESSION`` is a value other than
+  ``S`` and every value written since ``S`` became current. After each
+  restart the first such write comes with or before ``video_enable``. A
+  host that cannot tell whether a restart came between a write and its
+  retry writes a fresh value rather than the same one. A 16-bit count that
+  skips 0 meets these rules.
 - The first packet that carries ``P`` makes ``P`` the current session. On
   the wire, packets written after the write follow every packet written
   before it, apart from a replay looked up before the write, which carries

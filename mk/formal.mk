@@ -2,10 +2,12 @@
 # model-seeded sets SEEDED_BUG in each model in turn and passes only if every bug is caught.
 
 FORMAL_BUILD := $(BUILD)/formal
-FORMAL_MODELS := replay_messages replay_pipeline
+FORMAL_MODELS := replay_messages replay_pipeline restart_messages
 FORMAL_SEEDED := replay_messages:1 replay_messages:2 replay_messages:3 replay_messages:4 \
                  replay_messages:5 replay_messages:6 \
-                 replay_pipeline:1 replay_pipeline:2 replay_pipeline:3 replay_pipeline:4
+                 replay_pipeline:1 replay_pipeline:2 replay_pipeline:3 replay_pipeline:4 \
+                 restart_messages:1 restart_messages:2 restart_messages:3 restart_messages:4 \
+                 restart_messages:5 restart_messages:6
 RUMUR_OPTIONS := --deadlock-detection stuck --threads 4
 FORMAL_CFLAGS := -O2 -mcx16
 FORMAL_LIMIT := 300

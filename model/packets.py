@@ -16,6 +16,8 @@ WRITE = 0x10
 READ = 0x11
 NACK = 0x20
 REQUEST_LENGTH = {WRITE: 52, READ: 47}
+NACK_LENGTH = 50
+NACK_LENGTH_1_0_3 = {1: 46, 2: 48}
 
 STATUS_DONE = 0
 STATUS_BAD_ADDRESS = 1
@@ -87,26 +89,30 @@ def chip_frame(addresses, packet_type, byte43, sequence, fields, payload=b""):
                              application_header(packet_type, byte43, sequence, fields) + bytes(payload))
 
 
-def video_packet(addresses, sequence, mode, frame_number, tile_index, bit_count, data):
+# Session 0 leaves the session bytes zero, as release 1.0.3 sends them.
+
+def video_packet(addresses, sequence, mode, frame_number, tile_index, bit_count, data, session=0):
     if len(data) != (bit_count + 7) // 8:
         raise ValueError("%d bytes for %d bits" % (len(data), bit_count))
     fields = ((frame_number & 0xFFFF).to_bytes(2, "big") + tile_index.to_bytes(2, "big")
-              + bit_count.to_bytes(2, "big"))
+              + bit_count.to_bytes(2, "big") + (session & 0xFFFF).to_bytes(2, "big"))
     return chip_frame(addresses, VIDEO, mode, sequence, fields, data)
 
 
-def auxiliary_packet(addresses, sequence, data):
-    return chip_frame(addresses, AUXILIARY, 0, sequence, len(data).to_bytes(2, "big"), data)
+def auxiliary_packet(addresses, sequence, data, session=0):
+    fields = len(data).to_bytes(2, "big") + bytes(4) + (session & 0xFFFF).to_bytes(2, "big")
+    return chip_frame(addresses, AUXILIARY, 0, sequence, fields, data)
 
 
-def ack_packet(addresses, sequence, status, tag, address, write, value):
-    fields = (tag.to_bytes(2, "big") + bytes([address & 0xFF, 1 if write else 0]) + bytes(2)
-              + (value & 0xFFFFFFFF).to_bytes(4, "big"))
+def ack_packet(addresses, sequence, status, tag, address, write, value, session=0):
+    fields = (tag.to_bytes(2, "big") + bytes([address & 0xFF, 1 if write else 0])
+              + (session & 0xFFFF).to_bytes(2, "big") + (value & 0xFFFFFFFF).to_bytes(4, "big"))
     return chip_frame(addresses, ACK, status, sequence, fields)
 
 
-def lost_packet(addresses, sequence, lost_sequence):
-    return chip_frame(addresses, LOST, 0, sequence, (lost_sequence & 0xFFFF).to_bytes(2, "big"))
+def lost_packet(addresses, sequence, lost_sequence, session=0):
+    fields = (lost_sequence & 0xFFFF).to_bytes(2, "big") + bytes(4) + (session & 0xFFFF).to_bytes(2, "big")
+    return chip_frame(addresses, LOST, 0, sequence, fields)
 
 
 def frame_charge(frame_length, overhead=24):
@@ -119,13 +125,21 @@ def frame_charge(frame_length, overhead=24):
 Packet = collections.namedtuple("Packet", [
     "type", "sequence", "mode", "frame_number", "tile_index", "bit_count", "payload",
     "status", "tag", "address", "write", "value", "lost_sequence", "dst_mac", "src_mac",
-    "src_ip", "dst_ip", "src_port", "dst_port"])
+    "src_ip", "dst_ip", "src_port", "dst_port", "session"])
 
 
-def parse_packet(frame):
+def total_length(frame):
+    """Bytes the frame should have from its IPv4 total length, or None if it is too short to say."""
+    if len(frame) < 18:
+        return None
+    return 14 + int.from_bytes(frame[16:18], "big")
+
+
+def parse_packet(frame, sessions=True):
     """Checks a frame as the chip must send it and returns its fields.
 
-    Raises ValueError for any header field, length or unused byte that is wrong.
+    Raises ValueError for any header field, length or unused byte that is wrong. Without
+    sessions the frame is checked as release 1.0.3 sends it, with the session bytes unused.
     """
     frame = bytes(frame)
     if len(frame) < HEADER_BYTES:
@@ -158,7 +172,8 @@ def parse_packet(frame):
                   tag=None, address=None, write=None, value=None, lost_sequence=None,
                   dst_mac=int.from_bytes(frame[0:6], "big"), src_mac=int.from_bytes(frame[6:12], "big"),
                   src_ip=int.from_bytes(ip[12:16], "big"), dst_ip=int.from_bytes(ip[16:20], "big"),
-                  src_port=int.from_bytes(udp[0:2], "big"), dst_port=int.from_bytes(udp[2:4], "big"))
+                  src_port=int.from_bytes(udp[0:2], "big"), dst_port=int.from_bytes(udp[2:4], "big"),
+                  session=0)
 
     def word(offset):
         return int.from_bytes(rest[offset - 46:offset - 44], "big")
@@ -169,7 +184,7 @@ def parse_packet(frame):
 
     if packet_type == VIDEO:
         fields.update(mode=byte43, frame_number=word(46), tile_index=word(48), bit_count=word(50))
-        unused(52, 56, "video")
+        unused(54, 56, "video")
         if byte43 > 2:
             raise ValueError("video mode %d" % byte43)
         if fields["tile_index"] >= 6144:
@@ -178,22 +193,30 @@ def parse_packet(frame):
             raise ValueError("video payload of %d bytes for %d bits" % (len(payload), fields["bit_count"]))
     elif packet_type == AUXILIARY:
         fields.update(value=word(46))
-        unused(48, 56, "auxiliary")
+        unused(48, 52, "auxiliary")
+        unused(54, 56, "auxiliary")
         if byte43 or not 1 <= len(payload) <= 1024 or word(46) != len(payload):
             raise ValueError("auxiliary count %d for %d bytes" % (word(46), len(payload)))
     elif packet_type == ACK:
         fields.update(status=byte43, tag=word(46), address=rest[2], write=bool(rest[3]),
                       value=int.from_bytes(rest[6:10], "big"))
-        unused(50, 52, "ack")
         if byte43 > 1 or rest[3] > 1 or payload:
             raise ValueError("bad ack")
     elif packet_type == LOST:
         fields.update(lost_sequence=word(46))
-        unused(48, 56, "lost")
+        unused(48, 52, "lost")
+        unused(54, 56, "lost")
         if byte43 or payload:
             raise ValueError("bad lost packet")
     else:
         raise ValueError("packet type 0x%02x" % packet_type)
+
+    # the session is at 50 in an ack and at 52 in every other packet
+    session_at = 50 if packet_type == ACK else 52
+    if sessions:
+        fields.update(session=word(session_at))
+    else:
+        unused(session_at, session_at + 2, "release 1.0.3")
     return Packet(**fields)
 
 
@@ -218,13 +241,17 @@ def read_request(addresses, tag, address, **host):
     return request_frame(addresses, READ, 0, tag.to_bytes(2, "big") + bytes([address, 0]), **host)
 
 
-def nack_request(addresses, first, second=None, **host):
+def nack_request(addresses, first, second=None, session=None, **host):
+    """A NACK of one or two numbers, 50 bytes with its session. Without one it is release 1.0.3's."""
     count = 1 if second is None else 2
     fields = first.to_bytes(2, "big") + (0 if second is None else second).to_bytes(2, "big")
+    if session is not None:
+        fields += (session & 0xFFFF).to_bytes(2, "big")
     return request_frame(addresses, NACK, count, fields, **host)
 
 
-Request = collections.namedtuple("Request", ["kind", "tag", "address", "data", "sequences"])
+Request = collections.namedtuple("Request", ["kind", "tag", "address", "data", "sequences", "session"],
+                                 defaults=(None,))
 IGNORED = "ignored"
 BAD = "bad"
 
@@ -243,11 +270,12 @@ def _check_byte(position, byte, addresses):
     return None
 
 
-def parse_request(frame, addresses, error_bytes=()):
+def parse_request(frame, addresses, error_bytes=(), sessions=True):
     """What the receive path makes of one received frame.
 
     error_bytes holds the positions at which rx_er was high. Returns
     (IGNORED, None), (BAD, reason) or (kind, Request) with kind WRITE, READ or NACK.
+    Without sessions a NACK is read as release 1.0.3 reads it, 46 or 48 bytes and no session.
     """
     frame = bytes(frame)
     errors = set(error_bytes)
@@ -268,13 +296,19 @@ def parse_request(frame, addresses, error_bytes=()):
             return BAD, "NACK count %d" % byte
     if kind is None:
         return BAD, "frame of %d bytes" % len(frame)
-    needed = REQUEST_LENGTH.get(kind, 46 if frame[43] == 1 else 48)
+    if kind != NACK:
+        needed = REQUEST_LENGTH[kind]
+    elif sessions:
+        needed = NACK_LENGTH
+    else:
+        needed = NACK_LENGTH_1_0_3[frame[43]]
     if len(frame) < needed:
         return BAD, "frame of %d bytes, %d needed" % (len(frame), needed)
     tag = int.from_bytes(frame[44:46], "big")
     if kind == NACK:
         sequences = [tag] if frame[43] == 1 else [tag, int.from_bytes(frame[46:48], "big")]
-        return NACK, Request(NACK, None, None, None, sequences)
+        session = int.from_bytes(frame[48:50], "big") if sessions else None
+        return NACK, Request(NACK, None, None, None, sequences, session)
     data = int.from_bytes(frame[48:52], "big") if kind == WRITE else None
     return kind, Request(kind, tag, frame[46], data, None)
 
@@ -286,7 +320,8 @@ REGISTER_NAMES = (
     "REFRESH_SLICE", "DST_MAC_HI", "DST_MAC_LO", "SRC_MAC_HI", "SRC_MAC_LO", "SRC_IP", "DST_IP",
     "UDP_PORTS", "CONFIG_PORT", "FRAME_COUNT", "TILES_EXACT", "TILES_FALLBACK", "TILES_DEFERRED",
     "OVERRUNS", "VIDEO_ERRORS", "RX_ERRORS", "AUX_DROPS", "NACKS", "NACKS_DROPPED", "LOST",
-    "BUCKET_LEVEL", "STRIP_CYCLES", "STRIP_CYCLES_MAX", "STRIP_DROPS")
+    "BUCKET_LEVEL", "STRIP_CYCLES", "STRIP_CYCLES_MAX", "STRIP_DROPS", "SESSION")
+REGISTER_NAMES_1_0_3 = REGISTER_NAMES[:-1]
 ADDRESS = {name: n for n, name in enumerate(REGISTER_NAMES)}
 
 RESET_VALUES = {
@@ -302,7 +337,7 @@ WRITABLE = {
     "FRAME_OVERHEAD": (0xFF, 255), "REFRESH_SLICE": (0x1FFF, 6144), "DST_MAC_HI": (0xFFFF, None),
     "DST_MAC_LO": (0xFFFFFFFF, None), "SRC_MAC_HI": (0xFFFF, None), "SRC_MAC_LO": (0xFFFFFFFF, None),
     "SRC_IP": (0xFFFFFFFF, None), "DST_IP": (0xFFFFFFFF, None), "UDP_PORTS": (0xFFFFFFFF, None),
-    "CONFIG_PORT": (0xFFFF, None),
+    "CONFIG_PORT": (0xFFFF, None), "SESSION": (0xFFFF, None),
 }
 
 
@@ -311,16 +346,21 @@ class Registers:
 
     Read-only registers other than ID hold whatever the test sets in `status`.
     A write of CONTROL returns its start bits in `started` for the caller to act on.
+    Without sessions 0x1F is unused, as in release 1.0.3.
     """
 
-    def __init__(self):
-        self.stored = {name: RESET_VALUES.get(name, 0) for name in REGISTER_NAMES}
+    def __init__(self, sessions=True):
+        self.names = REGISTER_NAMES if sessions else REGISTER_NAMES_1_0_3
+        self.stored = {name: RESET_VALUES.get(name, 0) for name in self.names}
         self.started = []
 
     def value(self, address):
-        if address >= len(REGISTER_NAMES):
+        if address >= len(self.names):
             return 0
-        return self.stored[REGISTER_NAMES[address]]
+        return self.stored[self.names[address]]
+
+    def session(self):
+        return self.stored.get("SESSION", 0)
 
     def set_status(self, name, value):
         """Sets a read-only register, as the hardware behind it would."""
@@ -330,9 +370,9 @@ class Registers:
 
     def access(self, write, address, data=0):
         """(status, value after the access) of one request."""
-        if address >= len(REGISTER_NAMES):
+        if address >= len(self.names):
             return STATUS_BAD_ADDRESS, 0
-        name = REGISTER_NAMES[address]
+        name = self.names[address]
         if not write:
             return STATUS_DONE, self.stored[name]
         if name not in WRITABLE:
@@ -353,4 +393,4 @@ class Registers:
         if addresses is None:
             addresses = Addresses.from_registers(self)
         return ack_packet(addresses, sequence, status, request.tag, request.address,
-                          request.kind == WRITE, value)
+                          request.kind == WRITE, value, self.session())

@@ -82,14 +82,16 @@ class ParseTest(unittest.TestCase):
         frame = pk.ack_packet(DEFAULT, 8, 0, 0x55AA, 0x04, True, 0x8000)
         # addresses are covered by the header checksum, ports and fields are free
         unchecked = set(range(0, 12)) | {34, 35, 36, 37, 44, 45, 46, 47, 48, 52, 53, 54, 55}
-        for position in range(len(frame)):
-            bad = bytearray(frame)
-            bad[position] ^= 0x02
-            if position in unchecked:
-                pk.parse_packet(bytes(bad))
-            else:
-                with self.assertRaises(ValueError, msg="byte %d" % position):
-                    pk.parse_packet(bytes(bad))
+        # the session of an ack is at 50 and 51, unused in release 1.0.3
+        for sessions, free in ((False, unchecked), (True, unchecked | {50, 51})):
+            for position in range(len(frame)):
+                bad = bytearray(frame)
+                bad[position] ^= 0x02
+                if position in free:
+                    pk.parse_packet(bytes(bad), sessions)
+                else:
+                    with self.assertRaises(ValueError, msg="byte %d" % position):
+                        pk.parse_packet(bytes(bad), sessions)
 
 
 class RequestTest(unittest.TestCase):
@@ -147,11 +149,12 @@ class RequestTest(unittest.TestCase):
             self.assertEqual(request.address, 4)
 
     def test_lengths(self):
-        cases = ((pk.write_request(DEFAULT, 1, 4, 0), 52), (pk.read_request(DEFAULT, 1, 4), 47),
-                 (pk.nack_request(DEFAULT, 1), 46), (pk.nack_request(DEFAULT, 1, 2), 48))
-        for frame, needed in cases:
-            self.assertNotEqual(pk.parse_request(frame[:needed], DEFAULT)[0], pk.BAD)
-            self.assertEqual(pk.parse_request(frame[:needed - 1], DEFAULT)[0], pk.BAD)
+        cases = ((pk.write_request(DEFAULT, 1, 4, 0), 52, 52), (pk.read_request(DEFAULT, 1, 4), 47, 47),
+                 (pk.nack_request(DEFAULT, 1), 46, 50), (pk.nack_request(DEFAULT, 1, 2), 48, 50))
+        for frame, release_1_0_3, release_1_1 in cases:
+            for sessions, needed in ((False, release_1_0_3), (True, release_1_1)):
+                self.assertNotEqual(pk.parse_request(frame[:needed], DEFAULT, sessions=sessions)[0], pk.BAD)
+                self.assertEqual(pk.parse_request(frame[:needed - 1], DEFAULT, sessions=sessions)[0], pk.BAD)
         self.assertEqual(pk.parse_request(b"", DEFAULT)[0], pk.BAD)
         self.assertEqual(pk.parse_request(bytes.fromhex("0200"), DEFAULT)[0], pk.BAD)
         self.assertEqual(pk.parse_request(bytes.fromhex("0201"), DEFAULT)[0], pk.IGNORED)
@@ -169,7 +172,7 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual((addresses.src_port, addresses.dst_port), (0x138C, 0x138C))
 
     def test_writes(self):
-        registers = pk.Registers()
+        registers = pk.Registers(sessions=False)
         self.assertEqual(registers.access(True, 0x05, 0x10000), (0, 12288))
         self.assertEqual(registers.access(True, 0x05, 4096), (0, 4096))
         self.assertEqual(registers.access(True, 0x06, 300), (0, 255))

@@ -30,7 +30,7 @@ class SequenceTest(unittest.TestCase):
         self.tile = tc.random_tile(random.Random(1), 2)
 
     def test_gap_and_nack(self):
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         for sequence in (0, 1, 3, 4, 7):
             receiver.receive(video(sequence, sequence, self.tile))
         self.assertEqual(receiver.missing, {2, 5, 6})
@@ -47,14 +47,14 @@ class SequenceTest(unittest.TestCase):
         self.assertEqual(receiver.next_sequence, 9)
 
     def test_gap_across_wrap(self):
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         receiver.next_sequence = 65534
         receiver.receive(video(1, 0, self.tile))
         self.assertEqual(receiver.missing, {65534, 65535, 0})
         self.assertEqual(receiver.next_sequence, 2)
 
     def test_replay_not_counted_twice(self):
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         receiver.receive(pk.auxiliary_packet(DEFAULT, 0, b"key"))
         receiver.receive(pk.auxiliary_packet(DEFAULT, 0, b"key"))
         self.assertEqual(receiver.auxiliary, [(0, b"key")])
@@ -65,7 +65,7 @@ class PictureTest(unittest.TestCase):
     def test_latest_sequence_wins(self):
         rng = random.Random(2)
         old, new = tc.random_tile(rng), tc.random_tile(rng, 4)
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         receiver.next_sequence = 65530
         receiver.receive(video(65530, 17, old))
         receiver.receive(video(3, 17, new))
@@ -78,7 +78,7 @@ class PictureTest(unittest.TestCase):
 
     def test_screen(self):
         rng = random.Random(3)
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         tiles = {index: tc.random_tile(rng, 3) for index in (0, 63, 64, 6143)}
         for sequence, (index, tile) in enumerate(sorted(tiles.items())):
             receiver.receive(video(sequence, index, tile))
@@ -93,7 +93,7 @@ class PictureTest(unittest.TestCase):
         frame = bytearray(video(0, 0, tc.random_tile(random.Random(4))))
         frame[24] ^= 1
         with self.assertRaises(ValueError):
-            Receiver().receive(bytes(frame))
+            Receiver(sessions=False).receive(bytes(frame))
 
 
 if __name__ == "__main__":

@@ -165,10 +165,10 @@ def settle(chip, tiles):
 class DroppedStripCodingTest(unittest.TestCase):
     def test_dropped_strip_sent_next_frame(self):
         rng = random.Random(5)
-        chip = zm.Chip()
+        chip = zm.Chip(sessions=False)
         chip.registers.access(True, 0x04, 0x10000 - 1)
         chip.registers.access(True, 0x07, 0)
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         first = desktop(rng, noisy=0)
         settle(chip, first)
         start = deliver(chip, receiver)

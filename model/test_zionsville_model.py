@@ -34,8 +34,8 @@ def expected_picture(tile, outcome):
 class VideoPathTest(unittest.TestCase):
     def test_frames_rebuilt(self):
         rng = random.Random(1)
-        chip = zm.Chip()
-        receiver = Receiver()
+        chip = zm.Chip(sessions=False)
+        receiver = Receiver(sessions=False)
         tiles = desktop(rng)
         outcomes = chip.code_frame(tiles)
         deliver(chip, receiver)
@@ -88,7 +88,7 @@ class VideoPathTest(unittest.TestCase):
 class ReplayTest(unittest.TestCase):
     def setUp(self):
         rng = random.Random(4)
-        self.chip = zm.Chip()
+        self.chip = zm.Chip(sessions=False)
         self.chip.registers.access(True, 0x04, 0x10000 - 1)
         self.chip.registers.access(True, 0x07, 0)
         self.tiles = desktop(rng)
@@ -96,7 +96,7 @@ class ReplayTest(unittest.TestCase):
         self.host = self.chip.addresses()
 
     def test_lost_packets_are_replayed(self):
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         dropped = {len(self.chip.sent) - 5, len(self.chip.sent) - 3}
         deliver(self.chip, receiver, drop=dropped)
         self.assertEqual(len(receiver.missing), 2)
@@ -113,11 +113,11 @@ class ReplayTest(unittest.TestCase):
         rng = random.Random(6)
         library = [tc.random_tile(rng, count) for count in (1, 2, 5, 8)]
         self.tiles = [library[index % 4] for index in range(zm.TILES)]
-        self.chip = zm.Chip()
+        self.chip = zm.Chip(sessions=False)
         self.chip.registers.access(True, 0x07, 0)
         self.chip.code_frame(self.tiles)
         self.assertEqual(self.chip.counters["TILES_EXACT"], zm.TILES)
-        receiver = Receiver()
+        receiver = Receiver(sessions=False)
         count = deliver(self.chip, receiver)
         first = pk.parse_packet(self.chip.sent[count - 1])
         changed = list(self.tiles)
@@ -185,7 +185,7 @@ class RequestTest(unittest.TestCase):
 class CaptureTest(unittest.TestCase):
     def test_command_line(self):
         rng = random.Random(5)
-        chip = zm.Chip()
+        chip = zm.Chip(sessions=False)
         library = [tc.random_tile(rng, 3) for _ in range(8)]
         chip.code_frame([library[index % 8] for index in range(zm.TILES)])
         chip.auxiliary(b"\x01\x02")
@@ -197,13 +197,13 @@ class CaptureTest(unittest.TestCase):
                     handle.write(frame.hex() + "\n")
             report = io.StringIO()
             with contextlib.redirect_stdout(report):
-                self.assertEqual(zm.main([capture, "--screen", screen]), 0)
+                self.assertEqual(zm.main([capture, "--screen", screen, "--release", "1.0.3"]), 0)
             self.assertIn("video      6144", report.getvalue())
             self.assertEqual(os.path.getsize(screen), len(b"P6\n1024 768\n255\n") + 1024 * 768 * 3)
             with open(capture, "a") as handle:
                 handle.write(chip.sent[0][:-1].hex() + "\n")
             with contextlib.redirect_stdout(report):
-                self.assertEqual(zm.main([capture]), 1)
+                self.assertEqual(zm.main([capture, "--release", "1.0.3"]), 1)
             self.assertIn("frame 6145: bad IPv4 total length", report.getvalue())
 
 

@@ -71,20 +71,29 @@ class ChangeTable:
 # RETRANSMIT RING
 
 class Ring:
-    """Packets kept for replay, in the order they were written."""
+    """Packets kept for replay, in the order they were written.
+
+    A SESSION write sets the floor. Packets at or below it are not replayed, because they may
+    carry the old session. The floor lapses when its packet leaves the ring.
+    """
 
     def __init__(self):
         self.packets = collections.deque()    # (sequence, frame), oldest first
         self.words = 0
+        self.floor = None
 
     def write(self, sequence, frame):
         self.packets.append((sequence, frame))
         self.words += (len(frame) + 7) // 8
         while self.words > RING_WORDS or len(self.packets) > DESCRIPTORS:
-            _, oldest = self.packets.popleft()
+            number, oldest = self.packets.popleft()
             self.words -= (len(oldest) + 7) // 8
+            if number == self.floor:
+                self.floor = None
 
     def find(self, sequence):
+        if self.floor is not None and not serial_older(self.floor, sequence):
+            return None
         for number, frame in self.packets:
             if number == sequence:
                 return frame
@@ -94,10 +103,15 @@ class Ring:
 # CHIP
 
 class Chip:
-    """Transaction model of the chip. Every packet sent is appended to `sent`."""
+    """Transaction model of the chip. Every packet sent is appended to `sent`.
 
-    def __init__(self, registers=None):
-        self.registers = registers or pk.Registers()
+    Without sessions the chip is release 1.0.3's: no SESSION register, no session in packets or
+    NACKs, and no floor.
+    """
+
+    def __init__(self, registers=None, sessions=True):
+        self.sessions = sessions
+        self.registers = registers or pk.Registers(sessions)
         self.table = ChangeTable()
         self.in_slice = set()
         self.ring = Ring()
@@ -106,7 +120,8 @@ class Chip:
         self.sent = []
         self.outcomes = {}
         self.counters = {name: 0 for name in ("FRAME_COUNT", "TILES_EXACT", "TILES_FALLBACK",
-                                              "TILES_DEFERRED", "RX_ERRORS", "NACKS", "LOST")}
+                                              "TILES_DEFERRED", "RX_ERRORS", "NACKS", "NACKS_DROPPED",
+                                              "LOST")}
         self.bucket = rc.Bucket()
         self._bucket_settings()
 
@@ -118,6 +133,18 @@ class Chip:
 
     def addresses(self):
         return pk.Addresses.from_registers(self.registers)
+
+    def session(self):
+        return self.registers.session()
+
+    def restart(self):
+        """rst_n or a BIST run: every register, counter, table and the ring return to reset.
+
+        `sent` goes on, as the record of tx_d.
+        """
+        sent = self.sent
+        self.__init__(sessions=self.sessions)
+        self.sent = sent
 
     # SENDING
 
@@ -198,24 +225,28 @@ class Chip:
         self.table.signature[index] = signature
         frame_number = self.frame_number
         self._send(lambda sequence: pk.video_packet(self.addresses(), sequence, mode, frame_number,
-                                                    index, bits, data))
+                                                    index, bits, data, self.session()))
         return outcome
 
     # OTHER PACKETS
 
     def auxiliary(self, data, cycle=None):
-        return self._send(lambda sequence: pk.auxiliary_packet(self.addresses(), sequence, data),
+        return self._send(lambda sequence: pk.auxiliary_packet(self.addresses(), sequence, data,
+                                                               self.session()),
                           rc.AUXILIARY, cycle)
 
     def receive(self, frame, error_bytes=(), cycle=None):
         """A frame on the receive port. Returns the frames sent in answer."""
-        kind, request = pk.parse_request(frame, self.addresses(), error_bytes)
+        kind, request = pk.parse_request(frame, self.addresses(), error_bytes, self.sessions)
         if kind == pk.IGNORED:
             return []
         if kind == pk.BAD:
             self.counters["RX_ERRORS"] += 1
             return []
         if kind == pk.NACK:
+            if self.sessions and (request.session != self.session() or self.session() == 0):
+                self.counters["NACKS_DROPPED"] += len(request.sequences)
+                return []
             answers = []
             for sequence in request.sequences:
                 self.counters["NACKS"] += 1
@@ -223,10 +254,15 @@ class Chip:
             return answers
         addresses = self.addresses()
         status, value = self.registers.access(kind == pk.WRITE, request.address, request.data or 0)
+        session_write = self.sessions and kind == pk.WRITE and request.address == pk.ADDRESS["SESSION"]
+        if session_write:
+            # no packet is being written between two transactions, so the floor is the acknowledgement
+            self.ring.floor = self.sequence
         answer = self._send(lambda sequence: pk.ack_packet(addresses, sequence, status, request.tag,
-                                                           request.address, kind == pk.WRITE, value),
+                                                           request.address, kind == pk.WRITE, value,
+                                                           self.session()),
                             rc.ACK, cycle)
-        if "full_refresh" in self.registers.started:
+        if "full_refresh" in self.registers.started or session_write:
             self.table.sweep()
         self.registers.started = []
         self._bucket_settings()
@@ -243,7 +279,8 @@ class Chip:
             return frame
         self.counters["LOST"] += 1
         self.table.sweep()
-        return self._send(lambda number: pk.lost_packet(self.addresses(), number, sequence), rc.LOST, cycle)
+        return self._send(lambda number: pk.lost_packet(self.addresses(), number, sequence, self.session()),
+                          rc.LOST, cycle)
 
 
 # FRAMES
@@ -281,18 +318,35 @@ def write_ppm(path, lines):
             handle.write(bytes(c for pixel in line for c in pixel))
 
 
+def _note_session_write(receiver, frame):
+    """Makes the value of an acknowledged SESSION write pending, as the host that wrote it knows it."""
+    length = pk.total_length(frame)
+    if length is None or len(frame) < length:
+        return
+    packet = pk.parse_packet(frame)
+    if (packet.type == pk.ACK and packet.write and packet.status == pk.STATUS_DONE
+            and packet.address == pk.ADDRESS["SESSION"] and packet.value not in (0, receiver.current)):
+        receiver.note_write(packet.value)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(
         prog="python3 -m model.zionsville_model",
         description="Checks a capture of tx_d frames with the receiver model and rebuilds the screen.")
     parser.add_argument("capture", help="one frame a line in hex, as it left tx_d")
     parser.add_argument("--screen", help="write the rebuilt screen as a binary PPM")
+    parser.add_argument("--release", choices=("1.1", "1.0.3"), default="1.1",
+                        help="1.0.3 reads the capture without sessions; 1.1 takes each acknowledged "
+                             "SESSION write in the capture as the host's own (default 1.1)")
     arguments = parser.parse_args(argv)
 
-    receiver = Receiver()
+    sessions = arguments.release == "1.1"
+    receiver = Receiver(sessions)
     errors = 0
     for number, frame in enumerate(read_capture(arguments.capture)):
         try:
+            if sessions:
+                _note_session_write(receiver, frame)
             receiver.receive(frame)
         except ValueError as error:
             errors += 1
