@@ -1,0 +1,2 @@
+include = "signoff/zionsville_restart_design.toml"
+name = "zionsville-restart"
