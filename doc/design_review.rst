@@ -186,3 +186,57 @@ Faults found after the reviews above, each with the change that removed it.
     final reroute, under the repair's transition aim, and
     239 fF after it (1.20 ns of delay).
 ==  ======================================================  ========  ==================================================  ==================================================
+
+Sequence-restart ECO (release 1.1)
+----------------------------------
+
+Release 1.1 changes the packet protocol on release 1.0.3's routed database.
+Finding D was settled in the specification (Sessions), and the change was
+given, with the requirements and the specification, to one fresh reviewer,
+who worked cases against the RTL of ``eco/restart/rtl``. Rows D to I come
+from the plan; rows 23 to 29 are that reviewer's. The restart model
+(``formal/restart_messages.m``) found the case of row 23 on its own.
+
+==  ======================================================  ========  ==================================================  ==================================================
+#   failing case                                            severity  fix                                                 covered by
+==  ======================================================  ========  ==================================================  ==================================================
+D   After ``rst_n`` or BIST the numbers restart at 0. A     high      ``SESSION``, written by the host after each         Bench cases ``restart_10000``, ``restart_40000``,
+    receiver at 10,000 ignores the first frame after the              restart, rides in every packet and NACK; NACKs of   ``bist_traffic``, ``restart_twice``,
+    restart, and a NACK sent before it can be answered                another session are dropped; each write sets a      ``nack_across``, ``lost_across``, ``first_cycle``
+    from the new numbering.                                           replay floor and sweeps the change table. The       and ``session_write``, inside the ``replay``,
+                                                                      receiver shows only tiles of its current session.   ``reset_core`` and ``bist`` runs. Each passes on
+                                                                                                                          1.1 and fails on release 1.0.3's RTL (record
+                                                                                                                          ``tests/cases/bench_restart/base_failures.txt``).
+G   A host-written value's reset value is shared by every   medium    The reset value names no session: no NACK that      Bench case ``restart_twice`` (two restarts before
+    restart, so a NACK (R, 1) could be answered across a              carries 0 is taken, the receiver sends none, and    the host's write, NACK carrying 0 dropped and
+    second restart with the other numbering's packet.                 the host never writes 0.                            counted); restart model, seeded bug 2.
+H   "Equal by the end of the first frame after enabling"    medium    The bound counts from the first frame after the     Every restart case ends with the receiver's
+    cannot hold at the link budget.                                   restart in which no tile was deferred, sent as      picture bit-exact at that frame and checks that
+                                                                      fallback or lost.                                   no older tile is shown over a newer one.
+I   26 of 30 mutants is exactly the bar, and mutants in     medium    The restart cases run inside sign-off's             ``signoff run signoff/zionsville_restart.toml
+    the new logic are caught only by restart cases.                   ``replay``, ``reset_core`` and ``bist`` runs.       --only design,bench,coverage,mutants``: mutants 27
+                                                                                                                          of 30 and 18 of 20, coverage 99.70% of lines and
+                                                                                                                          99.10% of branches (the one mutant in new logic,
+                                                                                                                          ``nack_current`` stuck at 1, is caught by
+                                                                                                                          ``replay``).
+23  The first value after a restart had only to differ      high      The host never writes 0, and each write differs     Restart model: seeded bug 6 is the spec's old
+    from 0 and the last value written. With 1 heard, 2                from ``S`` and from every value written since       rule and is caught; the model's host follows the
+    written but unheard across a restart, and 1 written               ``S`` became current (a count that skips 0).        new rule and passes. Specification only; no RTL
+    again, the new numbering runs under the receiver's                                                                    change.
+    old session and finding D returns.
+24  In plain 16-bit serial arithmetic a tile unchanged      medium    The receiver extends each number to 32 bits         Reference model receiver; specification. The
+    for 32,768 packets compares as newer than its next                against the newest number of the session.           bench's runs stay under 32,768 packets, so the
+    update, which is then ignored (from release 1.0.3).                                                                   bench does not reach it (listed in
+                                                                                                                          ``tb/pending``).
+25  At the switch to a new session the rule did not say     low       The receiver asks under ``P`` for every number      Specification; restart model (its receiver asks
+    which missed numbers are asked for, so two losses at              missed after the newest it had; those at or below   for any missed number, floor included).
+    the write could leave a tile stale.                               the floor get "lost".
+26  A cut frame of 60 bytes or less is padded by the MAC    low       Stated as a limit: such a tile can show a wrong     Specification only (listed in ``tb/pending``).
+    and passes the length rule.                                       colour until the next session replaces it.
+27  The floor landed one cycle after ``SESSION`` changed.   low       The floor is set at the write's own edge; one       RTL change 3d84d2c; bench run ``registers``
+                                                                      flip-flop fewer.                                    (floor off by one fails it).
+28  The acknowledgement of one of two close ``SESSION``     low       Stated: it carries the written value or a later     Specification only.
+    writes carries the second value.                                  one; bytes 52 to 55 hold the written value.
+29  A write of 0 in traffic had no stated outcome.          low       Stated: the picture and NACK answers stop until     Specification only.
+                                                                      the next write of another value.
+==  ======================================================  ========  ==================================================  ==================================================
