@@ -227,11 +227,11 @@ I   26 of 30 mutants is exactly the bar, and mutants in     medium    The restar
 24  In plain 16-bit serial arithmetic a tile unchanged      medium    The receiver extends each number to 32 bits         Reference model receiver; specification. The
     for 32,768 packets compares as newer than its next                against the newest number of the session.           bench's runs stay under 32,768 packets, so the
     update, which is then ignored (from release 1.0.3).                                                                   bench does not reach it (listed in
-                                                                                                                          ``tb/pending``).
+                                                                                                                          ``signoff/pending``).
 25  At the switch to a new session the rule did not say     low       The receiver asks under ``P`` for every number      Specification; restart model (its receiver asks
     which missed numbers are asked for, so two losses at              missed after the newest it had; those at or below   for any missed number, floor included).
     the write could leave a tile stale.                               the floor get "lost".
-26  A cut frame of 60 bytes or less is padded by the MAC    low       Stated as a limit: such a tile can show a wrong     Specification only (listed in ``tb/pending``).
+26  A cut frame of 60 bytes or less is padded by the MAC    low       Stated as a limit: such a tile can show a wrong     Specification only (listed in ``signoff/pending``).
     and passes the length rule.                                       colour until the next session replaces it.
 27  The floor landed one cycle after ``SESSION`` changed.   low       The floor is set at the write's own edge; one       RTL change 3d84d2c; bench run ``registers``
                                                                       flip-flop fewer.                                    (floor off by one fails it).

@@ -523,6 +523,28 @@ foreach inst $locked {
 check_placement -verbose
 log_step place
 
+# NEW NETS
+# The copied cones come without synthesis buffers, so their high-fanout and
+# long nets are buffered here, on placement estimates, before the route.
+# Without this a nand2_1 drove 314 loads (17.9 ns of transition).
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+log_step repair_design
+
 # RECORD
 # What the frozen check must except, and the round's figures.
 set record [open $dir/changes.txt w]

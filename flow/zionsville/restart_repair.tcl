@@ -1,5 +1,10 @@
 source [file dirname [info script]]/setup.tcl
 
+# Setup and slew are judged at the slow corner alone, as in the base's
+# post-route stage: with both corners loaded the generated clocks mix their
+# latencies (tx_d hold read -4.4 ns at route). Hold is the next stage's, at
+# fast alone.
+set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage route
 set block [ord::get_db_block]
@@ -13,12 +18,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $dir/routed.spef
-foreach {corner scale} {slow 1.12 fast 0.88} {
+foreach {corner scale} {slow 1.12} {
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/routed.spef > $dir/routed_$corner.spef
     if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $dir/routed_$corner.spef} units] || $units != 1} {
         error "restart: no capacitance unit to scale in routed.spef"
     }
-    read_spef -corner $corner $dir/routed_$corner.spef
+    read_spef $dir/routed_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
@@ -37,12 +42,10 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
 report_worst_slack -max
-report_worst_slack -min
+report_tns
 log_step repair
 
 set changes [open $build_dir/patch/changes.txt]
@@ -99,42 +102,5 @@ close $record
 puts "restart: repair added $added cells, resized $resized and moved $moved"
 log_step legalize
 
-# ROUTE AGAIN
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-log_step global_route
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
-log_step detailed_route
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
-    incr rounds
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-check_antennas -report_file $dir/antennas.txt
-check_supplies
-log_step antennas
-
-set violations 0
-if {[file exists $dir/drc.rpt]} {
-    set report [open $dir/drc.rpt]
-    while {[gets $report line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-    }
-    close $report
-}
-write_metrics repair [concat [core_utilisation] [list repair_cells_added $added cells_resized $resized cells_moved $moved \
-    router_violations $violations antenna_rounds $rounds nets_rerouted $rerouted]]
+write_metrics repair [concat [core_utilisation] [list repair_cells_added $added cells_resized $resized cells_moved $moved]]
 save_stage repair

@@ -22,12 +22,12 @@ def toml_list(names):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patch', required=True, help='changes.txt of the patch stage')
-    parser.add_argument('--repair', required=True, help='changes.txt of the repair stage')
+    parser.add_argument('--repair', required=True, nargs='+', help='changes.txt of the repair and hold stages')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
     patch = read_changes(args.patch)
-    repair = read_changes(args.repair)
+    repair = [words for path in args.repair for words in read_changes(path)]
     removed = sorted({words[1] for words in patch if words[0] == 'removed'})
     sinks = sorted({words[1] for words in patch if words[0] == 'clock_sink'})
     leaves = sorted({words[1] for words in patch if words[0] == 'clock_leaf'})
