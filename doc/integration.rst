@@ -121,7 +121,15 @@ low, and the host:
    values don't suit, sending the request to the reset address;
 2. writes the destination addresses and ports, ``LINK_RATE``,
    ``BUCKET_DEPTH`` and ``REFRESH_SLICE``;
-3. sets ``CONTROL.video_enable``.
+3. writes ``SESSION`` with a new value (release 1.1);
+4. sets ``CONTROL.video_enable``.
+
+From release 1.1 every packet carries ``SESSION``, and the receiver shows
+only tiles of its current session and puts that session in its NACKs. The
+value is never 0, and differs from the receiver's current session and from
+every value written since it became current. A 16-bit count that skips 0,
+kept by the host across restarts, meets this. The Zionsville-KVM
+specification gives the receiver's rule under Sessions.
 
 ``LINK_RATE`` is the usable rate of the Ethernet link in bytes per core
 cycle (1 Gb/s is 1.25 bytes a cycle, which the transmit port cannot carry, so
@@ -135,8 +143,8 @@ synchronizer stages. ``tx_en`` falls within two core cycles of ``bist_en``
 rising and ``tx_clk`` stops, so the frame on ``tx_d`` ends short of its IPv4
 total length and the receiver must drop it. After ``rst_n`` or a BIST run
 every register, counter and queue is at its reset value and sequence and
-frame numbers start again from 0, so the host must write its configuration
-and ``video_enable`` again. The host must also send again any request left
+frame numbers start again from 0, so the host must write its configuration,
+a new ``SESSION`` and ``video_enable`` again. The host must also send again any request left
 without an acknowledgement. A BIST run drops every such request, and a soft
 link reset can drop one queued behind the write that starts it.
 
@@ -257,9 +265,12 @@ Known limitations
 - The reference model's chip-level timing (``zionsville_model.py``) places
   each choice at a nominal cycle and drifts from the RTL by a few cycles a
   tile. It is used for outcomes and packets, not cycle counts.
-- Sequence numbers start again from 0 after ``rst_n`` or a BIST run, and the
-  specification does not say how a receiver that keeps each tile's latest
-  number learns of the restart. The system must tell it.
+- Release 1.0.3: sequence numbers start again from 0 after ``rst_n`` or a
+  BIST run, and nothing in the packets tells a receiver of the restart.
+  Release 1.1 adds ``SESSION`` for this.
+- Release 1.1: a frame of 60 bytes or less that a restart cuts after its
+  byte 53 is padded by the MAC and taken whole, so a single-colour tile can
+  show a wrong colour until the next session replaces it.
 - One margin is thin in signoff-12: transmit output hold at fast is
   +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
   needs more hold than the budget must get it from the board. Setup at slow

@@ -1,6 +1,11 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_root/flow/zionsville/scan.tcl
 
+# The slow corner alone, as in the base's post-route stage: the repair below
+# judges setup, and with both corners loaded the generated clocks mix their
+# latencies.
+set kit_corners slow
+
 read_db $build_dir/final/final.odb
 read_kit_liberty $srams
 set_kit_rc
@@ -526,11 +531,16 @@ log_step place
 # NEW NETS
 # The copied cones come without synthesis buffers, so their high-fanout and
 # long nets are buffered here, on placement estimates, before the route.
-# Without this a nand2_1 drove 314 loads (17.9 ns of transition).
+# Without this a nand2_1 drove 314 loads (17.9 ns of transition). Setup is
+# repaired here too: on the routed parasitics of the repair stage the
+# resizer could not rebuffer the copied lookup cone (RSZ-0075) and left
+# nack_queue.read_index to transmit.frame_word at -0.37 ns.
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+report_worst_slack -max
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
