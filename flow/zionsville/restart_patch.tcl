@@ -543,7 +543,9 @@ repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 report_worst_slack -max
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $base_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $base_insts $name] && [lindex [dict get $base_insts $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -573,14 +575,25 @@ foreach leaf $new_leaves {
 foreach inst $new_insts {
     puts $record "added [$inst getName] [[$inst getMaster] getName]"
 }
-close $record
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $base_insts $name] && [lindex [dict get $base_insts $name] 1] ne [$inst getLocation]} {
+    if {![dict exists $base_insts $name]} {
+        if {![dict exists $new_names $name]} {
+            puts $record "added $name [[$inst getMaster] getName]"
+        }
+        continue
+    }
+    lassign [dict get $base_insts $name] master place
+    if {$master ne [[$inst getMaster] getName]} {
+        puts $record "resized $name $master [[$inst getMaster] getName]"
+    }
+    if {$place ne [$inst getLocation]} {
+        puts $record "moved $name"
         incr moved
     }
 }
+close $record
 
 # GLOBAL ROUTE
 # Every signal net is routed again from a global route of the whole die,

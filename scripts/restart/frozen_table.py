@@ -31,7 +31,7 @@ def main():
     removed = sorted({words[1] for words in patch if words[0] == 'removed'})
     sinks = sorted({words[1] for words in patch if words[0] == 'clock_sink'})
     leaves = sorted({words[1] for words in patch if words[0] == 'clock_leaf'})
-    moved = sorted({words[1] for words in repair if words[0] == 'moved'})
+    moved = sorted({words[1] for words in patch + repair if words[0] == 'moved'})
     if not sinks:
         sys.exit('frozen_table: the patch list names no clock sink')
 
@@ -46,7 +46,7 @@ def main():
         'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
         f'reason = "the ECO removes {len(removed)} gates that the patched cones no longer use, '
         f'adds {len(sinks)} flip-flops as clock sinks on existing leaves, {len(leaves)} new leaf buffers, '
-        f'and its timing repair moves {len(moved)} resized cells of the base to legal sites"',
+        f'and its timing repairs move {len(moved)} resized cells of the base to legal sites"',
         'except = ' + toml_list(names),
         '',
     ]
