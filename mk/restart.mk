@@ -119,8 +119,11 @@ $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
 
 # GDS AND NETLIST
 # The GDS steps of mk/gds.mk, run again with the round's database and folders.
+# The second make names this GDS as its GDS_OUT, so it takes gds.mk's rule.
+ifneq ($(GDS_OUT),$(RESTART_DIR)/final/final.gds)
 $(RESTART_DIR)/final/final.gds: $(RESTART_DIR)/final/final.odb
 	$(MAKE) --no-print-directory gds GDS_ODB=$< GDS_OUT=$@ GDS_WORK=$(RESTART_DIR)/gds
+endif
 
 $(RESTART_DIR)/final/final.v: $(RESTART_DIR)/final/final.odb scripts/write_netlist.tcl
 	FLOW_NETLIST_DB=$< FLOW_NETLIST_OUT=$@ $(OPENROAD) scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
