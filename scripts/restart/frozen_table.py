@@ -31,7 +31,8 @@ def main():
     removed = sorted({words[1] for words in patch if words[0] == 'removed'})
     sinks = sorted({words[1] for words in patch if words[0] == 'clock_sink'})
     leaves = sorted({words[1] for words in patch if words[0] == 'clock_leaf'})
-    moved = sorted({words[1] for words in patch + repair if words[0] == 'moved'})
+    added = {words[1] for words in patch + repair if words[0] == 'added'}
+    moved = sorted({words[1] for words in patch + repair if words[0] == 'moved'} - added)
     if not sinks:
         sys.exit('frozen_table: the patch list names no clock sink')
 
