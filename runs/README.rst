@@ -65,6 +65,9 @@ post-21   65e4997   12 macros, 52,180  post-route  +0.26     0         +0.02    
 post-22   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
 post-23   65e4997   12 macros, 52,180  post-route  +0.27     0         +0.01      0         0    52.9%
 post-24   5659714   12 macros, 52,180  eco         --        --        --         --        0    --
+post-25   2b307b4   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
+eco-02    9386b3f+  ECO, +3,735 cells  hold route  -1.75     -63.93    --         0         0    53.2%
+eco-03    34b8345   ECO, +3,735 cells  close       +0.18     0         +0.02      0         0    53.2%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -191,6 +194,15 @@ from grt-02 on.
 - post-24: the ECO script's header comment corrected, in post-23's folder;
   the ECO database and final.gds are post-23's byte for byte (record
   post-19).
+- post-25: the locked base (2b307b4) from an empty folder in the release
+  1.1 clone; drt database and final.gds equal release 1.0.3's byte for byte
+  (record eco-02).
+- eco-02: the first sequence-restart ECO round, to the hold stage; setup
+  at slow -1.75 ns after the hold stage's whole-die reroute (record
+  eco-02).
+- eco-03: eco-02 with the close stage; setup and hold pass in every mode
+  and corner, parasitics, power and a clock leaf's transition do not
+  (signoff-13, record eco-02).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to
