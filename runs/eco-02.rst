@@ -122,14 +122,14 @@ signoff-13 is ``signoff run signoff/zionsville_restart.toml --record -j 10``
 on eco-03 in the release folder (the full run of ``make
 signoff-restart``, started by hand so that its lines show as each check
 ends). The lines below are those it had printed when this record was
-written; DRC, LVS, gate-level simulation, mutants and the RTL check were
-still running, and their outcome is not recorded here.
+written; LVS was still running, and its outcome is not recorded here.
 
 ::
 
     PASS  lock, design, size, structure, bench (16 of 16), antenna,
           crossings, placement, equiv (6 of 6), grid, corners, coverage,
           exceptions, constrained, sdc, frozen (7 of 7), macros
+    PASS  gatesim (24 of 24), mutants, rtl (7 of 7), drc (3 of 3)
     PASS  slack        60 of 60 items passed
     FAIL  parasitics   0 of 3 items passed
             86 of 72021 loaded nets have no or partial parasitics:
