@@ -122,14 +122,18 @@ signoff-13 is ``signoff run signoff/zionsville_restart.toml --record -j 10``
 on eco-03 in the release folder (the full run of ``make
 signoff-restart``, started by hand so that its lines show as each check
 ends). The lines below are those it had printed when this record was
-written; LVS was still running, and its outcome is not recorded here.
+written, and its verdict is SIGNOFF FAIL with 24 checks passed; the
+routing check fails on its ``tool:`` top-layer row, which
+``signoff/pending`` keys to ``zionsville`` only. ``--record`` wrote its
+figures to ``runs/signoff.csv``.
 
 ::
 
     PASS  lock, design, size, structure, bench (16 of 16), antenna,
           crossings, placement, equiv (6 of 6), grid, corners, coverage,
           exceptions, constrained, sdc, frozen (7 of 7), macros
-    PASS  gatesim (24 of 24), mutants, rtl (7 of 7), drc (3 of 3)
+    PASS  gatesim (24 of 24), mutants, rtl (7 of 7), drc (3 of 3),
+          lvs (25 of 25), goals (7 of 7)
     PASS  slack        60 of 60 items passed
     FAIL  parasitics   0 of 3 items passed
             86 of 72021 loaded nets have no or partial parasitics:
@@ -165,6 +169,10 @@ utilisation                  52.89%                53.23% (floorplan check 53.14
 scan chains                  4 x 1,010, 4 x 1,011  2 x 1,014, 6 x 1,013
 router / antenna violations  0 / 0                 0 / 0
 ===========================  ====================  ===============================
+
+The frozen check's figures: cells_added 4,350, cells_removed 1,640,
+cells_resized 32, cells_moved 16, nets_rerouted 43,238, all within the
+goals set from the estimate (5,600, 2,945, 500 and 500).
 
 Own checks on eco-03's netlist and database: reset X passes in func,
 shift, capture and bist; scan shift passes, 256 random bits through each of

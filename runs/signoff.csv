@@ -16,3 +16,19 @@ zionsville,setup_slack_ns,0.270077
 zionsville,synth_cells,112302
 zionsville,timed_endpoints,74979
 zionsville,wire_length_um,5.05434e+06
+zionsville-restart,bench_cycles,166082
+zionsville-restart,bench_peak_end_ns,1.60622e+06
+zionsville-restart,bench_peak_start_ns,241425
+zionsville-restart,bench_strip_cycles,5059
+zionsville-restart,cell_area_um2,1.16684e+06
+zionsville-restart,core_area_um2,7.73997e+06
+zionsville-restart,die_area_um2,1.19716e+07
+zionsville-restart,excepted_endpoints,11688
+zionsville-restart,exceptions,15
+zionsville-restart,hold_slack_ns,0.021259
+zionsville-restart,max_delays_ns,10
+zionsville-restart,period_ns,10
+zionsville-restart,setup_slack_ns,0.178896
+zionsville-restart,synth_cells,113270
+zionsville-restart,timed_endpoints,75190
+zionsville-restart,wire_length_um,5.33399e+06

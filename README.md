@@ -20,7 +20,7 @@ SIGNOFF OPEN on the `tool:` routing row alone (`runs/release-1.0.3.rst`).
 Release 1.1 is not yet released. Its second ECO round, eco-03, passes
 setup and hold in every mode and corner, equivalence with the ECO RTL, the
 RTL check, the bench on RTL and 24 gate-level runs, coverage, mutants, DRC,
-the frozen table, reset X, scan shift and the floorplan check, but sign-off
+LVS, the frozen table and its goals, reset X, scan shift and the floorplan check, but sign-off
 finds no parasitics for the nets of the 23 new flip-flops (so power and IR
 cannot run), three pins over the transition limit, and one clock leaf over
 150 ps at typ (record `runs/eco-02.rst`, rows in `signoff/pending`).
@@ -46,7 +46,7 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
   base first, at the Makefile's 14 threads); `make restart` stops at the
   GDS. Rebuild 1.0.3: `make signoff`.
 - Record: `runs/eco-02.rst` (rounds eco-02 and eco-03, sign-off run
-  signoff-13, still without its LVS result when recorded).
+  signoff-13, SIGNOFF FAIL with 24 checks passed).
 
 | release | commit | final.gds md5 | record |
 |---|---|---|---|
