@@ -80,11 +80,23 @@ proc input_loads {net} {
     return $loads
 }
 
+# A new register's Q net takes the ECO netlist's name, escaped as the base's
+# are, so that sign-off's workload and parasitics find it by that name.
+array set register_net $restart_register_nets
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_${pin}_restart]
+        set block [ord::get_db_block]
+        set name [string map {\\[ [ \\] ]} [$inst getName]]
+        set net_name [$inst getName]_${pin}_restart
+        if {$pin eq "Q" && [info exists ::register_net($name)]} {
+            set net_name [string map {[ \\[ ] \\]} $::register_net($name)]
+            if {[$block findNet $net_name] ne "NULL"} {
+                error "restart: net $net_name of new register $name is in the base already"
+            }
+        }
+        set net [odb::dbNet_create $block $net_name]
         $iterm connect $net
     }
     return $net
@@ -152,7 +164,7 @@ foreach entry $restart_registers {
     if {![info exists twin($master)]} {
         error "restart: $name is a $master, which has no scan twin"
     }
-    set inst [odb::dbInst_create $block [$db findMaster $twin($master)] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $twin($master)] [string map {[ \\[ ] \\]} $name]]
     lappend new_insts $inst
     lappend new_registers $inst
 }
@@ -160,6 +172,9 @@ puts "restart: [llength $restart_gates] gates and [llength $new_registers] flip-
 
 proc new_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL"} {
         error "restart: no new instance $name"
     }

@@ -22,7 +22,7 @@ def toml_list(names):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patch', required=True, help='changes.txt of the patch stage')
-    parser.add_argument('--repair', required=True, nargs='+', help='changes.txt of the repair and hold stages')
+    parser.add_argument('--repair', required=True, nargs='+', help='changes.txt of the repair, hold, close and clock stages')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -30,7 +30,7 @@ def main():
     repair = [words for path in args.repair for words in read_changes(path)]
     removed = sorted({words[1] for words in patch if words[0] == 'removed'})
     sinks = sorted({words[1] for words in patch if words[0] == 'clock_sink'})
-    leaves = sorted({words[1] for words in patch if words[0] == 'clock_leaf'})
+    leaves = sorted({words[1] for words in patch + repair if words[0] == 'clock_leaf'})
     added = {words[1] for words in patch + repair if words[0] == 'added'}
     moved = sorted({words[1] for words in patch + repair if words[0] == 'moved'} - added)
     if not sinks:
@@ -46,7 +46,7 @@ def main():
         'start = "build/zionsville/final/final.odb"',
         'keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
         f'reason = "the ECO removes {len(removed)} gates that the patched cones no longer use, '
-        f'adds {len(sinks)} flip-flops as clock sinks on existing leaves, {len(leaves)} new leaf buffers, '
+        f'adds {len(sinks)} flip-flops as clock sinks on existing leaves, {len(leaves)} new or upsized leaf buffers, '
         f'and its timing repairs move {len(moved)} resized cells of the base to legal sites"',
         'except = ' + toml_list(names),
         '',

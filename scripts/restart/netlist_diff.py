@@ -26,6 +26,23 @@ def liberty_cells(path):
     return cells, sequential
 
 
+def register_nets(json_path, names):
+    """The net on each new register's Q in the ECO's Verilog netlist, beside
+    its JSON, so that the layout names it as synthesis did, as the base's
+    registers are named; sign-off's activity and parasitics follow net names"""
+    text = open(os.path.join(os.path.dirname(json_path), 'synth.v')).read()
+    nets = []
+    for name in names:
+        match = re.search(r'\s\\?' + re.escape(name) + r'\s+\((.*?)\);', text, re.S)
+        if not match:
+            sys.exit(f'netlist_diff: register {name} is not in the ECO Verilog netlist')
+        pin = re.search(r'\.Q\(\s*(\\\S+|[\w$.]+)\s*\)', match.group(1))
+        if not pin:
+            sys.exit(f'netlist_diff: register {name} has no net on Q in the ECO Verilog netlist')
+        nets.append([name, pin.group(1).lstrip('\\')])
+    return nets
+
+
 class Netlist:
     def __init__(self, path, combinational):
         module = json.load(open(path))['modules']['zionsville']
@@ -368,6 +385,7 @@ def main():
     for members, name in groups.items():
         lines.append(f'set restart_group({name}) {tcl_list(list(members))}')
     lines.append(f'set restart_registers {tcl_list(new_registers)}')
+    lines.append(f'set restart_register_nets {tcl_list(register_nets(args.eco, [entry[0] for entry in new_registers]))}')
     lines.append(f'set restart_gates {tcl_list([[copies[name], eco.cells[name]["type"]] for name in order])}')
     lines.append(f'set restart_removed {tcl_list(removed)}')
     lines.append('set restart_connections {')

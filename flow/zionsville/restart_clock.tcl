@@ -1,0 +1,215 @@
+source [file dirname [info script]]/setup.tcl
+
+# CLOCK TRANSITION AT TYP
+# Sign-off allows 150 ps of transition on a clock pin at typ. The round's
+# whole-die routes move clock wires too: on eco-03, signoff-13 found one
+# tile coder leaf at 194.7 ps (u_predictor.corner[6]/CLK), and no stage of
+# the round judged clock transition. This stage judges every pin on a clock
+# net at typ, on parasitics extracted from the close stage's wires, and
+# upsizes the buffer that drives each clock net with a pin over 140 ps. On
+# release 1.0.3's final database this measure reads 136.4 ps at worst
+# (clock_transmit_leaf_0), where sign-off read 134 ps. Routing only the
+# changed nets stops on this die with DRT-1010 on untouched SRAM and pad
+# nets (as in records route-02 and eco-01, and in a trial of this stage), so
+# after an upsize every signal wire is routed again from incremental guides,
+# as in the close stage. With no pin over, the database is saved as the
+# close stage left it.
+set kit_corners typ
+set kit_liberty(typ) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
+set kit_sram_corner(typ) typ_1p20V_25C
+set build_dir $::env(RESTART_DIR)
+load_stage close
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dir [stage_dir clock]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# RESTART_CLOCK_LIMIT lowers the bar for a trial of the upsizing path on a
+# database that already meets it; the round always runs at 0.140 ns.
+set limit [expr {[info exists ::env(RESTART_CLOCK_LIMIT)] ? $::env(RESTART_CLOCK_LIMIT) : 0.140}]
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+define_process_corner -ext_model_index 0 nominal
+set ::clock_tree_built 1
+
+proc extract_typ {dir} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $dir/typ.spef
+    read_spef $dir/typ.spef
+}
+
+# Each clock net that reaches a register, clock gate or SRAM, with the worst
+# transition at typ on those clock pins, in ns, as sign-off judges them (on
+# release 1.0.3 the inputs of tree buffers see up to 259 ps here, and
+# sign-off's worst clock pin was 134 ps). A clock net that the timer does not
+# find is an error, never a skip.
+proc clock_transitions {} {
+    set worst [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            error "restart clock: clock net [$net getName] is not found by the timer"
+        }
+        set slew 0.0
+        set sinks 0
+        foreach pin [get_pins -quiet -of_objects $sta_net] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+            if {![$master isSequential] && ![$master isBlock]} {
+                continue
+            }
+            incr sinks
+            set pin_slew [get_property $pin slew_max]
+            if {$pin_slew > $slew} {
+                set slew $pin_slew
+            }
+        }
+        if {$sinks} {
+            dict set worst [$net getName] $slew
+        }
+    }
+    return $worst
+}
+
+proc report_transitions {worst limit label} {
+    set over {}
+    set highest 0.0
+    set highest_net ""
+    dict for {name slew} $worst {
+        if {$slew > $highest} {
+            set highest $slew
+            set highest_net $name
+        }
+        if {$slew > $limit} {
+            lappend over $name
+        }
+    }
+    puts [format "restart clock %s: %d clock nets with sinks, worst %.1f ps on %s, %d over %.0f ps" \
+        $label [dict size $worst] [expr {$highest * 1000}] $highest_net [llength $over] [expr {$limit * 1000}]]
+    return [list $over $highest]
+}
+
+extract_typ $dir
+read_sdc $sdc_dir/func.sdc
+lassign [report_transitions [clock_transitions] $limit before] over before
+log_step judge
+
+set upsized {}
+set rerouted 0
+if {[llength $over]} {
+    set masters [dict create]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    remove_fillers
+    global_route -start_incremental
+    foreach name $over {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "restart clock: clock net $name has no driving cell"
+        }
+        set master [[$driver getMaster] getName]
+        set index [lsearch -exact $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+            error "restart clock: clock net $name is driven by $master, which this stage cannot upsize"
+        }
+        $driver swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+        puts "restart clock: [$driver getName] $master to [lindex $sizes [expr {$index + 1}]] for $name"
+        lappend upsized $driver
+    }
+
+    # Only the upsized buffers move to legal sites.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $upsized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    log_step legalize
+
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    set rounds 0
+    while {[check_antennas] && $rounds < 4} {
+        repair_antennas sg13g2_antennanp
+        detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+        incr rounds
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    check_antennas -report_file $dir/antennas.txt
+    check_supplies
+    log_step route
+
+    # The change list, for the frozen table: an upsized leaf is a change to
+    # the clock tree.
+    set record [open $dir/changes.txt w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} {
+            puts $record "added $name [[$inst getMaster] getName]"
+            continue
+        }
+        if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+            puts $record "clock_leaf $name [dict get $masters $name] [[$inst getMaster] getName]"
+        } elseif {[dict get $places $name] ne [$inst getLocation]} {
+            puts $record "moved $name"
+        }
+    }
+    close $record
+
+    # Extraction drops the router's patches, so the database is saved first.
+    save_stage clock
+    extract_typ $dir
+    lassign [report_transitions [clock_transitions] $limit after] over after
+} else {
+    # Extraction dropped the router's patches from this session's copy, so
+    # the close stage's file itself is the stage's database.
+    close [open $dir/changes.txt w]
+    file copy -force $build_dir/close/close.odb $dir/clock.odb.tmp
+    file rename -force $dir/clock.odb.tmp $dir/clock.odb
+    puts "saved $dir/clock.odb, a copy of the close stage's database"
+    set after $before
+}
+
+set violations 0
+if {[file exists $dir/drc.rpt]} {
+    set report [open $dir/drc.rpt]
+    while {[gets $report line] >= 0} {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+    }
+    close $report
+}
+write_metrics clock [list clock_transition_typ_before_ps [format %.1f [expr {$before * 1000}]] \
+    clock_transition_typ_after_ps [format %.1f [expr {$after * 1000}]] clock_nets_over [llength $over] \
+    buffers_upsized [llength $upsized] nets_rerouted $rerouted router_violations $violations]
