@@ -82,7 +82,9 @@ proc input_loads {net} {
 
 # A new register's Q net takes the ECO netlist's name, escaped as the base's
 # are, so that sign-off's workload and parasitics find it by that name.
-array set register_net $restart_register_nets
+foreach pair $restart_register_nets {
+    set register_net([lindex $pair 0]) [lindex $pair 1]
+}
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
