@@ -2,6 +2,7 @@
 """The [frozen] table of zionsville-restart, from the change lists of the ECO round."""
 
 import argparse
+import re
 import sys
 
 
@@ -13,6 +14,16 @@ def read_changes(path):
             if words:
                 changes.append(words)
     return changes
+
+
+def database_name(name, added_names):
+    """The patch list names a clock sink by its ECO netlist name; the layout
+    names the new flip-flop with its brackets escaped, as its 'added' line
+    shows. A sink that no added cell matches is an error."""
+    for candidate in (name, re.sub(r'(?<!\\)([][])', r'\\\1', name)):
+        if candidate in added_names:
+            return candidate
+    sys.exit(f'frozen_table: clock sink {name} is not an added cell of the patch list')
 
 
 def toml_list(names):
@@ -29,7 +40,8 @@ def main():
     patch = read_changes(args.patch)
     repair = [words for path in args.repair for words in read_changes(path)]
     removed = sorted({words[1] for words in patch if words[0] == 'removed'})
-    sinks = sorted({words[1] for words in patch if words[0] == 'clock_sink'})
+    added_names = {words[1] for words in patch if words[0] == 'added'}
+    sinks = sorted({database_name(words[1], added_names) for words in patch if words[0] == 'clock_sink'})
     leaves = sorted({words[1] for words in patch + repair if words[0] == 'clock_leaf'})
     added = {words[1] for words in patch + repair if words[0] == 'added'}
     moved = sorted({words[1] for words in patch + repair if words[0] == 'moved'} - added)
