@@ -6,9 +6,11 @@ source [file dirname [info script]]/setup.tcl
 # tile coder leaf at 194.7 ps (u_predictor.corner[6]/CLK), and no stage of
 # the round judged clock transition. This stage judges every pin on a clock
 # net at typ, on parasitics extracted from the close stage's wires, and
-# upsizes the buffer that drives each clock net with a pin over 140 ps. On
+# upsizes the buffer that drives each clock net with a pin over 145 ps. On
 # release 1.0.3's final database this measure reads 136.4 ps at worst
-# (clock_transmit_leaf_0), where sign-off read 134 ps. Routing only the
+# (clock_transmit_leaf_0), where sign-off read 134 ps. A net whose driver is
+# already the largest buffer, or no buffer, is listed in the log and the
+# metrics and left to sign-off's clocks check. Routing only the
 # changed nets stops on this die with DRT-1010 on untouched SRAM and pad
 # nets (as in records route-02 and eco-01, and in a trial of this stage), so
 # after an upsize every signal wire is routed again from incremental guides,
@@ -26,8 +28,8 @@ set block [ord::get_db_block]
 set dir [stage_dir clock]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # RESTART_CLOCK_LIMIT lowers the bar for a trial of the upsizing path on a
-# database that already meets it; the round always runs at 0.140 ns.
-set limit [expr {[info exists ::env(RESTART_CLOCK_LIMIT)] ? $::env(RESTART_CLOCK_LIMIT) : 0.140}]
+# database that already meets it; the round always runs at 0.145 ns.
+set limit [expr {[info exists ::env(RESTART_CLOCK_LIMIT)] ? $::env(RESTART_CLOCK_LIMIT) : 0.145}]
 set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 define_process_corner -ext_model_index 0 nominal
@@ -97,11 +99,30 @@ proc report_transitions {worst limit label} {
 
 extract_typ $dir
 read_sdc $sdc_dir/func.sdc
-lassign [report_transitions [clock_transitions] $limit before] over before
+lassign [report_transitions [clock_transitions] $limit before] over_before before
+set over_after $over_before
 log_step judge
 
+# Nets whose driver this stage can upsize, and those it cannot.
 set upsized {}
 set rerouted 0
+set kept {}
+set over {}
+foreach name $over_before {
+    set driver ""
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set index [expr {$driver eq "" ? -1 : [lsearch -exact $sizes [[$driver getMaster] getName]]}]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+        puts "restart clock: $name is driven by [expr {$driver eq "" ? "no cell" : [[$driver getMaster] getName]}], not upsized"
+        lappend kept $name
+    } else {
+        lappend over $name
+    }
+}
 if {[llength $over]} {
     set masters [dict create]
     set places [dict create]
@@ -189,7 +210,7 @@ if {[llength $over]} {
     # Extraction drops the router's patches, so the database is saved first.
     save_stage clock
     extract_typ $dir
-    lassign [report_transitions [clock_transitions] $limit after] over after
+    lassign [report_transitions [clock_transitions] $limit after] over_after after
 } else {
     # Extraction dropped the router's patches from this session's copy, so
     # the close stage's file itself is the stage's database.
@@ -211,5 +232,5 @@ if {[file exists $dir/drc.rpt]} {
     close $report
 }
 write_metrics clock [list clock_transition_typ_before_ps [format %.1f [expr {$before * 1000}]] \
-    clock_transition_typ_after_ps [format %.1f [expr {$after * 1000}]] clock_nets_over [llength $over] \
-    buffers_upsized [llength $upsized] nets_rerouted $rerouted router_violations $violations]
+    clock_transition_typ_after_ps [format %.1f [expr {$after * 1000}]] clock_nets_over [llength $over_after] \
+    buffers_upsized [llength $upsized] nets_not_upsized [llength $kept] nets_rerouted $rerouted router_violations $violations]

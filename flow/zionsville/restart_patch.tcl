@@ -326,64 +326,6 @@ foreach connection $restart_connections {
 }
 puts "restart: $regrouped group sources taken at a nearer endpoint"
 
-# CLOCK SINKS
-# A new flip-flop hangs on the nearest leaf of its clock with a fanout under
-# 8, else on a new leaf beside the nearest one, fed by the same parent.
-set new_leaves {}
-set clock_sinks {}
-foreach entry $clock_loads {
-    lassign $entry name group
-    set inst [new_inst $name]
-    lassign [inst_xy $inst] fx fy
-    set leaves {}
-    foreach member $restart_group($group) {
-        set sibling $member
-        regexp {^(.*)/CLK$} $member -> sibling
-        set net [[[netlist_inst $sibling] findITerm CLK] getNet]
-        set driver [driver_of $net]
-        if {$driver ne "" && [lsearch -exact $leaves [$driver getInst]] < 0} {
-            lappend leaves [$driver getInst]
-        }
-    }
-    set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
-    set nearest ""
-    set nearest_free ""
-    foreach leaf $leaves {
-        lassign [inst_xy $leaf] x y
-        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
-        set fanout [llength [input_loads [[$leaf findITerm X] getNet]]]
-        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
-            set nearest [list $leaf $distance]
-        }
-        if {$fanout < 8 && ($nearest_free eq "" || $distance < [lindex $nearest_free 1])} {
-            set nearest_free [list $leaf $distance]
-        }
-    }
-    if {$nearest eq ""} {
-        error "restart: no clock leaf for $name"
-    }
-    if {$nearest_free ne ""} {
-        set leaf [lindex $nearest_free 0]
-    } else {
-        set parent [lindex $nearest 0]
-        set leaf [odb::dbInst_create $block [$parent getMaster] restart_clock_leaf_[llength $new_leaves]]
-        set leaf_net [odb::dbNet_create $block restart_clock_leaf_[llength $new_leaves]_net]
-        $leaf_net setSigType CLOCK
-        [$leaf findITerm A] connect [[$parent findITerm A] getNet]
-        [$leaf findITerm X] connect $leaf_net
-        $leaf setLocation {*}[inst_xy $parent]
-        $leaf setPlacementStatus PLACED
-        lappend new_insts $leaf
-        lappend new_leaves $leaf
-    }
-    [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
-    lappend clock_sinks [list $name [$leaf getName]]
-}
-puts "restart: [llength $clock_sinks] clock sinks hung, [llength $new_leaves] new leaves"
-foreach sink $clock_sinks {
-    puts "restart: clock of [lindex $sink 0] from [lindex $sink 1]"
-}
-
 # SCAN CHAINS
 # Walked from each vid_g pad through scan inputs, buffers and delay cells.
 proc scan_next {net} {
@@ -544,6 +486,82 @@ foreach inst $locked {
 }
 check_placement -verbose
 log_step place
+
+# CLOCK SINKS
+# Hung once the new cells are placed: hung at their estimated places, two
+# floor_count flip-flops ended 700 um from the leaf they were given, which
+# then reached 222.8 ps of clock transition at typ (eco-04, first try). A new
+# flip-flop hangs on the nearest leaf of its clock if that leaf drives fewer
+# than 8 pins; else on the nearest leaf with room no more than 50 um further
+# away; else on a new leaf buffer beside the nearest leaf, fed by the same
+# parent, which later flip-flops may share.
+set new_leaves {}
+set clock_sinks {}
+set spare_distance 50000
+foreach entry $clock_loads {
+    lassign $entry name group
+    set inst [new_inst $name]
+    lassign [inst_xy $inst] fx fy
+    set leaves {}
+    foreach member $restart_group($group) {
+        set sibling $member
+        regexp {^(.*)/CLK$} $member -> sibling
+        set net [[[netlist_inst $sibling] findITerm CLK] getNet]
+        set driver [driver_of $net]
+        if {$driver ne "" && [lsearch -exact $leaves [$driver getInst]] < 0} {
+            lappend leaves [$driver getInst]
+        }
+    }
+    foreach leaf $new_leaves {
+        if {[lsearch -exact $leaves $leaf] < 0} {
+            lappend leaves $leaf
+        }
+    }
+    set leaves [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $leaves]
+    set candidates {}
+    foreach leaf $leaves {
+        lassign [inst_xy $leaf] x y
+        set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+        set fanout [llength [input_loads [[$leaf findITerm X] getNet]]]
+        lappend candidates [list $leaf $distance $fanout]
+    }
+    if {![llength $candidates]} {
+        error "restart: no clock leaf for $name"
+    }
+    set candidates [lsort -integer -index 1 $candidates]
+    lassign [lindex $candidates 0] nearest nearest_distance
+    set leaf ""
+    foreach candidate $candidates {
+        lassign $candidate other distance fanout
+        if {$distance > $nearest_distance + $spare_distance} {
+            break
+        }
+        if {$fanout < 8} {
+            set leaf $other
+            break
+        }
+    }
+    if {$leaf eq ""} {
+        set parent_net [[$nearest findITerm A] getNet]
+        set leaf [odb::dbInst_create $block [$nearest getMaster] restart_clock_leaf_[llength $new_leaves]]
+        set leaf_net [odb::dbNet_create $block restart_clock_leaf_[llength $new_leaves]_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $parent_net
+        [$leaf findITerm X] connect $leaf_net
+        $leaf setLocation {*}[inst_xy $nearest]
+        $leaf setPlacementStatus PLACED
+        lappend new_insts $leaf
+        lappend new_leaves $leaf
+        dict set new_names [$leaf getName] 1
+    }
+    [$inst findITerm CLK] connect [[$leaf findITerm X] getNet]
+    lappend clock_sinks [list $name [$leaf getName]]
+}
+puts "restart: [llength $clock_sinks] clock sinks hung, [llength $new_leaves] new leaves"
+foreach sink $clock_sinks {
+    puts "restart: clock of [lindex $sink 0] from [lindex $sink 1]"
+}
+log_step clock_sinks
 
 # NEW NETS
 # The copied cones come without synthesis buffers, so their high-fanout and
