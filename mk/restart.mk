@@ -19,7 +19,7 @@ RESTART_SYNTH_LIBS := $(RESTART_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08
     $(RESTART_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: restart restart-synth restart-diff restart-patch restart-route restart-repair restart-hold restart-close \
-    restart-clock restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
+    restart-slew restart-clock restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
 
 restart: restart-gds restart-netlist
 restart-synth: $(RESTART_DIR)/synth/synth.v
@@ -35,6 +35,8 @@ restart-hold: $(RESTART_DIR)/hold/hold.odb
 	@cat $(RESTART_DIR)/hold/metrics.txt
 restart-close: $(RESTART_DIR)/close/close.odb
 	@cat $(RESTART_DIR)/close/metrics.txt
+restart-slew: $(RESTART_DIR)/slew/slew.odb
+	@cat $(RESTART_DIR)/slew/metrics.txt
 restart-clock: $(RESTART_DIR)/clock/clock.odb
 	@cat $(RESTART_DIR)/clock/metrics.txt
 restart-final: $(RESTART_DIR)/final/final.odb
@@ -90,7 +92,8 @@ RESTART_REPAIR_INPUTS = $(RESTART_DIR)/route/route.odb $(RESTART_DIR)/patch/patc
     flow/zionsville/restart_repair.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_HOLD_INPUTS = $(RESTART_DIR)/repair/repair.odb flow/zionsville/restart_hold.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_CLOSE_INPUTS = $(RESTART_DIR)/hold/hold.odb flow/zionsville/restart_close.tcl flow/zionsville/func.sdc $(RESTART_LIB)
-RESTART_CLOCK_INPUTS = $(RESTART_DIR)/close/close.odb flow/zionsville/restart_clock.tcl flow/zionsville/func.sdc $(RESTART_LIB)
+RESTART_SLEW_INPUTS = $(RESTART_DIR)/close/close.odb flow/zionsville/restart_slew.tcl flow/zionsville/func.sdc $(RESTART_LIB)
+RESTART_CLOCK_INPUTS = $(RESTART_DIR)/slew/slew.odb flow/zionsville/restart_clock.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_FINAL_INPUTS = $(RESTART_DIR)/clock/clock.odb flow/zionsville/restart_final.tcl $(RESTART_LIB)
 
 $(RESTART_DIR)/patch/inputs.sha256: $(RESTART_PATCH_INPUTS) restart-stamps
@@ -103,6 +106,8 @@ $(RESTART_DIR)/hold/inputs.sha256: $(RESTART_HOLD_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_HOLD_INPUTS))
 $(RESTART_DIR)/close/inputs.sha256: $(RESTART_CLOSE_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_CLOSE_INPUTS))
+$(RESTART_DIR)/slew/inputs.sha256: $(RESTART_SLEW_INPUTS) restart-stamps
+	$(call stamp,$(RESTART_SLEW_INPUTS))
 $(RESTART_DIR)/clock/inputs.sha256: $(RESTART_CLOCK_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_CLOCK_INPUTS))
 $(RESTART_DIR)/final/inputs.sha256: $(RESTART_FINAL_INPUTS) restart-stamps
@@ -125,6 +130,8 @@ $(RESTART_DIR)/repair/repair.odb: $(RESTART_DIR)/repair/inputs.sha256
 $(RESTART_DIR)/hold/hold.odb: $(RESTART_DIR)/hold/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/close/close.odb: $(RESTART_DIR)/close/inputs.sha256
+	$(restart_stage)
+$(RESTART_DIR)/slew/slew.odb: $(RESTART_DIR)/slew/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/clock/clock.odb: $(RESTART_DIR)/clock/inputs.sha256
 	$(restart_stage)
@@ -154,7 +161,7 @@ restart-floorplan-check: $(RESTART_DIR)/final/final.odb
 restart-frozen: $(RESTART_DIR)/clock/clock.odb scripts/restart/frozen_table.py
 	python3 scripts/restart/frozen_table.py --patch $(RESTART_DIR)/patch/changes.txt \
 	    --repair $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt \
-	    $(RESTART_DIR)/clock/changes.txt --out signoff/zionsville_restart_frozen.toml
+	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt --out signoff/zionsville_restart_frozen.toml
 
 # PICTURES
 # The routed GDS of release 1.1, and its cells with the patch in red.
@@ -162,6 +169,6 @@ restart-frozen: $(RESTART_DIR)/clock/clock.odb scripts/restart/frozen_table.py
 restart-pictures: $(RESTART_DIR)/final/final.gds $(RESTART_DIR)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_render.py $(RESTART_DIR)/final/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/routed.png 800
 	PATCH_DB=$(RESTART_DIR)/final/final.odb PATCH_BOXES=$(RESTART_DIR)/final/patch_boxes.txt \
-	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/clock/changes.txt" \
+	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt" \
 	    $(OPENROAD) scripts/restart/patch_boxes.tcl
 	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.png

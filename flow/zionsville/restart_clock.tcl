@@ -4,25 +4,25 @@ source [file dirname [info script]]/setup.tcl
 # Sign-off allows 150 ps of transition on a clock pin at typ. The round's
 # whole-die routes move clock wires too: on eco-03, signoff-13 found one
 # tile coder leaf at 194.7 ps (u_predictor.corner[6]/CLK), and no stage of
-# the round judged clock transition. This stage judges every pin on a clock
-# net at typ, on parasitics extracted from the close stage's wires, and
-# upsizes the buffer that drives each clock net with a pin over 145 ps. On
-# release 1.0.3's final database this measure reads 136.4 ps at worst
-# (clock_transmit_leaf_0), where sign-off read 134 ps. A net whose driver is
-# already the largest buffer, or no buffer, is listed in the log and the
-# metrics and left to sign-off's clocks check. Routing only the
-# changed nets stops on this die with DRT-1010 on untouched SRAM and pad
+# the round judged clock transition. This stage, the last before final,
+# judges every pin on a clock net at typ, on parasitics extracted from the
+# slew stage's wires, and upsizes the buffer that drives each clock net with
+# a pin over 145 ps. On release 1.0.3's final database this measure reads
+# 136.4 ps at worst (clock_transmit_leaf_0), where sign-off read 134 ps. A
+# net whose driver is already the largest buffer, or no buffer, is listed in
+# the log and the metrics and left to sign-off's clocks check. Routing only
+# the changed nets stops on this die with DRT-1010 on untouched SRAM and pad
 # nets (as in records route-02 and eco-01, and in a trial of this stage), so
 # after an upsize every signal wire is routed again from incremental guides,
-# as in the close stage. With no pin over, the database is saved as the
-# close stage left it.
+# as in the close stage. With no pin over, the database is saved as the slew
+# stage left it.
 set kit_corners typ
 set kit_liberty(typ) [list \
     $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 set kit_sram_corner(typ) typ_1p20V_25C
 set build_dir $::env(RESTART_DIR)
-load_stage close
+load_stage slew
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dir [stage_dir clock]
@@ -213,11 +213,11 @@ if {[llength $over]} {
     lassign [report_transitions [clock_transitions] $limit after] over_after after
 } else {
     # Extraction dropped the router's patches from this session's copy, so
-    # the close stage's file itself is the stage's database.
+    # the slew stage's file itself is the stage's database.
     close [open $dir/changes.txt w]
-    file copy -force $build_dir/close/close.odb $dir/clock.odb.tmp
+    file copy -force $build_dir/slew/slew.odb $dir/clock.odb.tmp
     file rename -force $dir/clock.odb.tmp $dir/clock.odb
-    puts "saved $dir/clock.odb, a copy of the close stage's database"
+    puts "saved $dir/clock.odb, a copy of the slew stage's database"
     set after $before
 }
 
