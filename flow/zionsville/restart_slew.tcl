@@ -8,10 +8,10 @@ source [file dirname [info script]]/setup.tcl
 # stage, after the close stage and before the clock stage, judges transition
 # and capacitance at slow on parasitics extracted from the close stage's
 # wires, scaled as in the close stage. With no pin over, the close stage's
-# file itself is the stage's database. Otherwise
-# repair_design buffers the nets within its margins and every signal wire is
-# routed again from incremental guides, as in the close stage, and the
-# figures are judged once more on the new wires.
+# file itself is the stage's database. Otherwise each such net gets a strong
+# buffer at its driver, repair_design mends the rest within its margins,
+# every signal wire is routed again from incremental guides, as in the close
+# stage, and the pins are judged once more on the new wires.
 set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage close
@@ -31,28 +31,63 @@ proc extract_slow {dir} {
     read_spef $dir/routed_slow.spef
 }
 
-# Pins over Liberty's transition limit and nets over its capacitance limit,
-# as the timer counts them.
-proc electrical_violations {label} {
-    set slew [sta::max_slew_violation_count]
-    set cap [sta::max_capacitance_violation_count]
-    puts "restart slew $label: $slew transition and $cap capacitance violations at slow"
+# Pins over Liberty's transition limit and over its capacitance limit, read
+# from the timer's violator report. The board-facing pad pins are left out:
+# their limits stand below any board load, sign-off does not judge their
+# slew, and no repair here reaches them. Every line of the report is read,
+# or the stage stops.
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            return $inst
+        }
+    }
+    error "restart slew: no instance $name"
+}
+
+proc electrical_violations {dir label} {
+    sta::redirect_string_begin
     report_check_types -max_slew -max_capacitance -violators
-    return [list $slew $cap]
+    set text [sta::redirect_string_end]
+    set report [open $dir/violators_$label.txt w]
+    puts -nonewline $report $text
+    close $report
+    set core {}
+    set pads 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || $line in {"max slew" "max capacitance"} || [string match "Pin *" $line]
+                || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)$} $line -> name pin]} {
+            error "restart slew: line not read in violators_$label.txt: $line"
+        }
+        set inst [find_inst $name]
+        if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+            incr pads
+            continue
+        }
+        lappend core [list $inst $pin]
+    }
+    puts "restart slew $label: [llength $core] violations on core pins, $pads on board-facing pad pins, at slow"
+    return $core
 }
 
 extract_slow $dir
 read_sdc $sdc_dir/func.sdc
-lassign [electrical_violations before] slew_before cap_before
-set slew_after $slew_before
-set cap_after $cap_before
+set before [electrical_violations $dir before]
+set after $before
 log_step judge
 
 set added 0
 set moved 0
 set rerouted 0
 set rounds 0
-if {$slew_before || $cap_before} {
+set buffered 0
+if {[llength $before]} {
     set masters [dict create]
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -61,6 +96,41 @@ if {$slew_before || $cap_before} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # Each net with a core pin over gets a sg13g2_buf_8 at its driver, since
+    # repair_design judges its new nets on estimates: on eco-06 it left
+    # restart_259's net at 2.90 ns, whose route runs 918 um round an SRAM
+    # where the estimate saw 310 um. repair_design then mends the rest.
+    set nets [dict create]
+    foreach entry $before {
+        lassign $entry inst pin
+        set net [[$inst findITerm $pin] getNet]
+        dict set nets [$net getName] $net
+    }
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]
+                || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+            puts "restart slew: $name has no standard-cell driver, left to repair_design"
+            continue
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] restart_slew_buffer_$buffered]
+        set input [odb::dbNet_create $block restart_slew_buffer_${buffered}_in]
+        $driver disconnect
+        $driver connect $input
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm X] connect $net
+        $buffer setLocation {*}[[$driver getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "restart slew: [$buffer getName] drives $name for [[$driver getInst] getName]"
+        incr buffered
+    }
+    global_connect
     repair_design -slew_margin 15 -cap_margin 15
     log_step repair
 
@@ -126,7 +196,7 @@ if {$slew_before || $cap_before} {
     # Extraction drops the router's patches, so the database is saved first.
     save_stage slew
     extract_slow $dir
-    lassign [electrical_violations after] slew_after cap_after
+    set after [electrical_violations $dir after]
 } else {
     # Extraction dropped the router's patches from this session's copy, so
     # the close stage's file itself is the stage's database.
@@ -146,6 +216,6 @@ if {[file exists $dir/drc.rpt]} {
     }
     close $report
 }
-write_metrics slew [list slew_violations_before $slew_before cap_violations_before $cap_before \
-    slew_violations_after $slew_after cap_violations_after $cap_after slew_cells_added $added \
+write_metrics slew [list core_violations_before [llength $before] core_violations_after [llength $after] \
+    buffers_at_drivers $buffered slew_cells_added $added \
     cells_moved $moved nets_rerouted $rerouted antenna_rounds $rounds router_violations $violations]
