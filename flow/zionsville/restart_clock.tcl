@@ -217,6 +217,9 @@ if {[llength $over]} {
     close [open $dir/changes.txt w]
     file copy -force $build_dir/slew/slew.odb $dir/clock.odb.tmp
     file rename -force $dir/clock.odb.tmp $dir/clock.odb
+    # A copy keeps its source's date, which make would take as older than
+    # this stage's stamp.
+    file mtime $dir/clock.odb [clock seconds]
     puts "saved $dir/clock.odb, a copy of the slew stage's database"
     set after $before
 }

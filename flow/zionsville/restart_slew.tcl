@@ -203,6 +203,9 @@ if {[llength $before]} {
     close [open $dir/changes.txt w]
     file copy -force $build_dir/close/close.odb $dir/slew.odb.tmp
     file rename -force $dir/slew.odb.tmp $dir/slew.odb
+    # A copy keeps its source's date, which make would take as older than
+    # this stage's stamp.
+    file mtime $dir/slew.odb [clock seconds]
     puts "saved $dir/slew.odb, a copy of the close stage's database"
 }
 
