@@ -110,3 +110,32 @@ $(RESTART_BASE_PROGRAM): $(RESTART_BASE_DESIGN) $(RESTART_BASE_RTL) $(RESTART_BE
 	$(RESTART_BENCH_VERILATOR) --Mdir $(RESTART_BENCH_DIR)/base/obj -o zionsville_tb \
 		$(BENCH_MODELS) $(RESTART_BASE_RTL) eco/restart/tb/zionsville_tb.sv > $(RESTART_BENCH_DIR)/base/build.log 2>&1 \
 		|| { grep -m 5 '%Error' $(RESTART_BENCH_DIR)/base/build.log; exit 1; }
+
+# BIST ON THE ECO NETLIST
+# make bist-gates's three probe runs on a netlist of the round (default: its
+# final netlist), built with the restart bench. The base bench sends NACKs
+# carrying session 0, which the ECO chip drops as the specification's
+# Sessions section says, and then waits for their answers until its watchdog
+# ends the run: on eco-07's netlist every macro's BIST passed and both bist
+# runs failed that way.
+RESTART_BIST_GATES_DIR     := $(BUILD)/restart_bist_gates
+RESTART_BIST_GATES_PROGRAM := $(RESTART_BIST_GATES_DIR)/obj/zionsville_tb
+RESTART_BIST_NETLIST       ?= $(RESTART_DIR)/final/final.v
+
+.PHONY: restart-bist-gates
+restart-bist-gates: $(RESTART_BIST_GATES_PROGRAM)
+	@rm -f $(RESTART_BIST_GATES_DIR)/missed; $(call bist_shell,$(RESTART_BIST_GATES_PROGRAM),$(RESTART_BIST_GATES_DIR)); \
+	echo "netlist $(abspath $(RESTART_BIST_NETLIST))"; \
+	run_case bist.seed1 pass '^BIST probe aux_fifo ' +test=bist +verilator+rand+reset+2 +verilator+seed+1; \
+	run_case bist.ones pass '^BIST probe aux_fifo ' +test=bist +verilator+rand+reset+1; \
+	set -- $$(echo $(BIST_GATES_FAULT) | tr : ' '); \
+	run_case bist_fault.$$1 pass '^BIST_FAIL\..* 1 failed' +test=bist_fault +verilator+rand+reset+2 +verilator+seed+2 \
+		+fault_macro=$$1 +fault_address=$$2 +fault_bit=$$3 +fault_value=$$4; \
+	if [ -s $(RESTART_BIST_GATES_DIR)/missed ]; then echo "restart-bist-gates FAIL: $$(tr '\n' ' ' < $(RESTART_BIST_GATES_DIR)/missed)"; exit 1; fi; \
+	echo "restart-bist-gates PASS"
+
+$(RESTART_BIST_GATES_PROGRAM): $(BIST_GATES_DIR)/cells.v $(RESTART_BENCH_TB) $(BENCH_MODELS) $(RESTART_BIST_NETLIST)
+	mkdir -p $(RESTART_BIST_GATES_DIR)
+	$(RESTART_BENCH_VERILATOR) -DBIST_PROBE -DBIST_GATES --Mdir $(RESTART_BIST_GATES_DIR)/obj -o zionsville_tb \
+		$(BENCH_MODELS) $(BIST_GATES_DIR)/cells.v $(abspath $(RESTART_BIST_NETLIST)) eco/restart/tb/zionsville_tb.sv \
+		> $(RESTART_BIST_GATES_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(RESTART_BIST_GATES_DIR)/build.log; exit 1; }
