@@ -208,15 +208,15 @@ D   After ``rst_n`` or BIST the numbers restart at 0. A     high      ``SESSION`
                                                                       receiver shows only tiles of its current session.   ``reset_core`` and ``bist`` runs. Each passes on
                                                                                                                           1.1 and fails on release 1.0.3's RTL (record
                                                                                                                           ``tests/cases/bench_restart/base_failures.txt``).
-E   Routing only the changed nets stops on this die         high      The round destroys every signal wire and routes     Record release-1.1 (eco-04): the route stage  
+E   Routing only the changed nets stops on this die         high      The round destroys every signal wire and routes     Record release-1.1 (eco-07): the route stage
     (DRT-1010 on untouched SRAM and pad nets, records                 the whole die again from a global route, with the   rerouted 67,671 nets with 0 router violations
     route-02 and eco-01), and repair limited to the                   base's layer adjustments; antenna rounds run with   after 3 antenna rounds; repair at slow, hold at
-    patched cones cannot mend a base path that the                    the fill out, then fill. ``nets_rerouted`` is       fast and a close stage follow, and sign-off's
-    reroute moves below its margin.                                   recorded, not a goal; repair mends any path.        slack check on ``zionsville-restart``.
+    patched cones cannot mend a base path that the                    the fill out, then fill. ``nets_rerouted`` is       fast, close, slew and clock stages follow, and
+    reroute moves below its margin.                                   recorded, not a goal; repair mends any path.        sign-off's slack check on ``zionsville-restart``.
 F   Eight new flip-flops of one register stitched into      medium    Each new flip-flop goes into the chain that is      The patch stage's chain lengths (2 x 1,014 and
     their nearest chain break the floorplan check's                   shortest at that moment, beside its nearest cell;   6 x 1,013, record release-1.1), the floorplan
     balance, and a removed flip-flop leaves the next                  the chain is bridged over each removed flip-flop    check and the scan shift check on the ECO's
-    cell's scan input undriven.                                       (none is removed by this ECO).                      final netlist.
+    cell's scan input undriven.                                       (none is removed by this ECO).                      final netlist (signoff-14's own checks).
 G   A host-written value's reset value is shared by every   medium    The reset value names no session: no NACK that      Bench case ``restart_twice`` (two restarts before
     restart, so a NACK (R, 1) could be answered across a              carries 0 is taken, the receiver sends none, and    the host's write, NACK carrying 0 dropped and
     second restart with the other numbering's packet.                 the host never writes 0.                            counted); restart model, seeded bug 2.

@@ -68,6 +68,12 @@ post-24   5659714   12 macros, 52,180  eco         --        --        --       
 post-25   2b307b4   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
 eco-02    9386b3f+  ECO, +3,735 cells  hold route  -1.75     -63.93    --         0         0    53.2%
 eco-03    34b8345   ECO, +3,735 cells  close       +0.18     0         +0.02      0         0    53.2%
+post-26   9e9577f   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
+eco-04    56be069   ECO, +3,736 cells  close       --        --        --         0         0    53.3%
+eco-05    57002da   ECO, +3,736 cells  clock       --        --        --         0         0    53.2%
+eco-06    ce070c2   ECO, +3,736 cells  clock       --        --        --         0         0    53.2%
+eco-07    8a4cc17   ECO, +3,736 cells  final       +0.20     0         +0.02      0         0    53.2%
+eco-08    aebfe36   ECO, +3,736 cells  final       --        --        --         0         0    53.2%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -203,6 +209,23 @@ from grt-02 on.
 - eco-03: eco-02 with the close stage; setup and hold pass in every mode
   and corner, parasitics, power and a clock leaf's transition do not
   (signoff-13, record eco-02).
+- post-26: the locked base from an empty folder in the release 1.1 clone
+  (9e9577f); final.gds equals release 1.0.3's byte for byte (record
+  release-1.1).
+- eco-04: new flip-flops under the base's escaped names and a clock stage
+  after close; the clock stage stopped on an SRAM branch already at
+  sg13g2_buf_16, and two leaves read 222.8 and 204.2 ps at typ, since the
+  patch hung new flip-flops at their estimated places, up to 700 um from
+  their leaf (record release-1.1).
+- eco-05: new flip-flops hung once placed; sign-off's parasitics, power,
+  IR and clocks pass (run quick), three pins at 3.17 ns of transition at
+  slow behind a net routed 918 um round an SRAM (record release-1.1).
+- eco-06: a slew stage after close; its repair_design left that net at
+  2.90 ns (record release-1.1).
+- eco-07: the slew stage buffers such a net at its driver; release 1.1's
+  build (signoff-14, record release-1.1).
+- eco-08: a second build of the round at aebfe36 in another folder on
+  post-26's base (record release-1.1).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

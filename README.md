@@ -9,21 +9,20 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring. The die is one flat level, `zionsville`.
 
-![Release 1.1 candidate eco-03, routed, with seal ring and fill](runs/routed.png)
+![Release 1.1, routed, with seal ring and fill](runs/routed.png)
 
 Cells that the release 1.1 ECO round added or resized are red in
 `runs/patch-1.1.png`.
 
-Release 1.0.3 (commit 20d29b7, `final.gds` md5
-1b4b7738dc9fe43a575faffda006f9f8) is the current release, signed off as
-SIGNOFF OPEN on the `tool:` routing row alone (`runs/release-1.0.3.rst`).
-Release 1.1 is not yet released. Its second ECO round, eco-03, passes
-setup and hold in every mode and corner, equivalence with the ECO RTL, the
-RTL check, the bench on RTL and 24 gate-level runs, coverage, mutants, DRC,
-LVS, the frozen table and its goals, reset X, scan shift and the floorplan check, but sign-off
-finds no parasitics for the nets of the 23 new flip-flops (so power and IR
-cannot run), three pins over the transition limit, and one clock leaf over
-150 ps at typ (record `runs/eco-02.rst`, rows in `signoff/pending`).
+Release 1.1 is the current release: signoff-14 on its build eco-07 ends
+SIGNOFF OPEN under `zionsville-restart` with only the routing check's
+`tool:` row open, the same item that stays open for release 1.0.3
+(`runs/release-1.1.rst`). The `--release` run fails on that item alone,
+since nothing may stay open there. Of the project's own checks on 1.1,
+the clock check fails at slow: skew 0.629 ns over its 0.6 ns limit, from
+one late strip register behind a one-load clock buffer (row
+`restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
+(commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
 
 ## Release 1.1
 
@@ -39,18 +38,25 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 - The round: the ECO RTL is synthesized with the block's script, the
   register difference is proved against the base netlist (215 registers
   changed, 23 added), and their cones are copied into 1.0.3's final
-  database, the new flip-flops stitched into the shortest chains and hung
-  on clock leaves with room, then placed with the base locked, routed,
-  repaired at slow, hold-repaired at fast and routed again.
+  database. The new flip-flops go into the shortest scan chains, the new
+  cells are placed with the base locked, and each new flip-flop then hangs
+  on the nearest clock leaf with room (one new leaf). The die is routed
+  again, setup is repaired at slow and hold at fast, and a close stage
+  repairs setup on the last route. A slew stage and a clock stage then
+  judge data transition at slow and clock transition at typ on the final
+  wires.
+- Release commit: the one that adds `runs/release-1.1.rst` (round scripts
+  of 8a4cc17 and aebfe36); final.gds md5 98155a051e1cfd18c742eef1dc1588d5 (build eco-07,
+  repeated by eco-08); the base's final.gds in the same build is release
+  1.0.3's (1b4b7738dc9fe43a575faffda006f9f8).
 - Rebuild 1.1: `make signoff-restart` in a clean checkout (it builds the
   base first, at the Makefile's 14 threads); `make restart` stops at the
   GDS. Rebuild 1.0.3: `make signoff`.
-- Record: `runs/eco-02.rst` (rounds eco-02 and eco-03, sign-off run
-  signoff-13, SIGNOFF FAIL with 24 checks passed).
+- Record: `runs/release-1.1.rst`.
 
 | release | commit | final.gds md5 | record |
 |---|---|---|---|
-| 1.1 (candidate eco-03, not released) | 34b8345 | 51c500d0301cceff446680bc08accf46 | `runs/eco-02.rst` |
+| 1.1 | 8a4cc17 (build) | 98155a051e1cfd18c742eef1dc1588d5 | `runs/release-1.1.rst` |
 | 1.0.3 | 20d29b7 | 1b4b7738dc9fe43a575faffda006f9f8 | `runs/release-1.0.3.rst` |
 | 1.0.2 | eda4380 | 6abb51007ffcc23b5344e74581f90c8a | `runs/release-1.0.2.rst` |
 | 1.0.1 | b4571de | 31f9b305f38bd2599390f465ffd8b45f | `runs/release-1.0.1.rst` |
@@ -58,24 +64,26 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 ## Targets
 
-Figures from signoff-13 on eco-03 (release 1.1 candidate) beside release
-1.0.3's signoff-12. The other targets of 1.0.3 are in
-`runs/release-1.0.3.rst`; for eco-03 they were not yet measured.
+Figures from signoff-14 and its own checks on eco-07 (release 1.1) beside
+release 1.0.3's signoff-12. Every figure of both is in
+`runs/release-1.1.rst`.
 
-| target | specification | 1.0.3 (signoff-12) | eco-03 (signoff-13) |
+| target | specification | 1.0.3 (signoff-12) | 1.1 (signoff-14) |
 |---|---|---|---|
-| setup, func and bist | 10 ns at slow | +0.270 ns | +0.179 ns (tile coder) |
+| setup, func and bist | 10 ns at slow | +0.270 ns | +0.203 ns (`rtx_1` read) |
 | hold at fast | 0 ns | +0.013 ns (`tx_d[5]`) | +0.021 ns (`tx_d[5]`) |
-| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.256 ns or more |
-| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.174 / +0.042 ns |
-| slew, capacitance | Liberty limits | met | 3 pins over the slew limit |
-| clock transition | 150 ps | 134 ps | 194.7 ps on one leaf at typ |
-| parasitics, power, IR | every net extracted | met; 87.3 mW | 86 nets without; not run |
+| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.203 ns or more |
+| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.142 / +0.054 ns |
+| slew, capacitance, fanout | Liberty limits | met | met |
+| clock transition | 150 ps at typ | 134 ps | 131.4 ps |
+| clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss |
+| power, IR (signoff) | IR at most 5% | 87.3 mW, met | 87.7 mW, 0.42% |
 | utilization | 53% +/- 0.5 | 52.89% | 53.23% |
+| DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 |
 | equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) |
-| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% (bench run) |
+| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% |
 | scan, reset X | balanced; no X | pass | pass (2 x 1,014, 6 x 1,013) |
-| frozen table | ports, pins, tree, placement | n/a | pass |
+| frozen table and ECO goals | ports, pins, tree, placement | n/a | pass; 4,368 added, 1,640 removed, 32 resized, 14 moved |
 
 ## Checks
 
