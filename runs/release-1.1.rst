@@ -64,8 +64,15 @@ Verdicts
                 not applicable: rebuilt, levels, faults, record
    BIST power:  PASS  power        4 of 4 items passed (83.871 mW)
                 PASS  ir           2 of 2 items passed
-   release:     not finished when this record was first committed; its
-                verdict follows in a later commit
+   release:     FAIL  routing      5 of 6 items passed, 1307 s
+                  fail top_layer: 62 nets above Metal5: aux_d[0] on TopMetal2 at 3355.000 1055.000 um, ...
+                PASS  frozen       7 of 7 items passed
+                PASS  goals        7 of 7 items passed
+                PASS  drc          3 of 3 items passed, 2248 s
+                PASS  lvs          25 of 25 items passed, 3338 s
+                PASS  record       19 of 19 items passed, 0 s
+                SIGNOFF FAIL zionsville-restart (not signed off): 30 passed; failed: routing;
+                not applicable: rebuilt, levels, faults
 
 The routing check's ``top_layer`` item is the ``tool:`` row
 ``zionsville-restart:routing:top_layer`` of ``signoff/pending``: the
