@@ -45,8 +45,8 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
   repairs setup on the last route. A slew stage and a clock stage then
   judge data transition at slow and clock transition at typ on the final
   wires.
-- Release commit: the one that adds `runs/release-1.1.rst` (round scripts
-  of 8a4cc17 and aebfe36); final.gds md5 98155a051e1cfd18c742eef1dc1588d5 (build eco-07,
+- Release commit 63f5bdd, which adds `runs/release-1.1.rst` (the round's
+  scripts as of aebfe36; eco-07 was built at 8a4cc17); final.gds md5 98155a051e1cfd18c742eef1dc1588d5 (build eco-07,
   repeated by eco-08); the base's final.gds in the same build is release
   1.0.3's (1b4b7738dc9fe43a575faffda006f9f8).
 - Rebuild 1.1: `make signoff-restart` in a clean checkout (it builds the
@@ -56,7 +56,7 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 | release | commit | final.gds md5 | record |
 |---|---|---|---|
-| 1.1 | 8a4cc17 (build) | 98155a051e1cfd18c742eef1dc1588d5 | `runs/release-1.1.rst` |
+| 1.1 | 63f5bdd | 98155a051e1cfd18c742eef1dc1588d5 | `runs/release-1.1.rst` |
 | 1.0.3 | 20d29b7 | 1b4b7738dc9fe43a575faffda006f9f8 | `runs/release-1.0.3.rst` |
 | 1.0.2 | eda4380 | 6abb51007ffcc23b5344e74581f90c8a | `runs/release-1.0.2.rst` |
 | 1.0.1 | b4571de | 31f9b305f38bd2599390f465ffd8b45f | `runs/release-1.0.1.rst` |
