@@ -46,7 +46,12 @@ So the release build is not one ``make signoff-restart`` from an empty
 folder at one commit: the base came from an empty folder, and the round's
 stages were redone in that folder as the scripts changed. eco-08 built the
 whole round again at aebfe36, whose round inputs are those of the release
-commit, and wrote the same GDS.
+commit, and wrote the same GDS; its final database, final netlist and ECO
+synthesis netlist also equal eco-07's byte for byte (md5 9e79ce3c...,
+d93f61c8... and 29dd79b6...). So signoff-14 and the release run judged the
+same files that the release commit's round writes on the base, but a
+single ``make signoff-restart`` from an empty folder at one commit was not
+run.
 
 Verdicts
 --------
