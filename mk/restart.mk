@@ -6,7 +6,8 @@
 RESTART_DESIGN ?= eco/restart/design.json
 RESTART_DIR ?= $(BUILD)/zionsville_restart
 RESTART_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESTART_DESIGN) 2>/dev/null)
-RESTART_LIB := flow/zionsville/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+RESTART_LIB := flow/zionsville/setup.tcl $(sort $(wildcard flow/lib/*.tcl)) \
+    flow/zionsville/restart_keep.tcl flow/zionsville/restart_extract.tcl
 RESTART_SCAN := flow/zionsville/scan.tcl
 RESTART_RUN = RESTART_DIR=$(RESTART_DIR) $(OPENROAD)
 
@@ -19,7 +20,7 @@ RESTART_SYNTH_LIBS := $(RESTART_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08
     $(RESTART_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: restart restart-synth restart-diff restart-patch restart-route restart-repair restart-hold restart-close \
-    restart-slew restart-clock restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
+    restart-slew restart-clock restart-skew restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
 
 restart: restart-gds restart-netlist
 restart-synth: $(RESTART_DIR)/synth/synth.v
@@ -39,6 +40,8 @@ restart-slew: $(RESTART_DIR)/slew/slew.odb
 	@cat $(RESTART_DIR)/slew/metrics.txt
 restart-clock: $(RESTART_DIR)/clock/clock.odb
 	@cat $(RESTART_DIR)/clock/metrics.txt
+restart-skew: $(RESTART_DIR)/skew/verdict.txt
+	@cat $(RESTART_DIR)/skew/metrics.txt
 restart-final: $(RESTART_DIR)/final/final.odb
 restart-gds: $(RESTART_DIR)/final/final.gds
 restart-netlist: $(RESTART_DIR)/final/final.v
@@ -94,7 +97,9 @@ RESTART_HOLD_INPUTS = $(RESTART_DIR)/repair/repair.odb flow/zionsville/restart_h
 RESTART_CLOSE_INPUTS = $(RESTART_DIR)/hold/hold.odb flow/zionsville/restart_close.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_SLEW_INPUTS = $(RESTART_DIR)/close/close.odb flow/zionsville/restart_slew.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_CLOCK_INPUTS = $(RESTART_DIR)/slew/slew.odb flow/zionsville/restart_clock.tcl flow/zionsville/func.sdc $(RESTART_LIB)
-RESTART_FINAL_INPUTS = $(RESTART_DIR)/clock/clock.odb flow/zionsville/restart_final.tcl $(RESTART_LIB)
+RESTART_SKEW_INPUTS = $(RESTART_DIR)/clock/clock.odb $(FLOW_DIR)/final/final.odb flow/zionsville/restart_skew.tcl scripts/own/clock_check.tcl \
+    flow/zionsville/func.sdc flow/zionsville/bist.sdc $(RESTART_LIB)
+RESTART_FINAL_INPUTS = $(RESTART_DIR)/clock/clock.odb $(RESTART_DIR)/skew/verdict.txt flow/zionsville/restart_final.tcl $(RESTART_LIB)
 
 $(RESTART_DIR)/patch/inputs.sha256: $(RESTART_PATCH_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_PATCH_INPUTS) $(RESTART_DIR)/diff/patch.tcl)
@@ -110,6 +115,8 @@ $(RESTART_DIR)/slew/inputs.sha256: $(RESTART_SLEW_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_SLEW_INPUTS))
 $(RESTART_DIR)/clock/inputs.sha256: $(RESTART_CLOCK_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_CLOCK_INPUTS))
+$(RESTART_DIR)/skew/inputs.sha256: $(RESTART_SKEW_INPUTS) restart-stamps
+	$(call stamp,$(RESTART_SKEW_INPUTS))
 $(RESTART_DIR)/final/inputs.sha256: $(RESTART_FINAL_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_FINAL_INPUTS))
 
@@ -135,8 +142,27 @@ $(RESTART_DIR)/slew/slew.odb: $(RESTART_DIR)/slew/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/clock/clock.odb: $(RESTART_DIR)/clock/inputs.sha256
 	$(restart_stage)
+$(RESTART_DIR)/skew/verdict.txt: $(RESTART_DIR)/skew/inputs.sha256
+	$(restart_stage)
 $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
 	$(restart_stage)
+
+# SKEW STAGE FAULT CASE
+# The skew stage judged on the round's own clock database with its limit
+# lowered to 0.5 ns, below release 1.0.3's 0.557 ns at slow, must stop with
+# a skew fault, in a scratch folder of its own.
+.PHONY: restart-skew-fault
+restart-skew-fault: $(RESTART_DIR)/clock/clock.odb
+	rm -rf $(RESTART_DIR)/skew_fault
+	mkdir -p $(RESTART_DIR)/skew_fault/clock
+	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/clock/clock.odb
+	@if RESTART_DIR=$(RESTART_DIR)/skew_fault RESTART_SKEW_LIMIT=0.5 $(OPENROAD) flow/zionsville/restart_skew.tcl \
+	        > $(RESTART_DIR)/skew_fault/skew.log 2>&1; then \
+	    echo "restart-skew-fault FAIL: the skew stage passed with a 0.5 ns limit"; exit 1; fi
+	@grep "^restart skew func slow" $(RESTART_DIR)/skew_fault/skew.log
+	@grep -q "skew [0-9.]* ns over 0.500 ns" $(RESTART_DIR)/skew_fault/skew.log \
+	    || { echo "restart-skew-fault FAIL: the stage stopped, but not on skew"; tail -3 $(RESTART_DIR)/skew_fault/skew.log; exit 1; }
+	@echo "restart-skew-fault PASS: the skew stage stops when skew at slow is over its limit"
 
 # GDS AND NETLIST
 # The GDS steps of mk/gds.mk, run again with the round's database and folders.

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 # CLOCK TRANSITION AT TYP
 # Sign-off allows 150 ps of transition on a clock pin at typ. The round's
@@ -97,7 +98,10 @@ proc report_transitions {worst limit label} {
     return [list $over $highest]
 }
 
-extract_typ $dir
+# The first extraction runs in a session of its own (keep_extract), so that
+# the wires this session keeps are the slew stage's as routed.
+keep_extract $dir/typ.spef
+read_spef $dir/typ.spef
 read_sdc $sdc_dir/func.sdc
 lassign [report_transitions [clock_transitions] $limit before] over_before before
 set over_after $over_before
@@ -131,6 +135,22 @@ if {[llength $over]} {
         dict set places [$inst getName] [$inst getLocation]
     }
     remove_fillers
+    # Every other clock net keeps its route (restart_keep.tcl); the nets on
+    # both sides of a buffer to be upsized are routed again.
+    set released {}
+    foreach name $over {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                    lappend released [[$pin getNet] getName]
+                }
+            }
+        }
+    }
+    keep_clock_begin $released $dir/clock_held.txt
     global_route -start_incremental
     foreach name $over {
         set net [$block findNet $name]
@@ -161,7 +181,9 @@ if {[llength $over]} {
             lappend locked $inst
         }
     }
+    set blockages [keep_blockages_begin]
     detailed_placement
+    keep_blockages_end $blockages
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -169,20 +191,21 @@ if {[llength $over]} {
     log_step legalize
 
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
             continue
         }
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
     global_route -end_incremental -congestion_report_file $dir/congestion.rpt
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     set rounds 0
     while {[check_antennas] && $rounds < 4} {
         repair_antennas sg13g2_antennanp
-        detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+        keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
         incr rounds
     }
+    keep_clock_end $dir/clock_held.txt
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose

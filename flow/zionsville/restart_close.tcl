@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 # The hold stage routes the die again after the last setup repair, and on
 # that route sign-off found 48 setup misses at slow (worst -1.75 ns, in the
@@ -27,9 +28,8 @@ foreach net [$block getNets] {
 puts "restart: $renamed nets renamed"
 
 # PARASITICS
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $dir/routed.spef
+# In a session of their own (keep_extract), from the renamed nets.
+keep_extract $dir/routed.spef
 exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slow.spef
 if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
     error "restart: no capacitance unit to scale in routed.spef"
@@ -49,6 +49,8 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 remove_fillers
+# Clock nets keep their routes (restart_keep.tcl).
+set clock_held [keep_clock_begin {} $dir/clock_held.txt]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
@@ -65,7 +67,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set blockages [keep_blockages_begin]
 detailed_placement
+keep_blockages_end $blockages
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -94,7 +98,7 @@ log_step legalize
 # ROUTE AGAIN
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
         continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -102,14 +106,15 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 log_step global_route
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 log_step detailed_route
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }
+set clock_released [keep_clock_end $dir/clock_held.txt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -128,5 +133,5 @@ if {[file exists $dir/drc.rpt]} {
     close $report
 }
 write_metrics close [concat [core_utilisation] [list close_cells_added $added cells_moved $moved \
-    nets_renamed $renamed router_violations $violations antenna_rounds $rounds nets_rerouted $rerouted]]
+    nets_renamed $renamed router_violations $violations antenna_rounds $rounds nets_rerouted $rerouted clock_nets_held $clock_held clock_nets_let_go [llength $keep_moved]]]
 save_stage close

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 # Hold is judged at the fast corner alone, on the route stage's extraction
 # scaled as signoff scales it there. A net that the repair stage made has no
@@ -42,7 +43,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set blockages [keep_blockages_begin]
 detailed_placement
+keep_blockages_end $blockages
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -68,10 +71,14 @@ log_step legalize
 
 # ROUTE AGAIN
 # A global route of the whole die, as in the patch stage, since the repairs
-# of two sessions changed the nets.
+# of two sessions changed the nets. Clock nets keep their routes
+# (restart_keep.tcl). Pin access is found before they are held, as in the
+# patch stage.
+pin_access
+set clock_held [keep_clock_begin {} $dir/clock_held.txt]
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
         continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -81,17 +88,17 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 log_step global_route
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 log_step detailed_route
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }
+set clock_released [keep_clock_end $dir/clock_held.txt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -110,5 +117,5 @@ if {[file exists $dir/drc.rpt]} {
     close $report
 }
 write_metrics hold [concat [core_utilisation] [list hold_cells_added $added cells_moved $moved \
-    router_violations $violations antenna_rounds $rounds nets_rerouted $rerouted]]
+    router_violations $violations antenna_rounds $rounds nets_rerouted $rerouted clock_nets_held $clock_held clock_nets_let_go [llength $keep_moved]]]
 save_stage hold

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_root/flow/zionsville/scan.tcl
+source $flow_root/flow/zionsville/restart_keep.tcl
 
 # The slow corner alone, as in the base's post-route stage: the repair below
 # judges setup, and with both corners loaded the generated clocks mix their
@@ -480,7 +481,9 @@ foreach inst [$block getInsts] {
     }
 }
 global_placement -skip_initial_place -density 0.7 -pad_left 1 -pad_right 1
+set blockages [keep_blockages_begin]
 detailed_placement
+keep_blockages_end $blockages
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -585,7 +588,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set blockages [keep_blockages_begin]
 detailed_placement
+keep_blockages_end $blockages
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -633,10 +638,18 @@ close $record
 # GLOBAL ROUTE
 # Every signal net is routed again from a global route of the whole die,
 # with the base's layer adjustments (grt stage). An incremental global
-# route of the patch ran its maze passes for over 20 minutes, twice.
+# route of the patch ran its maze passes for over 20 minutes, twice. The
+# clock nets of the base keep their routes (restart_keep.tcl): they stay
+# held through the route stage's detailed route, and only the leaves that
+# take a new sink and the parent of the new leaf are routed again. Pin
+# access is found first: with held nets special it stops in a segmentation
+# fault while writing access points (dbITerm::setAccessPoint).
+pin_access
+set clock_held [keep_clock_begin {} $dir/clock_held.txt]
+set clock_let_go [llength $keep_moved]
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
         continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -646,7 +659,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-pin_access
 global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 log_step global_route
 
@@ -664,7 +676,7 @@ if {[file exists $dir/congestion.rpt]} {
 write_metrics patch [concat [core_utilisation] [list cells_added [llength $new_insts] \
     cells_removed [expr {[llength $dead_names] + [llength $removed_names]}] \
     base_pins_reconnected $changed_pins clock_sinks [llength $clock_sinks] clock_leaves [llength $new_leaves] \
-    base_cells_moved $moved nets_rerouted $rerouted overflow_gcells $overflow scan_lengths [join $lengths ,]]]
+    base_cells_moved $moved nets_rerouted $rerouted clock_nets_held $clock_held clock_nets_let_go $clock_let_go overflow_gcells $overflow scan_lengths [join $lengths ,]]]
 save_stage patch
 if {$overflow} {
     error "restart: $overflow congested gcells after global route, see $dir/congestion.rpt"

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 # Setup and slew are judged at the slow corner alone, as in the base's
 # post-route stage: with both corners loaded the generated clocks mix their
@@ -14,10 +15,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # From the routed wires with the kit's extraction rules, scaled as signoff
-# scales them: 1.12 times the capacitance at slow and 0.88 at fast.
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $dir/routed.spef
+# scales them: 1.12 times the capacitance at slow and 0.88 at fast. The
+# extraction runs in a session of its own, which leaves this session's
+# wires (and the clock wires that the next stages keep) as routed.
+keep_extract $dir/routed.spef
 foreach {corner scale} {slow 1.12} {
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/routed.spef > $dir/routed_$corner.spef
     if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $dir/routed_$corner.spef} units] || $units != 1} {
@@ -77,7 +78,9 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set blockages [keep_blockages_begin]
 detailed_placement
+keep_blockages_end $blockages
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 set build_dir $::env(RESTART_DIR)
 load_stage patch
@@ -10,7 +11,7 @@ if {![grt::have_routes]} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 log_step detailed_route
 write_db $dir/routed.odb
 
@@ -20,9 +21,11 @@ write_db $dir/routed.odb
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     incr rounds
 }
+# The clock nets that the patch stage held get their own wires back.
+set clock_released [keep_clock_end $build_dir/patch/clock_held.txt]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
@@ -40,5 +43,5 @@ if {[file exists $dir/drc.rpt]} {
     }
     close $report
 }
-write_metrics route [concat [core_utilisation] [list router_violations $violations antenna_rounds $rounds]]
+write_metrics route [concat [core_utilisation] [list router_violations $violations antenna_rounds $rounds clock_nets_kept $clock_released]]
 save_stage route

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/restart_keep.tcl
 
 # DATA TRANSITION AT SLOW, ON THE LAST WIRES
 # On eco-05 sign-off found restart_12/A0 and restart_29/A0 at 3.17 ns of
@@ -76,7 +77,14 @@ proc electrical_violations {dir label} {
     return $core
 }
 
-extract_slow $dir
+# The first extraction runs in a session of its own (keep_extract), so that
+# the wires this session keeps are the close stage's as routed.
+keep_extract $dir/routed.spef
+exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slow.spef
+if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
+    error "restart slew: no capacitance unit to scale in routed.spef"
+}
+read_spef $dir/routed_slow.spef
 read_sdc $sdc_dir/func.sdc
 set before [electrical_violations $dir before]
 set after $before
@@ -95,6 +103,8 @@ if {[llength $before]} {
         dict set places [$inst getName] [$inst getLocation]
     }
     remove_fillers
+    # Clock nets keep their routes (restart_keep.tcl).
+    set clock_held [keep_clock_begin {} $dir/clock_held.txt]
     global_route -start_incremental
 
     # Each net with a core pin over gets a sg13g2_buf_8 at its driver, since
@@ -143,7 +153,9 @@ if {[llength $before]} {
             lappend locked $inst
         }
     }
+    set blockages [keep_blockages_begin]
     detailed_placement
+    keep_blockages_end $blockages
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -170,7 +182,7 @@ if {[llength $before]} {
     # ROUTE AGAIN
     set rerouted 0
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
             continue
         }
         odb::dbWire_destroy [$net getWire]
@@ -178,14 +190,15 @@ if {[llength $before]} {
     }
     global_route -end_incremental -congestion_report_file $dir/congestion.rpt
     log_step global_route
-    detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+    keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     log_step detailed_route
     set rounds 0
     while {[check_antennas] && $rounds < 4} {
         repair_antennas sg13g2_antennanp
-        detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
+        keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
         incr rounds
     }
+    keep_clock_end $dir/clock_held.txt
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
