@@ -344,5 +344,27 @@ proc keep_detailed_route {args} {
     foreach point [$block getAccessPoints] {
         odb::dbAccessPoint_destroy $point
     }
+
+    # The router writes a wire for each special net from its special
+    # shapes, in its own encoding: every held net came back from the first
+    # trial with another wire. So each held net's own wire is detached for
+    # the route and attached again after it, which drops the router's one.
+    set detached {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            set wire [$net getWire]
+            $wire detach
+            lappend detached [list $net $wire]
+        }
+    }
     detailed_route {*}$args
+    set written 0
+    foreach pair $detached {
+        lassign $pair net wire
+        if {[$net getWire] ne "NULL"} {
+            incr written
+        }
+        $wire attach $net
+    }
+    puts "restart keep: [llength $detached] held nets kept their wires through the route, $written got one from the router"
 }
