@@ -190,11 +190,11 @@ restart-frozen: $(RESTART_DIR)/clock/clock.odb scripts/restart/frozen_table.py
 	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt --out signoff/zionsville_restart_frozen.toml
 
 # PICTURES
-# The routed GDS of release 1.1, and its cells with the patch in red.
+# The routed GDS of the release, and its cells with the patch in red.
 .PHONY: restart-pictures
 restart-pictures: $(RESTART_DIR)/final/final.gds $(RESTART_DIR)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_render.py $(RESTART_DIR)/final/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/routed.png 800
 	PATCH_DB=$(RESTART_DIR)/final/final.odb PATCH_BOXES=$(RESTART_DIR)/final/patch_boxes.txt \
 	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt" \
 	    $(OPENROAD) scripts/restart/patch_boxes.tcl
-	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.png
+	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.1.png

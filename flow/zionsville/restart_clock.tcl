@@ -135,23 +135,6 @@ if {[llength $over]} {
         dict set places [$inst getName] [$inst getLocation]
     }
     remove_fillers
-    # Every other clock net keeps its route (restart_keep.tcl); the nets on
-    # both sides of a buffer to be upsized are routed again.
-    set released {}
-    foreach name $over {
-        foreach iterm [[$block findNet $name] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                continue
-            }
-            foreach pin [[$iterm getInst] getITerms] {
-                if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
-                    lappend released [[$pin getNet] getName]
-                }
-            }
-        }
-    }
-    keep_clock_begin $released $dir/clock_held.txt
-    global_route -start_incremental
     foreach name $over {
         set net [$block findNet $name]
         set driver ""
@@ -190,6 +173,25 @@ if {[llength $over]} {
     check_placement -verbose
     log_step legalize
 
+    # From a global route of the whole die with the clock nets held, as in
+    # the close stage.
+    pin_access
+    # Every other clock net keeps its route (restart_keep.tcl); the nets on
+    # both sides of an upsized buffer are routed again.
+    set released {}
+    foreach name $over {
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach pin [[$iterm getInst] getITerms] {
+                if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                    lappend released [[$pin getNet] getName]
+                }
+            }
+        }
+    }
+    keep_clock_begin $released $dir/clock_held.txt
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
             continue
@@ -197,7 +199,11 @@ if {[llength $over]} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
-    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
     keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     set rounds 0
     while {[check_antennas] && $rounds < 4} {

@@ -5,7 +5,7 @@ source [file dirname [info script]]/restart_keep.tcl
 # that route sign-off found 48 setup misses at slow (worst -1.75 ns, in the
 # tile coder). This stage repairs setup, slew and capacitance at slow on the
 # hold stage's own wires, as the base's post-route stage does, and routes
-# once more from incremental guides.
+# once more.
 set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage hold
@@ -49,9 +49,6 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 remove_fillers
-# Clock nets keep their routes (restart_keep.tcl).
-set clock_held [keep_clock_begin {} $dir/clock_held.txt]
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 report_worst_slack -max
@@ -96,6 +93,14 @@ close $record
 log_step legalize
 
 # ROUTE AGAIN
+# From a global route of the whole die, as in the hold stage, with the clock
+# nets held (restart_keep.tcl). Release 1.1 routed from incremental guides
+# here; with the clock nets held from the start of that session, the
+# placement check failed on 13,541 cells under their special wires, and
+# with them held later the router would meet special nets that it had
+# taken as its own.
+pin_access
+set clock_held [keep_clock_begin {} $dir/clock_held.txt]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
@@ -104,7 +109,11 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
 log_step global_route
 keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
 log_step detailed_route

@@ -103,9 +103,6 @@ if {[llength $before]} {
         dict set places [$inst getName] [$inst getLocation]
     }
     remove_fillers
-    # Clock nets keep their routes (restart_keep.tcl).
-    set clock_held [keep_clock_begin {} $dir/clock_held.txt]
-    global_route -start_incremental
 
     # Each net with a core pin over gets a sg13g2_buf_8 at its driver, since
     # repair_design judges its new nets on estimates: on eco-06 it left
@@ -180,6 +177,10 @@ if {[llength $before]} {
     log_step legalize
 
     # ROUTE AGAIN
+    # From a global route of the whole die with the clock nets held, as in
+    # the close stage.
+    pin_access
+    set clock_held [keep_clock_begin {} $dir/clock_held.txt]
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [$net isSpecial]} {
@@ -188,7 +189,11 @@ if {[llength $before]} {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
-    global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $dir/congestion.rpt -allow_congestion -verbose
     log_step global_route
     keep_detailed_route -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 1
     log_step detailed_route
