@@ -16,9 +16,18 @@
 # same wire as before, byte for byte (keep_digest below compares them).
 # A clock net whose pins changed (a leaf that takes a new sink, the parent
 # of a new leaf, an upsized buffer's nets) is named by the stage, and its
-# wire is destroyed and routed again like any signal net. A stage that
-# routes from incremental guides holds the clock nets before the global
-# router starts, so that it counts the held wires as blockages.
+# wire is destroyed and routed again like any signal net.
+#
+# A held wire keeps its shape but not its neighbours: on eco-09, with 1,858
+# clock nets kept byte for byte, the signal nets routed again beside them
+# took clkbuf_8_0__f_clock_trunk_5's net from 0.251 to 0.314 pF and
+# clock_trunk_4's from 0.153 to 0.183 pF at slow, all by coupling, and skew
+# at slow reached 0.614 ns. So each copied segment on Metal3 to Metal5 gets
+# a second copy widened by the layer's spacing on both sides, which keeps
+# signal wires at twice the spacing from the clock there. Metal2 and the
+# vias are copied as they are, since base cells stand beside clock wires on
+# Metal2 and their pins must stay reachable, and so is any segment within
+# 5 um of a macro or pad, whose pins sit close together.
 
 # A digest of a net's wire: its opcodes and their data words in order, as
 # the database holds them, so that two wires with the same digest are the
@@ -143,6 +152,17 @@ proc keep_reaches_pins {net shapes} {
     return 1
 }
 
+# Whether a box touches one of the boxes of the list.
+proc keep_near {boxes x0 y0 x1 y1} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Holds every routed clock net but those named in released (net names),
 # and writes each held net's name and digest to the file digests, which
 # keep_clock_end reads, in the same session or a later one. Returns the
@@ -153,8 +173,24 @@ proc keep_reaches_pins {net shapes} {
 proc keep_clock_begin {released digests} {
     set block [ord::get_db_block]
     set held 0
+    set widened 0
     set ::keep_moved {}
     set file [open $digests w]
+    set tech [ord::get_db_tech]
+    set wide_layers {}
+    foreach name {Metal3 Metal4 Metal5} {
+        lappend wide_layers [$tech findLayer $name]
+    }
+    set near 5000
+    set macros {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $near}] [expr {[$box yMin] - $near}] \
+                                [expr {[$box xMax] + $near}] [expr {[$box yMax] + $near}]]
+        }
+    }
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
             continue
@@ -195,6 +231,29 @@ proc keep_clock_begin {released digests} {
                 if {[odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 COREWIRE $direction] eq "NULL"} {
                     error "restart keep: no special box for [$net getName] on [$layer getName] at $x0 $y0 $x1 $y1"
                 }
+                if {$layer ni $wide_layers || [keep_near $macros $x0 $y0 $x1 $y1]} {
+                    continue
+                }
+                set space [$layer getSpacing]
+                if {$dx >= $dy} {
+                    set box [list $x0 [expr {$y0 - $space}] $x1 [expr {$y1 + $space}]]
+                } else {
+                    set box [list [expr {$x0 - $space}] $y0 [expr {$x1 + $space}] $y1]
+                }
+                lassign $box left bottom right top
+                set width [expr {$right - $left}]
+                set height [expr {$top - $bottom}]
+                if {$height % 2 == 0 && ($width >= $height || $width % 2)} {
+                    set direction $::odb::dbSBox_HORIZONTAL
+                } elseif {$width % 2 == 0} {
+                    set direction $::odb::dbSBox_VERTICAL
+                } else {
+                    continue
+                }
+                if {[odb::dbSBox_create $swire $layer {*}$box COREWIRE $direction] eq "NULL"} {
+                    error "restart keep: no widened box for [$net getName] on [$layer getName] at $box"
+                }
+                incr widened
             }
         }
         # The global router keeps no net of its own for a special net, and
@@ -205,7 +264,7 @@ proc keep_clock_begin {released digests} {
         incr held
     }
     close $file
-    puts "restart keep: $held clock nets held with their routes, [llength $::keep_moved] let go"
+    puts "restart keep: $held clock nets held with their routes, [llength $::keep_moved] let go, $widened segments widened"
     foreach name $::keep_moved {
         puts "restart keep: let go $name"
     }
