@@ -34,6 +34,9 @@ exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slo
 if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
     error "restart: no capacitance unit to scale in routed.spef"
 }
+# Placement estimates for the nets that the repair makes, as in the repair
+# stage.
+estimate_parasitics -placement
 read_spef $dir/routed_slow.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
