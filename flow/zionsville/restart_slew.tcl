@@ -11,20 +11,21 @@ source [file dirname [info script]]/restart_keep.tcl
 # wires, scaled as in the close stage. With no pin over, the close stage's
 # file itself is the stage's database. Otherwise each such net gets a strong
 # buffer at its driver, repair_design mends the rest within its margins,
-# every signal wire is routed again from incremental guides, as in the close
-# stage, and the pins are judged once more on the new wires.
+# every signal wire is routed again from a global route with the clock nets
+# held, as in the close stage, and the pins are judged once more on the new
+# wires.
 set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage close
 set block [ord::get_db_block]
 set dir [stage_dir slew]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-define_process_corner -ext_model_index 0 nominal
 set ::clock_tree_built 1
 
+# Extraction in a session of its own (keep_extract), so that the wires this
+# session keeps stay as routed, scaled to slow.
 proc extract_slow {dir} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef $dir/routed.spef
+    keep_extract $dir/routed.spef
     exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slow.spef
     if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
         error "restart slew: no capacitance unit to scale in routed.spef"
@@ -77,28 +78,29 @@ proc electrical_violations {dir label} {
     return $core
 }
 
-# The first extraction runs in a session of its own (keep_extract), so that
-# the wires this session keeps are the close stage's as routed.
-keep_extract $dir/routed.spef
-exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slow.spef
-if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
-    error "restart slew: no capacitance unit to scale in routed.spef"
-}
 # Placement estimates for the nets that the repair makes, as in the repair
-# stage.
+# stage, under the extracted parasitics.
 estimate_parasitics -placement
-read_spef $dir/routed_slow.spef
+extract_slow $dir
 read_sdc $sdc_dir/func.sdc
 set before [electrical_violations $dir before]
 set after $before
 log_step judge
 
+# ROUNDS
+# Each round buffers, repairs and routes again, and judges the new wires.
+# The wires of a round can break another net: on eco-09 the one round then
+# allowed left restart_259's net at 2.90 ns after buffering another. So a
+# second round follows when pins are still over, and the stage stops if any
+# remain after it.
 set added 0
 set moved 0
 set rerouted 0
 set rounds 0
 set buffered 0
-if {[llength $before]} {
+set slew_rounds 0
+while {[llength $after] && $slew_rounds < 2} {
+    incr slew_rounds
     set masters [dict create]
     set places [dict create]
     foreach inst [$block getInsts] {
@@ -112,7 +114,7 @@ if {[llength $before]} {
     # restart_259's net at 2.90 ns, whose route runs 918 um round an SRAM
     # where the estimate saw 310 um. repair_design then mends the rest.
     set nets [dict create]
-    foreach entry $before {
+    foreach entry $after {
         lassign $entry inst pin
         set net [[$inst findITerm $pin] getNet]
         dict set nets [$net getName] $net
@@ -160,7 +162,7 @@ if {[llength $before]} {
         $inst setPlacementStatus PLACED
     }
     check_placement -verbose
-    set record [open $dir/changes.txt w]
+    set record [open $dir/changes.txt [expr {$slew_rounds == 1 ? "w" : "a"}]]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $masters $name]} {
@@ -214,13 +216,13 @@ if {[llength $before]} {
     check_supplies
     log_step antennas
 
-    # Extraction drops the router's patches, so the database is saved first.
-    save_stage slew
     extract_slow $dir
-    set after [electrical_violations $dir after]
+    set after [electrical_violations $dir after_$slew_rounds]
+}
+if {$slew_rounds} {
+    save_stage slew
 } else {
-    # Extraction dropped the router's patches from this session's copy, so
-    # the close stage's file itself is the stage's database.
+    # No pin over: the close stage's file itself is the stage's database.
     close [open $dir/changes.txt w]
     file copy -force $build_dir/close/close.odb $dir/slew.odb.tmp
     file rename -force $dir/slew.odb.tmp $dir/slew.odb
@@ -242,4 +244,8 @@ if {[file exists $dir/drc.rpt]} {
 }
 write_metrics slew [list core_violations_before [llength $before] core_violations_after [llength $after] \
     buffers_at_drivers $buffered slew_cells_added $added \
-    cells_moved $moved nets_rerouted $rerouted antenna_rounds $rounds router_violations $violations]
+    cells_moved $moved nets_rerouted $rerouted antenna_rounds $rounds router_violations $violations slew_rounds $slew_rounds]
+if {[llength $after]} {
+    file delete $dir/slew.odb
+    error "restart slew: [llength $after] core pins still over their transition or capacitance limit after $slew_rounds rounds"
+}
