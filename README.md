@@ -77,7 +77,7 @@ release 1.0.3's signoff-12. Every figure of both is in
 | slew, capacitance, fanout | Liberty limits | met | met |
 | clock transition | 150 ps at typ | 134 ps | 131.4 ps |
 | clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss |
-| power, IR (signoff) | IR at most 5% | 87.3 mW, met | 87.7 mW, 0.42% |
+| power, IR | IR at most 1.6% at nominal power (signoff); 2% per rail at 1.25 times the power (own check) | 87.3 mW; 0.516% VDD, 0.488% VSS at 1.25 times | 87.7 mW, 0.42% (signoff); 0.523% VDD, 0.491% VSS at 1.25 times |
 | utilization | 53% +/- 0.5 | 52.89% | 53.23% |
 | DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 |
 | equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) |
