@@ -34,9 +34,6 @@ exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/routed.spef > $dir/routed_slo
 if {[catch {exec grep -c {^\*C_UNIT 1.12 PF$} $dir/routed_slow.spef} units] || $units != 1} {
     error "restart: no capacitance unit to scale in routed.spef"
 }
-# Placement estimates for the nets that the repair makes, as in the repair
-# stage.
-estimate_parasitics -placement
 read_spef $dir/routed_slow.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
@@ -56,6 +53,17 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 report_worst_slack -max
 report_tns
+
+# NEW NETS ON PLACEMENT ESTIMATES
+# The nets that the repairs above created have no extracted parasitics, so
+# the resizer judged them on wire load models (EST-0027): on eco-09 a chain
+# of three sg13g2_buf_1 fanout buffers from the repair, close and slew
+# stages, placed together and driving 0.7 to 1.2 mm each, left -2.08 ns at
+# slow after the last route. The resizer takes no mix of extracted and
+# estimated parasitics (EST-0104), so once the repairs are done every net is
+# estimated from placement and slew and capacitance are repaired again.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
 log_step repair
 
 set locked {}

@@ -17,9 +17,6 @@ exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 0.88 PF/} $build_dir/repair/routed.spef > $d
 if {[catch {exec grep -c {^\*C_UNIT 0.88 PF$} $dir/routed_fast.spef} units] || $units != 1} {
     error "restart: no capacitance unit to scale in routed.spef"
 }
-# Placement estimates for the nets that the repair makes, as in the repair
-# stage.
-estimate_parasitics -placement
 read_spef $dir/routed_fast.spef
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

@@ -19,13 +19,6 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # extraction runs in a session of its own, which leaves this session's
 # wires (and the clock wires that the next stages keep) as routed.
 keep_extract $dir/routed.spef
-# Nets that this stage's repairs create have no extracted parasitics; with
-# no estimate the resizer judged them on wire load models (EST-0027), and on
-# eco-09 a chain of three sg13g2_buf_1 fanout buffers from the repair, close
-# and slew stages, each driving 0.7 to 1.2 mm, left -2.08 ns at slow after
-# the last route. Placement estimates are set first, and the extracted
-# parasitics then replace them on every routed net.
-estimate_parasitics -placement
 foreach {corner scale} {slow 1.12} {
     exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $dir/routed.spef > $dir/routed_$corner.spef
     if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $dir/routed_$corner.spef} units] || $units != 1} {
@@ -54,6 +47,17 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
 report_worst_slack -max
 report_tns
+
+# NEW NETS ON PLACEMENT ESTIMATES
+# The nets that the repairs above created have no extracted parasitics, so
+# the resizer judged them on wire load models (EST-0027): on eco-09 a chain
+# of three sg13g2_buf_1 fanout buffers from the repair, close and slew
+# stages, placed together and driving 0.7 to 1.2 mm each, left -2.08 ns at
+# slow after the last route. The resizer takes no mix of extracted and
+# estimated parasitics (EST-0104), so once the repairs are done every net is
+# estimated from placement and slew and capacitance are repaired again.
+estimate_parasitics -placement
+repair_design -slew_margin 15 -cap_margin 15
 log_step repair
 
 set changes [open $build_dir/patch/changes.txt]

@@ -78,9 +78,6 @@ proc electrical_violations {dir label} {
     return $core
 }
 
-# Placement estimates for the nets that the repair makes, as in the repair
-# stage, under the extracted parasitics.
-estimate_parasitics -placement
 extract_slow $dir
 read_sdc $sdc_dir/func.sdc
 set before [electrical_violations $dir before]
