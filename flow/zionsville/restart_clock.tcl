@@ -1,6 +1,47 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/restart_keep.tcl
 
+# CLOCK ARRIVALS AT SLOW
+# With RESTART_CLOCK_ARRIVALS set (database, SPEF, output file), this script
+# writes the slow-corner clock arrival of every clk_core sink, counted from
+# the clock pad's pin as the project's clock check counts it, and exits.
+# The stage runs it in a session of its own, since its own session holds
+# the typ corner.
+if {[info exists ::env(RESTART_CLOCK_ARRIVALS)]} {
+    lassign $::env(RESTART_CLOCK_ARRIVALS) odb spef out
+    set kit_corners slow
+    read_db $odb
+    read_kit_liberty $srams
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc_dir/func.sdc
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    set sinks [all_registers -clock clk_core -clock_pins]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+                if {[get_property $pin is_clock] && "clk_core" in [lmap clock [get_property $pin clocks] { get_full_name $clock }]} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    set reference [get_property [get_pins pad_clk_core/pad] arrival_max_rise]
+    set file [open $out w]
+    foreach sink [lsort -unique $sinks] {
+        if {[lmap clock [get_property $sink clocks] { get_full_name $clock }] ne [list clk_core]} {
+            continue
+        }
+        set arrival [get_property $sink arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            puts $file "[get_full_name $sink] [format %.4f [expr {$arrival - $reference}]]"
+        }
+    }
+    close $file
+    exit
+}
+
 # CLOCK TRANSITION AT TYP
 # Sign-off allows 150 ps of transition on a clock pin at typ. The round's
 # whole-die routes move clock wires too: on eco-03, signoff-13 found one
@@ -106,6 +147,73 @@ read_sdc $sdc_dir/func.sdc
 lassign [report_transitions [clock_transitions] $limit before] over_before before
 set over_after $over_before
 log_step judge
+
+# SKEW AT SLOW
+# On eco-09 and on eco-10's hold stage the latest sinks sat behind
+# single-load balance buffers (clock_mixed_60, a sg13g2_buf_4 at 0.354 ns
+# against 0.322 ns in release 1.0.3) whose input nets had gained coupling
+# from the rerouted signal wires, and skew at slow was 0.614 and 0.601 ns.
+# When skew at slow on the slew stage's wires is within 20 ps of the 0.6 ns
+# limit or over it, the buffer that drives each sink later than the
+# earliest sink plus 0.58 ns is upsized one step, if it is a buffer below
+# sg13g2_buf_8 with at most two loads, as the transition upsizing does; the
+# skew stage then judges the result.
+set skew_aim 0.58
+exec sed {s/^\*C_UNIT 1 PF$/*C_UNIT 1.12 PF/} $dir/typ.spef > $dir/slow.spef
+if {[catch {exec env [list RESTART_CLOCK_ARRIVALS=$build_dir/slew/slew.odb $dir/slow.spef $dir/arrivals_slow.txt] \
+                 openroad -no_init -exit -threads 1 [file normalize [info script]] > $dir/arrivals_slow.log 2>@1} error]} {
+    error "restart clock: no clock arrivals at slow, see $dir/arrivals_slow.log"
+}
+set arrivals {}
+set file [open $dir/arrivals_slow.txt]
+while {[gets $file line] >= 0} {
+    lappend arrivals $line
+}
+close $file
+if {![llength $arrivals]} {
+    error "restart clock: no clock arrivals in $dir/arrivals_slow.txt"
+}
+set arrivals [lsort -real -index 1 $arrivals]
+set earliest [lindex $arrivals 0 1]
+set latest [lindex $arrivals end 1]
+set skew_before [expr {$latest - $earliest}]
+puts [format "restart clock: skew at slow %.3f ns, %s at %.3f ns to %s at %.3f ns" $skew_before \
+          [lindex $arrivals 0 0] $earliest [lindex $arrivals end 0] $latest]
+set skew_nets {}
+if {$skew_before > $skew_aim} {
+    foreach entry $arrivals {
+        lassign $entry name arrival
+        if {$arrival <= $earliest + $skew_aim} {
+            continue
+        }
+        set pin [sta::sta_to_db_pin [get_pins $name]]
+        set net [$pin getNet]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} && $loads <= 2} {
+            if {[$net getName] ni $skew_nets} {
+                lappend skew_nets [$net getName]
+                puts [format "restart clock: %s at %.3f ns, %s (%s, %d loads) to be upsized" $name $arrival \
+                          [$driver getName] $master $loads]
+            }
+        } else {
+            puts [format "restart clock: %s at %.3f ns is driven by %s (%d loads), not upsized" $name $arrival \
+                      [expr {$master eq "" ? "no cell" : $master}] $loads]
+        }
+    }
+}
+foreach name $skew_nets {
+    if {$name ni $over_before} {
+        lappend over_before $name
+    }
+}
+log_step skew
 
 # Nets whose driver this stage can upsize, and those it cannot.
 set upsized {}
@@ -263,6 +371,7 @@ if {[file exists $dir/drc.rpt]} {
     }
     close $report
 }
-write_metrics clock [list clock_transition_typ_before_ps [format %.1f [expr {$before * 1000}]] \
+write_metrics clock [list skew_slow_before_ns [format %.3f $skew_before] buffers_for_skew [llength $skew_nets] \
+    clock_transition_typ_before_ps [format %.1f [expr {$before * 1000}]] \
     clock_transition_typ_after_ps [format %.1f [expr {$after * 1000}]] clock_nets_over [llength $over_after] \
     buffers_upsized [llength $upsized] nets_not_upsized [llength $kept] nets_rerouted $rerouted router_violations $violations]
