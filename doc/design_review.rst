@@ -211,8 +211,10 @@ D   After ``rst_n`` or BIST the numbers restart at 0. A     high      ``SESSION`
 E   Routing only the changed nets stops on this die         high      The round destroys every signal wire and routes     Record release-1.1 (eco-07): the route stage
     (DRT-1010 on untouched SRAM and pad nets, records                 the whole die again from a global route, with the   rerouted 67,671 nets with 0 router violations
     route-02 and eco-01), and repair limited to the                   base's layer adjustments; antenna rounds run with   after 3 antenna rounds; repair at slow, hold at
-    patched cones cannot mend a base path that the                    the fill out, then fill. ``nets_rerouted`` is       fast, close, slew and clock stages follow, and
-    reroute moves below its margin.                                   recorded, not a goal; repair mends any path.        sign-off's slack check on ``zionsville-restart``.
+    patched cones cannot mend a base path that the                    the fill out, then fill. Since eco-09 every clock   fast, close, slew and clock stages follow, and
+    reroute moves below its margin.                                   net whose wire still reaches its pins keeps its     sign-off's slack check on ``zionsville-restart``.
+                                                                      wire through each route (row J). ``nets_rerouted``
+                                                                      is recorded, not a goal; repair mends any path.
 F   Eight new flip-flops of one register stitched into      medium    Each new flip-flop goes into the chain that is      The patch stage's chain lengths (2 x 1,014 and
     their nearest chain break the floorplan check's                   shortest at that moment, beside its nearest cell;   6 x 1,013, record release-1.1), the floorplan
     balance, and a removed flip-flop leaves the next                  the chain is bridged over each removed flip-flop    check and the scan shift check on the ECO's
@@ -249,4 +251,37 @@ I   26 of 30 mutants is exactly the bar, and mutants in     medium    The restar
     writes carries the second value.                                  one; bytes 52 to 55 hold the written value.
 29  A write of 0 in traffic had no stated outcome.          low       Stated: the picture and NACK answers stop until     Specification only.
                                                                       the next write of another value.
+==  ======================================================  ========  ==================================================  ==================================================
+
+ECO round after release 1.1
+---------------------------
+
+These findings come from release 1.1's record. Each was shown on 1.1's own
+files; the runs that cover them are eco-09 and eco-10 (record ``runs/eco-09.rst``).
+
+==  ======================================================  ========  ==================================================  ==================================================
+#   failing case                                            severity  fix                                                 covered by
+==  ======================================================  ========  ==================================================  ==================================================
+J   The round destroyed every wire, clock nets included,    high      Each stage that routes again holds every clock net  eco-09: 1,858 of 1,874 clock nets of the base keep
+    before each whole-die route, so 1.0.3's tree got new              whose wire still reaches its pins as a special net  their wire byte for byte and the trunk its 236
+    routes: ``clknet_1_1_0_clock_trunk_5`` went from 879              with its shapes copied, detaches its own wire for   segments, but coupling to the rerouted signal
+    to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     wires left skew at 0.614 ns and the skew stage
+    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        stopped the round. eco-10 read 0.601 ns on its
+                                                                      Metal5 keep signal wires at twice the spacing. A    hold database and stopped in its slew stage. Open
+                                                                      skew stage runs the clock check at three corners    (``signoff/pending``, row ``restart_clock_skew``).
+                                                                      and stops the round above 3.5 ns of insertion or
+                                                                      0.6 ns of skew.
+K   Four paths that the round moved the wrong way were      medium    Each was traced to its stage and cause: all four    The trace of each path on 1.0.3, 1.1 and eco-09
+    not traced, and the record gave a wrong cause for the             were clock arrival from the reroutes of row J,      (record eco-09): ``rtx_1`` +0.441 ns, shift hold
+    worst (``rtx_1`` to ``read_word``, +0.203 ns at slow:             with up to 0.077 ns from rerouted data nets. Row J  +0.243 ns, ``bist_done`` +0.939 ns on eco-09's
+    ``read_word`` is not an ECO register, and the figure              mends the clock part.                               clock database.
+    compared two bits).
+L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is to be built by one ``make          Open: the release build has not been run (record
+    folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    eco-09).
+    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of
+    hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.
+M   The README's targets table gave the IR limit as "at     low       The table gives both limits: signoff's 1.6% at      README, targets table.
+    most 5%", which neither the locked configuration                  nominal power and the own check's 2% per rail at
+    (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.
+    rail at 1.25 times) holds.
 ==  ======================================================  ========  ==================================================  ==================================================

@@ -74,6 +74,8 @@ eco-05    57002da   ECO, +3,736 cells  clock       --        --        --       
 eco-06    ce070c2   ECO, +3,736 cells  clock       --        --        --         0         0    53.2%
 eco-07    8a4cc17   ECO, +3,736 cells  final       +0.20     0         +0.02      0         0    53.2%
 eco-08    aebfe36   ECO, +3,736 cells  final       --        --        --         0         0    53.2%
+eco-09    f888b30   ECO, +3,736 cells  skew        --        --        --         0         0    53.2%
+eco-10    35bbf04   ECO, +3,736 cells  slew        --        --        --         0         0    53.2%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -226,6 +228,11 @@ from grt-02 on.
   build (signoff-14, record release-1.1).
 - eco-08: a second build of the round at aebfe36 in another folder on
   post-26's base (record release-1.1).
+- eco-09: the round keeps 1.0.3's clock wires; the skew stage stopped it
+  at 0.614 ns of skew at slow (record eco-09).
+- eco-10: widened clock copies on Metal3 to Metal5 and repairs of new
+  nets on placement estimates; the slew stage stopped it with two pins
+  over after two rounds (record eco-09).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -24,6 +24,16 @@ one late strip register behind a one-load clock buffer (row
 `restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
 (commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
 
+Release 1.1.1, which is to mend that skew, is not built yet. The ECO round
+on `main` now keeps release 1.0.3's clock wires through its routes and has
+a skew stage that runs the clock check at three corners and stops the
+round over 0.6 ns (`runs/eco-09.rst`). Its builds so far stop there or
+earlier: eco-09 kept 1,858 of 1,874 clock nets byte for byte but read
+0.614 ns at slow, because the signal wires routed again beside the kept
+ones add coupling, and eco-10 stopped in its slew stage. Until a round
+passes, `make signoff-restart` on `main` stops in the round; release 1.1's
+build is the one at commit 63f5bdd.
+
 ## Release 1.1
 
 Release 1.1 is a functional ECO on release 1.0.3's routed database. Every
@@ -49,7 +59,7 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
   scripts as of aebfe36; eco-07 was built at 8a4cc17); final.gds md5 98155a051e1cfd18c742eef1dc1588d5 (build eco-07,
   repeated by eco-08); the base's final.gds in the same build is release
   1.0.3's (1b4b7738dc9fe43a575faffda006f9f8).
-- Rebuild 1.1: `make signoff-restart` in a clean checkout (it builds the
+- Rebuild 1.1: `make signoff-restart` in a clean checkout of 63f5bdd (it builds the
   base first, at the Makefile's 14 threads); `make restart` stops at the
   GDS. Rebuild 1.0.3: `make signoff`.
 - Record: `runs/release-1.1.rst`.
