@@ -14,7 +14,7 @@
     "rtl/sram_256x32.v",
     "rtl/clock_reset.v",
     "rtl/video_ingest.v",
-    "rtl/strip_writer.v",
+    "eco/restart/rtl/strip_writer.v",
     "rtl/tile_crc30.v",
     "rtl/tile_predictor.v",
     "rtl/tile_rice_parameter.v",
