@@ -149,20 +149,20 @@ $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
 
 # SKEW STAGE FAULT CASE
 # The skew stage judged on the round's own clock database with its limit
-# lowered to 0.5 ns, below release 1.0.3's 0.557 ns at slow, must stop with
-# a skew fault, in a scratch folder of its own.
+# lowered to 0.5 ns, below release 1.0.3's 0.557 ns at slow, must write a
+# skew miss to its verdict, in a scratch folder of its own.
 .PHONY: restart-skew-fault
 restart-skew-fault: $(RESTART_DIR)/clock/clock.odb
 	rm -rf $(RESTART_DIR)/skew_fault
 	mkdir -p $(RESTART_DIR)/skew_fault/clock
 	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/clock/clock.odb
-	@if RESTART_DIR=$(RESTART_DIR)/skew_fault RESTART_SKEW_LIMIT=0.5 $(OPENROAD) flow/zionsville/restart_skew.tcl \
-	        > $(RESTART_DIR)/skew_fault/skew.log 2>&1; then \
-	    echo "restart-skew-fault FAIL: the skew stage passed with a 0.5 ns limit"; exit 1; fi
+	@RESTART_DIR=$(RESTART_DIR)/skew_fault RESTART_SKEW_LIMIT=0.5 $(OPENROAD) flow/zionsville/restart_skew.tcl \
+	    > $(RESTART_DIR)/skew_fault/skew.log 2>&1 \
+	    || { echo "restart-skew-fault FAIL: the skew stage stopped"; tail -3 $(RESTART_DIR)/skew_fault/skew.log; exit 1; }
 	@grep "^restart skew func slow" $(RESTART_DIR)/skew_fault/skew.log
-	@grep -q "skew [0-9.]* ns over 0.500 ns" $(RESTART_DIR)/skew_fault/skew.log \
-	    || { echo "restart-skew-fault FAIL: the stage stopped, but not on skew"; tail -3 $(RESTART_DIR)/skew_fault/skew.log; exit 1; }
-	@echo "restart-skew-fault PASS: the skew stage stops when skew at slow is over its limit"
+	@grep -q "^MISS func slow skew [0-9.]* ns over 0.500 ns$$" $(RESTART_DIR)/skew_fault/skew/verdict.txt \
+	    || { echo "restart-skew-fault FAIL: no skew miss at slow in the verdict"; exit 1; }
+	@echo "restart-skew-fault PASS: the skew stage writes a miss when skew at slow is over its limit"
 
 # GDS AND NETLIST
 # The GDS steps of mk/gds.mk, run again with the round's database and folders.

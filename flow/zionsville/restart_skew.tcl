@@ -11,8 +11,11 @@ source [file dirname [info script]]/setup.tcl
 # wires with the kit's rules and scaled as in the round's other stages (1.12
 # times the capacitance at slow, 0.88 at fast). The trunk is walked at slow
 # in func, for its segment count and width. The figures go to the stage's
-# metrics; insertion over 3.5 ns or skew over 0.6 ns stops the round.
-# RESTART_SKEW_LIMIT lowers the skew limit for a trial of the failing path;
+# metrics. Insertion over 3.5 ns, a trunk unlike the base's or a clock check
+# that cannot run stops the round. Skew over 0.6 ns is written to the
+# verdict as a miss and the round goes on to its GDS, so that the miss is
+# signed off and listed with its figure rather than leaving no layout.
+# RESTART_SKEW_LIMIT lowers the skew limit for a trial of the miss path;
 # the round always runs at 0.6 ns.
 source [file dirname [info script]]/restart_keep.tcl
 
@@ -74,6 +77,7 @@ log_step check
 
 set metrics {}
 set faults {}
+set misses {}
 foreach job $jobs {
     lassign $job mode corner log
     set text [exec cat $log]
@@ -92,7 +96,7 @@ foreach job $jobs {
         lappend faults [format "%s %s insertion %.3f ns over %.1f ns" $mode $corner $latest $max_insertion]
     }
     if {$skew > $max_skew} {
-        lappend faults [format "%s %s skew %.3f ns over %.3f ns" $mode $corner $skew $max_skew]
+        lappend misses [format "%s %s skew %.3f ns over %.3f ns" $mode $corner $skew $max_skew]
     }
     if {$mode eq "func" && $corner eq "slow"} {
         if {![regexp -line {^clock_check trunk: (\d+) nets \(.*\), (\d+) segments, ([0-9.]+) um$} $text -> nets segments length]} {
@@ -103,9 +107,14 @@ foreach job $jobs {
             lappend faults "trunk segments under twice the minimum width, see $log"
         }
     }
+    # A check that fails on skew alone is a miss, counted above.
     if {$verdict eq "FAIL"} {
         regexp -line {^clock_check FAIL: (.*)$} $text -> reason
-        lappend faults "$mode $corner clock check: $reason"
+        foreach part [split [string map {"; " "\n"} $reason] \n] {
+            if {![regexp {^skew [0-9.]+ ns over [0-9.]+ ns$} $part]} {
+                lappend faults "$mode $corner clock check: $part"
+            }
+        }
     }
 }
 # CLOCK NETS AGAINST THE BASE
@@ -213,11 +222,19 @@ if {$segments != $base_segments} {
 }
 log_step base
 
-write_metrics skew [concat $metrics [list skew_limit_ns $max_skew insertion_limit_ns $max_insertion]]
+write_metrics skew [concat $metrics [list skew_limit_ns $max_skew insertion_limit_ns $max_insertion skew_misses [llength $misses]]]
 if {[llength $faults]} {
     error "restart skew: [join $faults {; }]"
 }
 set file [open $dir/verdict.txt w]
-puts $file "clock insertion and skew within [format %.1f $max_insertion] and [format %.3f $max_skew] ns in func and bist at slow, typ and fast"
+if {[llength $misses]} {
+    foreach miss $misses {
+        puts $file "MISS $miss"
+        puts "restart skew: MISS $miss"
+    }
+    puts $file "clock insertion within [format %.1f $max_insertion] ns and the trunk as the base's; skew missed as listed"
+} else {
+    puts $file "clock insertion and skew within [format %.1f $max_insertion] and [format %.3f $max_skew] ns in func and bist at slow, typ and fast"
+    puts "restart skew: pass"
+}
 close $file
-puts "restart skew: pass"

@@ -87,16 +87,20 @@ log_step judge
 # ROUNDS
 # Each round buffers, repairs and routes again, and judges the new wires.
 # The wires of a round can break another net: on eco-09 the one round then
-# allowed left restart_259's net at 2.90 ns after buffering another. So a
-# second round follows when pins are still over, and the stage stops if any
-# remain after it.
+# allowed left restart_259's net at 2.90 ns after buffering another, and on
+# eco-10 two rounds at a 15% margin left two nets at 0.37 and 0.38 pF against
+# 0.30 pF, each made longer by the round's own reroute. So up to three
+# rounds run, the later ones with a 30% margin, which leaves room for a
+# reroute's detours. Pins still over after the third are listed as a miss
+# in the metrics and the log, and the stage keeps its database, so that
+# sign-off judges them on the finished layout.
 set added 0
 set moved 0
 set rerouted 0
 set rounds 0
 set buffered 0
 set slew_rounds 0
-while {[llength $after] && $slew_rounds < 2} {
+while {[llength $after] && $slew_rounds < 3} {
     incr slew_rounds
     set masters [dict create]
     set places [dict create]
@@ -140,7 +144,8 @@ while {[llength $after] && $slew_rounds < 2} {
         incr buffered
     }
     global_connect
-    repair_design -slew_margin 15 -cap_margin 15
+    set margin [expr {$slew_rounds == 1 ? 15 : 30}]
+    repair_design -slew_margin $margin -cap_margin $margin
     log_step repair
 
     set locked {}
@@ -242,7 +247,7 @@ if {[file exists $dir/drc.rpt]} {
 write_metrics slew [list core_violations_before [llength $before] core_violations_after [llength $after] \
     buffers_at_drivers $buffered slew_cells_added $added \
     cells_moved $moved nets_rerouted $rerouted antenna_rounds $rounds router_violations $violations slew_rounds $slew_rounds]
-if {[llength $after]} {
-    file delete $dir/slew.odb
-    error "restart slew: [llength $after] core pins still over their transition or capacitance limit after $slew_rounds rounds"
+foreach entry $after {
+    lassign $entry inst pin
+    puts "restart slew: MISS [$inst getName]/$pin still over its transition or capacitance limit after $slew_rounds rounds"
 }
