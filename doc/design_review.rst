@@ -122,11 +122,11 @@ Cases found while building the reference model against the specification.
 ==  ======================================================  ========  ==================================================  ==================================================
 #   failing case                                            severity  fix                                                 covered by
 ==  ======================================================  ========  ==================================================  ==================================================
-17  At 200 Mb/s with every tile changing, even with the     medium    Each strip is coded from column ``r`` and wraps     Model bucket test: after two frames every tile
-    reserve of case 12, the first columns coded won the               round, with ``r`` the frame number's low six bits   goes out within any four frames at 200 Mb/s;
-    bucket every frame: 1,140 to 2,519 of 6,144 tiles                 reversed, so the advantage moves round the strip.   ``tile_coder`` unit bench in that order.
-    were never sent in six frames, always the last                    The overrun and the reserve follow that order.
-    columns of each strip.                                            At 25 Mb/s some tiles still starve, because the
+17  At 200 Mb/s with every tile changing, even with the     medium    Each strip is coded from column ``r`` and wraps     In the model bucket test (200 Mb/s, frames 0 to 7
+    reserve of case 12, the first columns coded won the               round, with ``r`` the frame number's low six bits   from reset) every tile goes out, and in frames 2
+    bucket every frame: 1,140 to 2,519 of 6,144 tiles                 reversed, so the advantage moves round the strip.   to 7 within any four frames running. Later frames
+    were never sent in six frames, always the last                    The overrun and the reserve follow that order.      of the 64-frame rotation are not bounded.
+    columns of each strip.                                            At 25 Mb/s some tiles still starve, because the     ``tile_coder`` unit bench in that order.
                                                                       link cannot carry a fallback of each in time.
 ==  ======================================================  ========  ==================================================  ==================================================
 

@@ -85,7 +85,8 @@ address  name                  type  reset         contents
 0x02     ``STATUS``            RO                  0 ``video_locked``, 1 ``table_ready``,
                                                    2 ``bist_done``, 3 ``bist_fail``
 0x03     ``BIST_FAIL``         RO    0             one flag per macro, see below
-0x04     ``LINK_RATE``         RW    0x00008000    bytes per core cycle, 16.16 unsigned
+0x04     ``LINK_RATE``         RW    0x00008000    bytes per core cycle, 16.16 unsigned,
+                                                   0x00000001 to 0x0000FFFF
 0x05     ``BUCKET_DEPTH``      RW    12288         bytes; writes above 12,288 store 12,288
 0x06     ``FRAME_OVERHEAD``    RW    24            bytes added to each frame's charge
 0x07     ``REFRESH_SLICE``     RW    64            tiles refreshed a frame, 0 to 6,144
@@ -97,7 +98,7 @@ address  name                  type  reset         contents
 0x0D     ``DST_IP``            RW    0xC0A80101    destination address
 0x0E     ``UDP_PORTS``         RW    0x138C138C    31:16 source port, 15:0 destination port
 0x0F     ``CONFIG_PORT``       RW    0x0000138D    UDP port of configuration requests
-0x10     ``FRAME_COUNT``       RO    0             video frames coded
+0x10     ``FRAME_COUNT``       RO    0             frames started, whether coded or not
 0x11     ``TILES_EXACT``       RO    0             tiles sent lossless or palette
 0x12     ``TILES_FALLBACK``    RO    0             tiles sent as fallback
 0x13     ``TILES_DEFERRED``    RO    0             changed tiles not sent
@@ -184,16 +185,22 @@ Transmit port and retransmit ring
 
 - **Admission.** Replays, "lost" answers, acknowledgements and auxiliary
   packets ask the bucket one at a time, preferred in that order, and each
-  request is held until it is granted. A tile is charged at its choice,
+  request is held until it is granted. A request that is asking is granted
+  before one that asks later, and the order applies when none is asking, so
+  an acknowledgement and an auxiliary packet that both wait for the level
+  may be granted in either order. A tile is charged at its choice,
   which may be granted in the same cycle as one of them.
 - **Writing.** Of the packets that are ready, and admitted where they need
   it, the writer takes a "lost" answer first, then an acknowledgement, an
   auxiliary packet and a tile. New packets leave ``tx_d`` in the order they
   were written, so a "lost" answer follows every packet already in the ring.
-- **Replay and new packets.** A NACK at the head of the queue when a frame
-  ends is looked up before the next new packet starts. From that lookup to
-  the last byte of the replay no new packet starts, also while the replay
-  waits for the bucket, and the 12-cycle gap holds on both sides of it. If
+- **Replay and new packets.** A NACK at the head of the queue is looked up
+  at once while ``tx_d`` is idle, and otherwise when the frame ends, before
+  the next new packet starts. It leaves the queue of four at its lookup
+  (six NACKs sent to an idle chip whose replays wait for the bucket give
+  five taken and one dropped). From that lookup to the last byte of the
+  replay no new packet starts, also while the replay waits for the bucket,
+  and the 12-cycle gap holds on both sides of it. If
   the number has no valid descriptor, a "lost" answer is queued instead and
   new packets go on. While one "lost" answer waits for the writer, a NACK at
   the head that needs another stays there and new packets go out meanwhile.
@@ -248,10 +255,11 @@ Resets and BIST
   sequence numbers go on.
 - **Soft link reset.** The acknowledgement of the write is queued before
   the reset starts and is sent, as is every acknowledgement queued before
-  it. A request waiting behind the write and every frame whose ``rx_dv``
-  rose before the release are dropped without an acknowledgement or a
-  count, and so is a NACK being received. ``SESSION`` and the sequence
-  numbers go on. A request waits only while two acknowledgements are queued, and
+  it. A request waiting behind the write and a frame being received when
+  the reset starts are dropped without an acknowledgement or a count. The
+  host cannot see when the reset starts, so a frame that arrives between the
+  write and the release may be taken whole or dropped without a count.
+  ``SESSION`` and the sequence numbers go on. A request waits only while two acknowledgements are queued, and
   the second of them leaves at least ten cycles after the first, so the
   next request is never ready in the cycle before the reset, where the
   registers would still take it. NACK numbers already passed
@@ -264,9 +272,13 @@ Resets and BIST
   request not yet acknowledged gets no acknowledgement, the strip being
   coded is lost, and every writable register, counter and queue returns to
   its reset value. When ``bist_en`` falls the chip starts as from reset,
-  with sequence and frame numbers from 0 and ``SESSION`` at 0. The host must
-  then write its configuration, a new ``SESSION`` and ``video_enable`` again.
-  The new ``SESSION`` differs from 0, from the receiver's current session
+  with sequence and frame numbers from 0 and ``SESSION`` at 0. ``link_clk``
+  runs through the BIST run. Counting its rising edges from the first
+  ``clk_core`` edge that samples ``bist_en`` low, that edge included, the
+  link port takes a frame or auxiliary run whose first byte or nibble comes
+  at the fifth edge or later, and drops one that starts earlier whole
+  without a count. The host must then write its configuration, a new
+  ``SESSION`` and ``video_enable`` again. The new ``SESSION`` differs from 0, from the receiver's current session
   and from every value written since that session became current, as the
   Zionsville-KVM specification sets out under Sessions.
 - **BIST stopped early.** If ``bist_en`` falls before ``bist_done`` rises,
@@ -274,4 +286,8 @@ Resets and BIST
   the reads made so far until the next run clears them at its start.
 - **Chip reset.** ``rst_n`` acts on the functional logic as ``bist_en``
   does, at once and without the synchronizer delay, and clears the BIST
-  results as well.
+  results as well. ``link_clk`` is held low while ``rst_n`` is low and first
+  rises at the third ``clk_core`` edge after ``rst_n`` rises. The link port
+  takes a frame or auxiliary run whose first byte or nibble comes at the
+  fourth rising edge of ``link_clk`` or later, and drops one that starts
+  earlier whole without a count.

@@ -68,7 +68,8 @@ formed. Otherwise:
 
 - pixels beyond 1,024 in a line, and lines beyond 768 in a frame, are
   dropped;
-- a short line leaves the rest of its strip words as they were;
+- a short line leaves the pixels it did not reach as they were, also
+  within its last, partly written word;
 - a frame that ends early drops its partial strip (see Strip buffer);
 - each malformed line and each malformed frame increments ``VIDEO_ERRORS``.
 
@@ -284,8 +285,9 @@ Pipeline
 ~~~~~~~~
 
 At ``LANES`` = 2 the length engine reads one word every 4 cycles and takes a
-pass in 64 cycles. Pass 1 of the next tile starts 64 cycles after the last
-one started, whether or not the tile changed, unless the emitter still holds
+pass in 64 cycles, and at ``LANES`` = 4 it reads one every 2 cycles and takes
+a pass in 32. Pass 1 of the next tile starts one pass after the last one
+started, whether or not the tile changed, unless the emitter still holds
 the tile before the last. Pass 2 of a changed tile re-reads its 16 words in
 read slots that pass 1 leaves free and overlaps the next tile's pass 1, with
 the pass 1 results held in a one-deep queue. The emitter may stall when the
@@ -390,8 +392,9 @@ any window the bytes on the wire are at most the window's refill plus the
 bucket depth plus that floor. The reserve needs a depth above the reserve of
 a full strip plus one exact tile, so ``BUCKET_DEPTH`` must be at least
 63 x 118 + 1,232 = 8,666 bytes at the reset overhead for every strip to keep
-its first tiles exact. ``LINK_RATE`` must stay below one byte a cycle, the
-speed of the transmit port.
+its first tiles exact. ``LINK_RATE`` must be from 0x00000001 to 0x0000FFFF,
+above zero because at zero the bucket never refills, and below one byte a
+cycle, the speed of the transmit port.
 
 Packets
 -------
@@ -443,7 +446,8 @@ taken only if ``rx_er`` stays low, its destination is ``SRC_MAC``, its
 EtherType 0x0800, its IPv4 version and header length 0x45, its protocol UDP,
 its destination address ``SRC_IP``, its UDP destination port
 ``CONFIG_PORT``, and it is long enough for its type. Bytes beyond that
-(the MAC's padding) are ignored. Any other frame increments ``RX_ERRORS``,
+(the MAC's padding) are ignored, except that ``rx_er`` with one of them
+still makes the frame bad. Any other frame increments ``RX_ERRORS``,
 except frames for another MAC or port, which are ignored silently.
 
 The checks are made byte by byte in frame order, and the first byte that
@@ -628,7 +632,9 @@ Auxiliary port
 high, low nibble of each byte first. A packet is one run of ``aux_valid``,
 of 1 to 1,024 bytes. A packet that does not fit in the free space of the
 1 KB FIFO, or runs past 1,024 bytes, is dropped whole and counted in
-``AUX_DROPS``. A packet with an odd number of nibbles loses its last nibble.
+``AUX_DROPS``. A packet with an odd number of nibbles loses its last nibble
+before its length is judged, so a run of 2,049 nibbles is a packet of 1,024
+bytes. A run of one nibble is ignored and not counted.
 Complete packets are sent in arrival order as auxiliary packets.
 
 Each packet starts on a 4-byte word of the FIFO, so it takes its length
