@@ -14,9 +14,11 @@ RESTART_BENCH_TB          := $(wildcard eco/restart/tb/*.sv eco/restart/tb/*.svh
 RESTART_BENCH_PROGRAM     := $(RESTART_BENCH_DIR)/obj/zionsville_tb
 RESTART_BASE_PROGRAM      := $(RESTART_BENCH_DIR)/base/obj/zionsville_tb
 
-# Runs beyond sign-off's twelve: bench.mk's extra runs, and each restart case
-# alone. Every case also runs inside replay, reset_core or bist.
-RESTART_BENCH_EXTRA_RUNS  := $(BENCH_EXTRA_RUNS)
+# Runs beyond sign-off's twelve: bench.mk's extra runs, the soft video resets
+# while a strip is coded, and each restart case alone. Every restart case also
+# runs inside replay, reset_core or bist.
+RESTART_CODING_CASES      := reset_coding reset_mixed
+RESTART_BENCH_EXTRA_RUNS  := $(BENCH_EXTRA_RUNS) $(RESTART_CODING_CASES)
 RESTART_BENCH_CASES       := restart_10000 restart_40000 bist_traffic restart_twice nack_across lost_across first_cycle session_write
 RESTART_BASE_RECORD       := tests/cases/bench_restart/base_failures.txt
 

@@ -97,6 +97,7 @@ class bench_model;
     `include "bench_video.svh"
     `include "bench_monitor.svh"
     `include "bench_state.svh"
+    `include "bench_bucket.svh"
 endclass
 
 endpackage

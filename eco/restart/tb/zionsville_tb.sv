@@ -65,6 +65,7 @@ module zionsville_tb;
     `include "bench_flows.svh"
     `include "bench_runs.svh"
     `include "bench_restart.svh"
+    `include "bench_coding_reset.svh"
 `ifdef BIST_PROBE
     `include "bench_bist_probe.svh"
 `endif
@@ -158,6 +159,8 @@ module zionsville_tb;
     `BENCH_RUN("lost_across", case_lost_across())
     `BENCH_RUN("first_cycle", run_first_cycle())
     `BENCH_RUN("session_write", case_session_write())
+    `BENCH_RUN("reset_coding", case_coding_reset(0, 200))
+    `BENCH_RUN("reset_mixed", case_coding_reset(1, 250))
 `undef BENCH_RUN
 
 endmodule
