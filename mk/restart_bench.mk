@@ -99,6 +99,34 @@ restart-bench-base: $(RESTART_BENCH_PROGRAM) $(RESTART_BASE_PROGRAM) $(RESTART_B
 	mkdir -p $(dir $(RESTART_BASE_RECORD)); cp $(RESTART_BENCH_DIR)/base_failures.txt $(RESTART_BASE_RECORD); \
 	echo "restart-bench-base PASS: $(words $(RESTART_BENCH_CASES)) cases pass on 1.1 and fail on the base, recorded in $(RESTART_BASE_RECORD)"
 
+# PROOF OF FAILURE BEFORE THE STRIP WRITER'S MEND
+# The soft video reset cases run on the ECO's RTL with release 1.1's strip
+# writer (rtl/strip_writer.v) in place of the mended one, where each must end
+# in BENCH FAIL with a tile of strip 0 of frame 1 wrong or not sent.
+# RESTART_UNMENDED_PROGRAM=build/restart_bench/obj/zionsville_tb, the mended
+# build, is a bad input, on which the target must fail.
+RESTART_UNMENDED_RTL     := $(patsubst eco/restart/rtl/strip_writer.v,rtl/strip_writer.v,$(RESTART_BENCH_RTL))
+RESTART_UNMENDED_PROGRAM := $(RESTART_BENCH_DIR)/unmended/obj/zionsville_tb
+
+.PHONY: restart-bench-unmended
+restart-bench-unmended: $(RESTART_UNMENDED_PROGRAM)
+	@$(call restart_runs,$(RESTART_UNMENDED_PROGRAM),$(RESTART_BENCH_DIR)/unmended,$(RESTART_CODING_CASES),) \
+		| tee $(RESTART_BENCH_DIR)/unmended/summary.txt; \
+	for run in $(RESTART_CODING_CASES); do \
+		grep -q "^$$run .*BENCH FAIL" $(RESTART_BENCH_DIR)/unmended/summary.txt \
+			|| { echo "restart-bench-unmended FAIL: $$run does not fail on the unmended strip writer"; exit 1; }; \
+		grep -q "ERROR: .*of frame 1" $(RESTART_BENCH_DIR)/unmended/$$run.log \
+			|| { echo "restart-bench-unmended FAIL: $$run fails, but not on a tile of frame 1"; exit 1; }; \
+	done; \
+	echo "restart-bench-unmended PASS: $(RESTART_CODING_CASES) fail on the unmended strip writer"
+
+$(RESTART_UNMENDED_PROGRAM): $(RESTART_BENCH_DESIGN) $(RESTART_UNMENDED_RTL) $(RESTART_BENCH_TB) $(BENCH_MODELS)
+	@test "$(RESTART_UNMENDED_RTL)" != "$(RESTART_BENCH_RTL)" || { echo "restart-bench-unmended: no mended strip writer in $(RESTART_BENCH_DESIGN)"; exit 1; }
+	mkdir -p $(RESTART_BENCH_DIR)/unmended
+	$(RESTART_BENCH_VERILATOR) --Mdir $(RESTART_BENCH_DIR)/unmended/obj -o zionsville_tb \
+		$(BENCH_MODELS) $(RESTART_UNMENDED_RTL) eco/restart/tb/zionsville_tb.sv > $(RESTART_BENCH_DIR)/unmended/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(RESTART_BENCH_DIR)/unmended/build.log; exit 1; }
+
 $(RESTART_BENCH_PROGRAM): $(RESTART_BENCH_DESIGN) $(RESTART_BENCH_RTL) $(RESTART_BENCH_TB) $(BENCH_MODELS)
 	@test -n "$(RESTART_BENCH_RTL)" || { echo "restart-bench: no file list in $(RESTART_BENCH_DESIGN)"; exit 1; }
 	mkdir -p $(RESTART_BENCH_DIR)
