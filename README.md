@@ -24,15 +24,15 @@ one late strip register behind a one-load clock buffer (row
 `restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
 (commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
 
-Release 1.1.1, which is to mend that skew, is not built yet. The ECO round
-on `main` now keeps release 1.0.3's clock wires through its routes and has
-a skew stage that runs the clock check at three corners and stops the
-round over 0.6 ns (`runs/eco-09.rst`). Its builds so far stop there or
-earlier: eco-09 kept 1,858 of 1,874 clock nets byte for byte but read
-0.614 ns at slow, because the signal wires routed again beside the kept
-ones add coupling, and eco-10 stopped in its slew stage. Until a round
-passes, `make signoff-restart` on `main` stops in the round; release 1.1's
-build is the one at commit 63f5bdd.
+Release 1.1.1 is not built yet. It adds to release 1.1's ECO a mend of the
+strip writer, whose read bank select a soft video reset cleared while the
+coder still read a strip from bank B, so that strip was coded wrong or not
+sent (`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
+`reset_mixed`). Its ECO round keeps release 1.0.3's clock wires through
+its routes, and a skew stage runs the clock check at three corners and
+writes skew over 0.6 ns to its verdict as a miss (`runs/eco-09.rst`:
+eco-09 and eco-10 read 0.614 and 0.601 ns at slow). Release 1.1's build is
+the one at commit 63f5bdd.
 
 ## Release 1.1
 
