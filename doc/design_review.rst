@@ -285,3 +285,24 @@ M   The README's targets table gave the IR limit as "at     low       The table 
     (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.
     rail at 1.25 times) holds.
 ==  ======================================================  ========  ==================================================  ==================================================
+
+Strip writer mend (release 1.1.1)
+---------------------------------
+
+This finding came after release 1.1, from a soft video reset written while
+the coder read strip 0 of a frame from bank B. It is mended in the ECO
+(``eco/restart/rtl/strip_writer.v``), so the round lays it out with the
+sequence-restart change.
+
+==  ======================================================  ========  ==================================================  ==================================================
+#   failing case                                            severity  fix                                                 covered by
+==  ======================================================  ========  ==================================================  ==================================================
+N   A soft video reset while a strip is coded cleared the   high      The bank select of the read word has no reset. It   Bench runs ``reset_coding`` (palette tiles) and
+    strip writer's read bank select (reset by                         changes only with a read, so the word always        ``reset_mixed`` (lossless tiles among them) in
+    ``rst_video_core_n``), so the coder's reads of bank B             comes from the bank the coder asked for. Read in    ``make restart-bench-extra`` and CI. Both pass,
+    were answered from bank A, which the writer was                   the RTL, no other register on the read path is in   and ``make restart-bench-unmended`` sees both fail
+    filling again: tiles of that strip were coded wrong               the video or link reset domain; the hand-over       with release 1.1's strip writer. Both also fail
+    or not sent, against the interface's Soft video                   outputs are taken once at the hand-over, and the    and pass the same way at ``LANES`` = 4, in a build
+    reset rule.                                                       coder, change table, rate control and packetizer    outside the bench's make rules.
+                                                                      run on ``rst_core_n``.
+==  ======================================================  ========  ==================================================  ==================================================

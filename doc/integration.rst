@@ -277,6 +277,11 @@ Known limitations
 - Release 1.1: a frame of 60 bytes or less that a restart cuts after its
   byte 53 is padded by the MAC and taken whole, so a single-colour tile can
   show a wrong colour until the next session replaces it.
+- Releases 1.0 to 1.1: a soft video reset while the coder reads a strip
+  from bank B clears the strip writer's read bank select, so the rest of
+  that strip is read from bank A. Its tiles are coded wrong or not sent,
+  and with ``REFRESH_SLICE`` at 0 a wrong tile stays on the receiver until
+  the source changes it. Release 1.1.1 mends this.
 - One margin is thin in signoff-12: transmit output hold at fast is
   +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
   needs more hold than the budget must get it from the board. Setup at slow
