@@ -7,11 +7,14 @@ import sys
 
 
 def read_changes(path):
+    """Filler cells are left out: each stage that routes again removes them
+    and places them anew, so a filler's name can come back with another
+    size, which the clock stage's list then shows as a resized cell."""
     changes = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if words:
+            if words and not any(word.startswith('sg13g2_fill_') for word in words[2:]):
                 changes.append(words)
     return changes
 
