@@ -257,20 +257,22 @@ ECO round after release 1.1
 ---------------------------
 
 These findings come from release 1.1's record. Each was shown on 1.1's own
-files; the runs that cover them are eco-09 and eco-10 (record ``runs/eco-09.rst``).
+files; the runs that cover them are eco-09 and eco-10 (record ``runs/eco-09.rst``)
+and eco-11 (record ``runs/eco-11.rst``).
 
 ==  ======================================================  ========  ==================================================  ==================================================
 #   failing case                                            severity  fix                                                 covered by
 ==  ======================================================  ========  ==================================================  ==================================================
-J   The round destroyed every wire, clock nets included,    high      Each stage that routes again holds every clock net  eco-09: 1,858 of 1,874 clock nets of the base keep
-    before each whole-die route, so 1.0.3's tree got new              whose wire still reaches its pins as a special net  their wire byte for byte and the trunk its 236
-    routes: ``clknet_1_1_0_clock_trunk_5`` went from 879              with its shapes copied, detaches its own wire for   segments, but coupling to the rerouted signal
-    to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     wires left skew at 0.614 ns and the skew stage
-    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        stopped the round. eco-10 read 0.601 ns on its
-                                                                      Metal5 keep signal wires at twice the spacing. A    hold database and stopped in its slew stage. Open
-                                                                      skew stage runs the clock check at three corners    (``signoff/pending``, row ``restart_clock_skew``).
-                                                                      and stops the round above 3.5 ns of insertion or
-                                                                      0.6 ns of skew.
+J   The round destroyed every wire, clock nets included,    high      Each stage that routes again holds every clock net  eco-11 (record eco-11): 1,857 of 1,874 clock nets
+    before each whole-die route, so 1.0.3's tree got new              whose wire still reaches its pins as a special net  keep their wire byte for byte, the trunk its 236
+    routes: ``clknet_1_1_0_clock_trunk_5`` went from 879              with its shapes copied, detaches its own wire for   segments, and the clock check passes at every
+    to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     corner (0.584 ns at slow). Open: eco-11 fails
+    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        sign-off on rows O and P, so no release carries
+                                                                      Metal5 keep signal wires at twice the spacing. A    it (``signoff/pending``, rows
+                                                                      skew stage runs the clock check at three corners;   ``restart_clock_skew`` and
+                                                                      the clock stage upsizes a one-load buffer behind    ``restart_round_shorts``).
+                                                                      the latest sinks when skew at slow is within 20 ps
+                                                                      of 0.6 ns.
 K   Four paths that the round moved the wrong way were      medium    Each was traced to its stage and cause: all four    The trace of each path on 1.0.3, 1.1 and eco-09
     not traced, and the record gave a wrong cause for the             were clock arrival from the reroutes of row J,      (record eco-09): ``rtx_1`` +0.441 ns, shift hold
     worst (``rtx_1`` to ``read_word``, +0.203 ns at slow:             with up to 0.077 ns from rerouted data nets. Row J  +0.243 ns, ``bist_done`` +0.939 ns on eco-09's
@@ -284,6 +286,17 @@ M   The README's targets table gave the IR limit as "at     low       The table 
     most 5%", which neither the locked configuration                  nominal power and the own check's 2% per rail at
     (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.
     rail at 1.25 times) holds.
+O   The hold, close, slew and clock stages called           high      Pin access is left to the detailed route, which     Trial on eco-11's repair database: the hold stage
+    ``pin_access`` before holding the clock nets, in the              then loads the die with the clock nets held, as     without the early ``pin_access`` (record eco-11).
+    session that then routes, so the router kept its own              the route stage does in a session of its own.       The round has not run again with it.
+    view and moved clock nets round the trunk's six base
+    markers: signal wires crossed the kept wires (eco-11,
+    signoff-15: 129 shorts, 31 in LVS).
+P   Each stage's ``repair_design`` split a long net with    high      Open: a setup repair after the last                 signoff-15: setup at slow -1.578 ns through three
+    a one-drive fanout buffer and no setup repair                     ``repair_design`` of the close and slew stages, on  ``sg13g2_buf_1`` fanout buffers from the repair,
+    followed in the close and slew stages, so three                   parasitics that see the new nets.                   close and slew stages (record eco-11).
+    stages chained three ``sg13g2_buf_1`` at 0.8 to
+    1.1 ns each.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Strip writer mend (release 1.1.1)

@@ -281,7 +281,8 @@ Known limitations
   from bank B clears the strip writer's read bank select, so the rest of
   that strip is read from bank A. Its tiles are coded wrong or not sent,
   and with ``REFRESH_SLICE`` at 0 a wrong tile stays on the receiver until
-  the source changes it. Release 1.1.1 mends this.
+  the source changes it. The mend is in the ECO of release 1.1.1, which
+  is not yet signed off.
 - One margin is thin in signoff-12: transmit output hold at fast is
   +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
   needs more hold than the budget must get it from the board. Setup at slow

@@ -76,6 +76,8 @@ eco-07    8a4cc17   ECO, +3,736 cells  final       +0.20     0         +0.02    
 eco-08    aebfe36   ECO, +3,736 cells  final       --        --        --         0         0    53.2%
 eco-09    f888b30   ECO, +3,736 cells  skew        --        --        --         0         0    53.2%
 eco-10    35bbf04   ECO, +3,736 cells  slew        --        --        --         0         0    53.2%
+post-27   65749da   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
+eco-11    73dd595   ECO, +3,726 cells  final       -1.58     -22.36    +0.01      0         414  53.3%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -233,6 +235,12 @@ from grt-02 on.
 - eco-10: widened clock copies on Metal3 to Metal5 and repairs of new
   nets on placement estimates; the slew stage stopped it with two pins
   over after two rounds (record eco-09).
+- post-27: the locked base from an empty folder for release 1.1.1; its GDS
+  is release 1.0.3's (record eco-11).
+- eco-11: the round with the strip writer's mend, signed off as
+  signoff-15. Clock skew 0.584 ns at slow, but 129 shorts between kept
+  clock wires and signal wires along the trunk and a setup miss through
+  three one-drive fanout buffers (record eco-11).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

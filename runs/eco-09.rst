@@ -256,6 +256,8 @@ Stage times of eco-10 (seconds): patch 383, route 1,081, repair 75, hold
 Open
 ----
 
+These items stood when eco-10 ended; record eco-11 carries them on.
+
 - Release 1.1.1 is not built. It needs a round that passes its own stages
   and sign-off, then one ``make signoff-restart`` from an empty folder at
   the release commit (about 3.5 hours) and a ``--release`` run on it. One

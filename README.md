@@ -24,15 +24,20 @@ one late strip register behind a one-load clock buffer (row
 `restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
 (commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
 
-Release 1.1.1 is not built yet. It adds to release 1.1's ECO a mend of the
-strip writer, whose read bank select a soft video reset cleared while the
-coder still read a strip from bank B, so that strip was coded wrong or not
-sent (`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
-`reset_mixed`). Its ECO round keeps release 1.0.3's clock wires through
-its routes, and a skew stage runs the clock check at three corners and
-writes skew over 0.6 ns to its verdict as a miss (`runs/eco-09.rst`:
-eco-09 and eco-10 read 0.614 and 0.601 ns at slow). Release 1.1's build is
-the one at commit 63f5bdd.
+Release 1.1.1 is not signed off. It adds to release 1.1's ECO a mend of
+the strip writer, whose read bank select a soft video reset cleared while
+the coder still read a strip from bank B, so that strip was coded wrong or
+not sent (`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
+`reset_mixed`, which `make restart-bench-unmended` shows failing without
+the mend). Its ECO round keeps release 1.0.3's clock wires through its
+routes and judges skew at three corners. Its first full build, eco-11,
+meets the clock check at every corner (skew 0.584, 0.473 and 0.394 ns at
+slow, typ and fast), but signoff-15 fails it: the hold, close, slew and
+clock stages loaded the router's view before holding the clock nets, so
+signal wires were routed across kept clock wires along the trunk (129
+shorts, 31 in LVS), and a chain of three one-drive fanout buffers misses
+setup at slow by 1.58 ns (`runs/eco-11.rst`). `make signoff-restart` on
+`main` builds that round; release 1.1's build is the one at commit 63f5bdd.
 
 ## Release 1.1
 
