@@ -104,6 +104,16 @@ short to those signal wires there. The close stage's own comment had
 warned that with the nets held later in a session "the router would meet
 special nets that it had taken as its own".
 
+Since this record, the hold, close, slew and clock stages leave pin access
+to the detailed route. The hold stage run that way on eco-11's repair
+database (a trial in a scratch folder, same thread count) reports that no
+held net got a wire from the router, and the same box then holds the six
+markers of the route stage (6 spacing markers, no short) where eco-11's
+hold stage had 273. The rest of the round has not run with it. A second
+slew round, like each antenna round, reuses the router's view of its
+stage's first detailed route; eco-11's second slew round added no markers
+to the box, but that view was already the faulty one.
+
 Setup at slow
 -------------
 
@@ -123,8 +133,7 @@ or resized (``make restart-pictures``'s commands on eco-11's files).
 Open
 ----
 
-- The router's view: the stages that route again must hold the clock nets
-  before the router first loads the die in that session.
+- The router's view: mended as above and tried on the hold stage alone.
 - Setup repair after each stage's last ``repair_design``.
 - Release 1.1.1 is not signed off; its round must run again with both
   mends, then sign-off, then the release build of design review row L.

@@ -282,8 +282,7 @@ if {[llength $over]} {
     log_step legalize
 
     # From a global route of the whole die with the clock nets held, as in
-    # the close stage.
-    pin_access
+    # the close stage, with pin access left to the detailed route.
     # Every other clock net keeps its route (restart_keep.tcl); the nets on
     # both sides of an upsized buffer are routed again.
     set released {}

@@ -109,8 +109,8 @@ log_step legalize
 # here; with the clock nets held from the start of that session, the
 # placement check failed on 13,541 cells under their special wires, and
 # with them held later the router would meet special nets that it had
-# taken as its own.
-pin_access
+# taken as its own. Pin access is left to the detailed route for that
+# reason, as in the hold stage.
 set clock_held [keep_clock_begin {} $dir/clock_held.txt]
 set rerouted 0
 foreach net [$block getNets] {

@@ -72,9 +72,11 @@ log_step legalize
 # ROUTE AGAIN
 # A global route of the whole die, as in the patch stage, since the repairs
 # of two sessions changed the nets. Clock nets keep their routes
-# (restart_keep.tcl). Pin access is found before they are held, as in the
-# patch stage.
-pin_access
+# (restart_keep.tcl). Pin access is left to the detailed route. A
+# pin_access call here would load the router's view of the die before the
+# nets are held, and detailed_route reuses that view: on eco-11 the router
+# then took the held nets as its own, moved them round the trunk's base
+# markers and laid signal wires across the kept wires (222 shorts).
 set clock_held [keep_clock_begin {} $dir/clock_held.txt]
 set rerouted 0
 foreach net [$block getNets] {

@@ -185,8 +185,7 @@ while {[llength $after] && $slew_rounds < 3} {
 
     # ROUTE AGAIN
     # From a global route of the whole die with the clock nets held, as in
-    # the close stage.
-    pin_access
+    # the close stage, with pin access left to the detailed route.
     set clock_held [keep_clock_begin {} $dir/clock_held.txt]
     set rerouted 0
     foreach net [$block getNets] {

@@ -36,8 +36,11 @@ slow, typ and fast), but signoff-15 fails it: the hold, close, slew and
 clock stages loaded the router's view before holding the clock nets, so
 signal wires were routed across kept clock wires along the trunk (129
 shorts, 31 in LVS), and a chain of three one-drive fanout buffers misses
-setup at slow by 1.58 ns (`runs/eco-11.rst`). `make signoff-restart` on
-`main` builds that round; release 1.1's build is the one at commit 63f5bdd.
+setup at slow by 1.58 ns (`runs/eco-11.rst`). Those stages now leave pin
+access to the detailed route, which a trial of the hold stage on eco-11's
+database confirmed (6 markers along the trunk, as in the route stage, for
+273); the round has not run again, and the setup miss is not mended.
+Release 1.1's build is the one at commit 63f5bdd.
 
 ## Release 1.1
 
