@@ -292,11 +292,11 @@ O   The hold, close, slew and clock stages called           high      Pin access
     view and moved clock nets round the trunk's six base
     markers: signal wires crossed the kept wires (eco-11,
     signoff-15: 129 shorts, 31 in LVS).
-P   Each stage's ``repair_design`` split a long net with    high      Open: a setup repair after the last                 signoff-15: setup at slow -1.578 ns through three
-    a one-drive fanout buffer and no setup repair                     ``repair_design`` of the close and slew stages, on  ``sg13g2_buf_1`` fanout buffers from the repair,
-    followed in the close and slew stages, so three                   parasitics that see the new nets.                   close and slew stages (record eco-11).
-    stages chained three ``sg13g2_buf_1`` at 0.8 to
-    1.1 ns each.
+P   Each stage's ``repair_design`` split a long net with    high      Open: setup judged and repaired on the extracted    signoff-15: setup at slow -1.578 ns through three
+    a one-drive fanout buffer that the placement                      wires of the round's last routes. A setup repair    ``sg13g2_buf_1`` fanout buffers from the repair,
+    estimates saw as short, so three stages chained                   on estimates and a ban on one- and two-drive        close and slew stages (record eco-11).
+    three ``sg13g2_buf_1`` at 0.8 to 1.1 ns each once                 buffers were tried and did not mend it (record
+    routed.                                                           eco-11).
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Strip writer mend (release 1.1.1)

@@ -124,6 +124,28 @@ to 185 fF at 0.8 to 1.1 ns, the same failure as on eco-09. The close stage's
 pass on placement estimates mends slew and capacitance but runs no setup
 repair after it, and the slew stage repairs slew alone.
 
+Two trials of a mend followed, each in a scratch folder at 14 threads, judged by a
+slow-corner session of the flow on the stage's own wires (the kit's
+extraction scaled by 1.12). The same session reads -1.96 ns on eco-11's
+slew database, where signoff-15 read -1.58 ns on the final one.
+
+- A setup repair after the close stage's pass on estimates, run from the
+  trial hold database above: the close stage's wires read -0.54 ns on 30
+  endpoints, at ``slot_open[4]`` through ``fanout31448`` (eco-11's repair
+  stage, ``sg13g2_buf_1``, 0.29 pF, 1.44 ns) and ``fanout31493`` (the
+  close stage, ``sg13g2_buf_1``, 0.28 pF, 1.63 ns). The estimates see
+  these nets as short, so the repair leaves them.
+- In addition, no ``sg13g2_buf_1`` or ``sg13g2_buf_2`` in the repairs of
+  the repair, close and slew stages, run from eco-11's route database
+  through repair, hold and close: -1.12 ns on 25 endpoints at the same
+  end point, because the resizer then took ``sg13g2_dlygate4sd3_1`` for
+  the same fanout buffers (1.93 and 2.12 ns).
+
+Neither change showed a gain, so both were taken out again. The trials
+show that these nets look short on placement estimates and are long once
+routed, so setup has to be judged and repaired on the extracted wires of
+the round's last routes, which no stage does.
+
 Picture
 -------
 
@@ -133,7 +155,10 @@ or resized (``make restart-pictures``'s commands on eco-11's files).
 Open
 ----
 
-- The router's view: mended as above and tried on the hold stage alone.
-- Setup repair after each stage's last ``repair_design``.
+- The router's view: mended as above and tried on the hold stage alone
+  (twice: the second trial's hold stage also leaves the 6 markers).
+- Setup at slow on the round's last wires: a setup repair on extracted
+  parasitics after the slew stage's route, resizing the buffers of such
+  chains, is the next mend; it is not written.
 - Release 1.1.1 is not signed off; its round must run again with both
   mends, then sign-off, then the release build of design review row L.

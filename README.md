@@ -39,7 +39,8 @@ shorts, 31 in LVS), and a chain of three one-drive fanout buffers misses
 setup at slow by 1.58 ns (`runs/eco-11.rst`). Those stages now leave pin
 access to the detailed route, which a trial of the hold stage on eco-11's
 database confirmed (6 markers along the trunk where eco-11 had 273, as
-in the route stage); the round has not run again, and the setup miss is not mended.
+in the route stage); the round has not run again. The setup miss is not
+mended: two trials of a mend on the close stage left -0.54 and -1.12 ns.
 Release 1.1's build is the one at commit 63f5bdd.
 
 ## Release 1.1
