@@ -1,19 +1,31 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/restart_keep.tcl
 
-# DATA TRANSITION AT SLOW, ON THE LAST WIRES
+# DATA TRANSITION AND SETUP AT SLOW, ON THE LAST WIRES
 # On eco-05 sign-off found restart_12/A0 and restart_29/A0 at 3.17 ns of
 # transition at slow, against Liberty's 2.507 ns: the close stage's detailed
 # route took the net of restart_259 (an o21ai_1) 918 um round an SRAM, after
 # that stage's repair had judged the net on the hold stage's wires. This
 # stage, after the close stage and before the clock stage, judges transition
 # and capacitance at slow on parasitics extracted from the close stage's
-# wires, scaled as in the close stage. With no pin over, the close stage's
-# file itself is the stage's database. Otherwise each such net gets a strong
-# buffer at its driver, repair_design mends the rest within its margins,
-# every signal wire is routed again from a global route with the clock nets
-# held, as in the close stage, and the pins are judged once more on the new
-# wires.
+# wires, scaled as in the close stage. With no pin over and no setup miss,
+# the close stage's file itself is the stage's database. Otherwise each such
+# net gets a strong buffer at its driver, repair_design mends the rest within
+# its margins, setup is repaired by resizing (below), every signal wire is
+# routed again from a global route with the clock nets held, as in the close
+# stage, and pins and setup are judged once more on the new wires.
+#
+# Setup is judged here too. On eco-11 sign-off (signoff-15) found -1.58 ns
+# at slow through a chain of three sg13g2_buf_1 fanout buffers that the
+# repair, close and slew stages had added, each judged on placement
+# estimates, where the nets are short; routed, they drive 0.7 to 1.2 mm. On
+# that round's slew database this stage's timer read -1.96 ns on the
+# extracted wires, and repair_timing restricted to resizing, on those same
+# wires, took it to +0.10 ns with 30 resizes. Resizing adds no net, so every
+# net keeps extracted parasitics; new buffers would be judged on estimates
+# again. The resizer stops with a segmentation fault in the global router's
+# database callback (swapMaster) unless repair_design has run first in the
+# session, which the rounds below do in any case.
 set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage close
@@ -82,6 +94,9 @@ extract_slow $dir
 read_sdc $sdc_dir/func.sdc
 set before [electrical_violations $dir before]
 set after $before
+set setup_before [sta::worst_slack -max]
+set setup_after $setup_before
+puts "restart slew before: worst setup slack [format %.3f $setup_before] ns at slow"
 log_step judge
 
 # ROUNDS
@@ -91,16 +106,20 @@ log_step judge
 # eco-10 two rounds at a 15% margin left two nets at 0.37 and 0.38 pF against
 # 0.30 pF, each made longer by the round's own reroute. So up to three
 # rounds run, the later ones with a 30% margin, which leaves room for a
-# reroute's detours. Pins still over after the third are listed as a miss
-# in the metrics and the log, and the stage keeps its database, so that
-# sign-off judges them on the finished layout.
+# reroute's detours. A round runs while a core pin is over its limit or the
+# worst setup slack is negative; setup is resized to a margin of 0.1 ns,
+# which leaves room for the same detours. Pins still over and a setup miss
+# after the third round are listed as a miss in the metrics and the log, and
+# the stage keeps its database, so that sign-off judges them on the finished
+# layout.
 set added 0
 set moved 0
 set rerouted 0
 set rounds 0
 set buffered 0
 set slew_rounds 0
-while {[llength $after] && $slew_rounds < 3} {
+set resized 0
+while {([llength $after] || $setup_after < 0) && $slew_rounds < 3} {
     incr slew_rounds
     set masters [dict create]
     set places [dict create]
@@ -147,6 +166,12 @@ while {[llength $after] && $slew_rounds < 3} {
     set margin [expr {$slew_rounds == 1 ? 15 : 30}]
     repair_design -slew_margin $margin -cap_margin $margin
     log_step repair
+    if {$setup_after < 0} {
+        repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+            -skip_buffer_removal
+        puts "restart slew round $slew_rounds: worst setup slack [format %.3f [sta::worst_slack -max]] ns at slow after resizing"
+        log_step setup
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -174,6 +199,7 @@ while {[llength $after] && $slew_rounds < 3} {
         }
         if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
             puts $record "resized $name [dict get $masters $name] [[$inst getMaster] getName]"
+            incr resized
         }
         if {[dict get $places $name] ne [$inst getLocation]} {
             puts $record "moved $name"
@@ -219,11 +245,14 @@ while {[llength $after] && $slew_rounds < 3} {
 
     extract_slow $dir
     set after [electrical_violations $dir after_$slew_rounds]
+    set setup_after [sta::worst_slack -max]
+    puts "restart slew after round $slew_rounds: worst setup slack [format %.3f $setup_after] ns at slow"
 }
 if {$slew_rounds} {
     save_stage slew
 } else {
-    # No pin over: the close stage's file itself is the stage's database.
+    # No pin over and no setup miss: the close stage's file itself is the
+    # stage's database.
     close [open $dir/changes.txt w]
     file copy -force $build_dir/close/close.odb $dir/slew.odb.tmp
     file rename -force $dir/slew.odb.tmp $dir/slew.odb
@@ -244,9 +273,13 @@ if {[file exists $dir/drc.rpt]} {
     close $report
 }
 write_metrics slew [list core_violations_before [llength $before] core_violations_after [llength $after] \
-    buffers_at_drivers $buffered slew_cells_added $added \
+    buffers_at_drivers $buffered slew_cells_added $added cells_resized $resized \
+    setup_slack_before [format %.3f $setup_before] setup_slack_after [format %.3f $setup_after] \
     cells_moved $moved nets_rerouted $rerouted antenna_rounds $rounds router_violations $violations slew_rounds $slew_rounds]
 foreach entry $after {
     lassign $entry inst pin
     puts "restart slew: MISS [$inst getName]/$pin still over its transition or capacitance limit after $slew_rounds rounds"
+}
+if {$setup_after < 0} {
+    puts "restart slew: MISS worst setup slack [format %.3f $setup_after] ns at slow after $slew_rounds rounds"
 }
