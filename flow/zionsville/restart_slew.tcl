@@ -97,7 +97,18 @@ set after $before
 set setup_before [sta::worst_slack -max]
 set setup_after $setup_before
 puts "restart slew before: worst setup slack [format %.3f $setup_before] ns at slow"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {cap slew fanout} -digits 3
 log_step judge
+
+# The nets that repair_design makes are judged on wire load models (no
+# wire), so it takes sg13g2_buf_1 for them. In this stage's first run on
+# eco-12, the first round's repair_design added 19 of them, and setup on
+# the new wires went from +0.012 ns, as the resizer had judged it, to
+# -1.070 ns. So new buffers are at least sg13g2_buf_4 here, and never delay
+# cells, as in the base's post-route stage (signoff-05). This stage repairs
+# no hold.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}
 
 # ROUNDS
 # Each round buffers, repairs and routes again, and judges the new wires.
@@ -247,6 +258,8 @@ while {([llength $after] || $setup_after < 0) && $slew_rounds < 3} {
     set after [electrical_violations $dir after_$slew_rounds]
     set setup_after [sta::worst_slack -max]
     puts "restart slew after round $slew_rounds: worst setup slack [format %.3f $setup_after] ns at slow"
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay max -fields {cap slew fanout} -digits 3
 }
 if {$slew_rounds} {
     save_stage slew
