@@ -178,8 +178,24 @@ while {([llength $after] || $setup_after < 0) && $slew_rounds < 3} {
     repair_design -slew_margin $margin -cap_margin $margin
     log_step repair
     if {$setup_after < 0} {
+        # No flip-flop is resized: a larger one is legalized elsewhere, its
+        # clock pin leaves the held clock wire, and the clock net must be
+        # routed again as a signal net. In this stage's second run on
+        # eco-12, round 3 resized u_tile_coder.word_index_2[0], and the
+        # detailed route stopped with DRT-0218 on its clock net
+        # (clock_balance_17_net).
+        set kept_flops {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend kept_flops $inst
+            }
+        }
         repair_timing -setup -setup_margin 0.1 -skip_buffering -skip_gate_cloning -skip_pin_swap \
             -skip_buffer_removal
+        foreach inst $kept_flops {
+            $inst setDoNotTouch 0
+        }
         puts "restart slew round $slew_rounds: worst setup slack [format %.3f [sta::worst_slack -max]] ns at slow after resizing"
         log_step setup
     }
