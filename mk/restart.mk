@@ -20,7 +20,7 @@ RESTART_SYNTH_LIBS := $(RESTART_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08
     $(RESTART_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: restart restart-synth restart-diff restart-patch restart-route restart-repair restart-hold restart-close \
-    restart-slew restart-clock restart-skew restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
+    restart-slew restart-clock restart-timing-eco restart-skew restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
 
 restart: restart-gds restart-netlist
 restart-synth: $(RESTART_DIR)/synth/synth.v
@@ -40,6 +40,8 @@ restart-slew: $(RESTART_DIR)/slew/slew.odb
 	@cat $(RESTART_DIR)/slew/metrics.txt
 restart-clock: $(RESTART_DIR)/clock/clock.odb
 	@cat $(RESTART_DIR)/clock/metrics.txt
+restart-timing-eco: $(RESTART_DIR)/timing_eco/timing_eco.odb
+	@cat $(RESTART_DIR)/timing_eco/metrics.txt
 restart-skew: $(RESTART_DIR)/skew/verdict.txt
 	@cat $(RESTART_DIR)/skew/metrics.txt
 restart-final: $(RESTART_DIR)/final/final.odb
@@ -97,9 +99,10 @@ RESTART_HOLD_INPUTS = $(RESTART_DIR)/repair/repair.odb flow/zionsville/restart_h
 RESTART_CLOSE_INPUTS = $(RESTART_DIR)/hold/hold.odb flow/zionsville/restart_close.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_SLEW_INPUTS = $(RESTART_DIR)/close/close.odb flow/zionsville/restart_slew.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_CLOCK_INPUTS = $(RESTART_DIR)/slew/slew.odb flow/zionsville/restart_clock.tcl flow/zionsville/func.sdc $(RESTART_LIB)
-RESTART_SKEW_INPUTS = $(RESTART_DIR)/clock/clock.odb $(FLOW_DIR)/final/final.odb flow/zionsville/restart_skew.tcl scripts/own/clock_check.tcl \
+RESTART_TIMING_ECO_INPUTS = $(RESTART_DIR)/clock/clock.odb flow/zionsville/restart_timing_eco.tcl flow/zionsville/func.sdc $(RESTART_LIB)
+RESTART_SKEW_INPUTS = $(RESTART_DIR)/timing_eco/timing_eco.odb $(FLOW_DIR)/final/final.odb flow/zionsville/restart_skew.tcl scripts/own/clock_check.tcl \
     flow/zionsville/func.sdc flow/zionsville/bist.sdc $(RESTART_LIB)
-RESTART_FINAL_INPUTS = $(RESTART_DIR)/clock/clock.odb $(RESTART_DIR)/skew/verdict.txt flow/zionsville/restart_final.tcl $(RESTART_LIB)
+RESTART_FINAL_INPUTS = $(RESTART_DIR)/timing_eco/timing_eco.odb $(RESTART_DIR)/skew/verdict.txt flow/zionsville/restart_final.tcl $(RESTART_LIB)
 
 $(RESTART_DIR)/patch/inputs.sha256: $(RESTART_PATCH_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_PATCH_INPUTS) $(RESTART_DIR)/diff/patch.tcl)
@@ -115,6 +118,8 @@ $(RESTART_DIR)/slew/inputs.sha256: $(RESTART_SLEW_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_SLEW_INPUTS))
 $(RESTART_DIR)/clock/inputs.sha256: $(RESTART_CLOCK_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_CLOCK_INPUTS))
+$(RESTART_DIR)/timing_eco/inputs.sha256: $(RESTART_TIMING_ECO_INPUTS) restart-stamps
+	$(call stamp,$(RESTART_TIMING_ECO_INPUTS))
 $(RESTART_DIR)/skew/inputs.sha256: $(RESTART_SKEW_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_SKEW_INPUTS))
 $(RESTART_DIR)/final/inputs.sha256: $(RESTART_FINAL_INPUTS) restart-stamps
@@ -142,6 +147,8 @@ $(RESTART_DIR)/slew/slew.odb: $(RESTART_DIR)/slew/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/clock/clock.odb: $(RESTART_DIR)/clock/inputs.sha256
 	$(restart_stage)
+$(RESTART_DIR)/timing_eco/timing_eco.odb: $(RESTART_DIR)/timing_eco/inputs.sha256
+	$(restart_stage)
 $(RESTART_DIR)/skew/verdict.txt: $(RESTART_DIR)/skew/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
@@ -152,10 +159,10 @@ $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
 # lowered to 0.5 ns, below release 1.0.3's 0.557 ns at slow, must write a
 # skew miss to its verdict, in a scratch folder of its own.
 .PHONY: restart-skew-fault
-restart-skew-fault: $(RESTART_DIR)/clock/clock.odb
+restart-skew-fault: $(RESTART_DIR)/timing_eco/timing_eco.odb
 	rm -rf $(RESTART_DIR)/skew_fault
-	mkdir -p $(RESTART_DIR)/skew_fault/clock
-	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/clock/clock.odb
+	mkdir -p $(RESTART_DIR)/skew_fault/timing_eco
+	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/timing_eco/timing_eco.odb
 	@RESTART_DIR=$(RESTART_DIR)/skew_fault RESTART_SKEW_LIMIT=0.5 $(OPENROAD) flow/zionsville/restart_skew.tcl \
 	    > $(RESTART_DIR)/skew_fault/skew.log 2>&1 \
 	    || { echo "restart-skew-fault FAIL: the skew stage stopped"; tail -3 $(RESTART_DIR)/skew_fault/skew.log; exit 1; }
@@ -184,10 +191,10 @@ restart-floorplan-check: $(RESTART_DIR)/final/final.odb
 # Writes signoff/zionsville_restart_frozen.toml from the round's change
 # lists; the file is committed with the round that made it.
 .PHONY: restart-frozen
-restart-frozen: $(RESTART_DIR)/clock/clock.odb scripts/restart/frozen_table.py
+restart-frozen: $(RESTART_DIR)/timing_eco/timing_eco.odb scripts/restart/frozen_table.py
 	python3 scripts/restart/frozen_table.py --patch $(RESTART_DIR)/patch/changes.txt \
 	    --repair $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt \
-	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt --out signoff/zionsville_restart_frozen.toml
+	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt --out signoff/zionsville_restart_frozen.toml
 
 # PICTURES
 # The routed GDS of the release, and its cells with the patch in red.
@@ -195,6 +202,6 @@ restart-frozen: $(RESTART_DIR)/clock/clock.odb scripts/restart/frozen_table.py
 restart-pictures: $(RESTART_DIR)/final/final.gds $(RESTART_DIR)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_render.py $(RESTART_DIR)/final/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/routed.png 800
 	PATCH_DB=$(RESTART_DIR)/final/final.odb PATCH_BOXES=$(RESTART_DIR)/final/patch_boxes.txt \
-	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt" \
+	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt" \
 	    $(OPENROAD) scripts/restart/patch_boxes.tcl
 	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.1.png
