@@ -23,9 +23,13 @@ source [file dirname [info script]]/restart_keep.tcl
 # extracted wires, and repair_timing restricted to resizing, on those same
 # wires, took it to +0.10 ns with 30 resizes. Resizing adds no net, so every
 # net keeps extracted parasitics; new buffers would be judged on estimates
-# again. The resizer stops with a segmentation fault in the global router's
-# database callback (swapMaster) unless repair_design has run first in the
-# session, which the rounds below do in any case.
+# again. Resizing in a session that has not yet inserted a buffer stopped
+# with a segmentation fault in the global router's database callback
+# (swapMaster): in a trial on eco-11's slew database without repair_design
+# before it, and in a second round of the timing ECO stage, where
+# repair_design inserted none. Here each round's repair_design has
+# inserted buffers before the resizing in every run so far; the timing ECO
+# stage opens the global router's incremental mode instead.
 set kit_corners slow
 set build_dir $::env(RESTART_DIR)
 load_stage close
