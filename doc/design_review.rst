@@ -257,20 +257,20 @@ ECO round after release 1.1
 ---------------------------
 
 These findings come from release 1.1's record. Each was shown on 1.1's own
-files; the runs that cover them are eco-09 and eco-10 (record ``runs/eco-09.rst``)
-and eco-11 (record ``runs/eco-11.rst``).
+files; the runs that cover them are eco-09 and eco-10 (record ``runs/eco-09.rst``),
+eco-11 (record ``runs/eco-11.rst``) and eco-12 (record ``runs/eco-12.rst``).
 
 ==  ======================================================  ========  ==================================================  ==================================================
 #   failing case                                            severity  fix                                                 covered by
 ==  ======================================================  ========  ==================================================  ==================================================
-J   The round destroyed every wire, clock nets included,    high      Each stage that routes again holds every clock net  eco-11 (record eco-11): 1,857 of 1,874 clock nets
+J   The round destroyed every wire, clock nets included,    high      Each stage that routes again holds every clock net  eco-12 (record eco-12): 1,859 of 1,874 clock nets
     before each whole-die route, so 1.0.3's tree got new              whose wire still reaches its pins as a special net  keep their wire byte for byte, the trunk its 236
     routes: ``clknet_1_1_0_clock_trunk_5`` went from 879              with its shapes copied, detaches its own wire for   segments, and the clock check passes at every
-    to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     corner (0.584 ns at slow). Open: eco-11 fails
-    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        sign-off on rows O and P, so no release carries
-                                                                      Metal5 keep signal wires at twice the spacing. A    it (``signoff/pending``, rows
-                                                                      skew stage runs the clock check at three corners;   ``restart_clock_skew`` and
-                                                                      the clock stage upsizes a one-load buffer behind    ``restart_round_shorts``).
+    to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     corner (0.436, 0.353 and 0.293 ns at slow, typ and
+    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        fast); signoff-16 passes its clocks check.
+                                                                      Metal5 keep signal wires at twice the spacing. A
+                                                                      skew stage runs the clock check at three corners;
+                                                                      the clock stage upsizes a one-load buffer behind
                                                                       the latest sinks when skew at slow is within 20 ps
                                                                       of 0.6 ns.
 K   Four paths that the round moved the wrong way were      medium    Each was traced to its stage and cause: all four    The trace of each path on 1.0.3, 1.1 and eco-09
@@ -278,25 +278,28 @@ K   Four paths that the round moved the wrong way were      medium    Each was t
     worst (``rtx_1`` to ``read_word``, +0.203 ns at slow:             with up to 0.077 ns from rerouted data nets. Row J  +0.243 ns, ``bist_done`` +0.939 ns on eco-09's
     ``read_word`` is not an ECO register, and the figure              mends the clock part.                               clock database.
     compared two bits).
-L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is to be built by one ``make          Open: the release build has not been run (record
-    folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    eco-09).
-    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of
+L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is to be built by one ``make          Open: the release build has not been run (records
+    folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    eco-09 and eco-12); eco-12's stages were redone in
+    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of   one folder as the scripts changed.
     hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.
 M   The README's targets table gave the IR limit as "at     low       The table gives both limits: signoff's 1.6% at      README, targets table.
     most 5%", which neither the locked configuration                  nominal power and the own check's 2% per rail at
     (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.
     rail at 1.25 times) holds.
-O   The hold, close, slew and clock stages called           high      Pin access is left to the detailed route, which     Trial on eco-11's repair database: the hold stage
-    ``pin_access`` before holding the clock nets, in the              then loads the die with the clock nets held, as     without the early ``pin_access`` (record eco-11).
-    session that then routes, so the router kept its own              the route stage does in a session of its own.       The round has not run again with it.
-    view and moved clock nets round the trunk's six base
+O   The hold, close, slew and clock stages called           high      Pin access is left to the detailed route, which     eco-12 (record eco-12): every detailed route of
+    ``pin_access`` before holding the clock nets, in the              then loads the die with the clock nets held, as     the hold and close stages reports that no held
+    session that then routes, so the router kept its own              the route stage does in a session of its own.       clock net got a wire from the router; signoff-16:
+    view and moved clock nets round the trunk's six base                                                                  no router violation, drc and lvs pass.
     markers: signal wires crossed the kept wires (eco-11,
     signoff-15: 129 shorts, 31 in LVS).
-P   Each stage's ``repair_design`` split a long net with    high      Open: setup judged and repaired on the extracted    signoff-15: setup at slow -1.578 ns through three
-    a one-drive fanout buffer that the placement                      wires of the round's last routes. A setup repair    ``sg13g2_buf_1`` fanout buffers from the repair,
-    estimates saw as short, so three stages chained                   on estimates and a ban on one- and two-drive        close and slew stages (record eco-11).
-    three ``sg13g2_buf_1`` at 0.8 to 1.1 ns each once                 buffers were tried and did not mend it (record
-    routed.                                                           eco-11).
+P   Each stage's ``repair_design`` split a long net with a  high      The slew stage judges setup on its extracted wires  eco-12 (record eco-12): the timing ECO stage took
+    one-drive fanout buffer that the placement estimates              too, resizes cells on missing paths (flip-flops     the flow's reading from -0.768 to -0.169 ns and
+    saw as short, so three stages chained three                       excepted), and takes no buffer under                the core pins over their limits from 5 to none;
+    ``sg13g2_buf_1`` at 0.8 to 1.1 ns each once routed                ``sg13g2_buf_4`` and no delay cell. Its whole-die   signoff-16: setup at slow +0.107 ns, electrical
+    (eco-11, signoff-15: setup at slow -1.578 ns).                    routes still made new misses, so a timing ECO       passes. The stage runs one round
+                                                                      stage after the clock stage mends setup and         (``signoff/pending``, row ``restart_timing_eco``).
+                                                                      transition on the routed database and routes only
+                                                                      the changed nets, with every other net held.
 ==  ======================================================  ========  ==================================================  ==================================================
 
 Strip writer mend (release 1.1.1)

@@ -78,6 +78,7 @@ eco-09    f888b30   ECO, +3,736 cells  skew        --        --        --       
 eco-10    35bbf04   ECO, +3,736 cells  slew        --        --        --         0         0    53.2%
 post-27   65749da   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
 eco-11    73dd595   ECO, +3,726 cells  final       -1.58     -22.36    +0.01      0         414  53.3%
+eco-12    8aac024   ECO, +4,390 cells  final       +0.107    0.00      +0.024     0         0    53.3%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -241,6 +242,12 @@ from grt-02 on.
   signoff-15. Clock skew 0.584 ns at slow, but 129 shorts between kept
   clock wires and signal wires along the trunk and a setup miss through
   three one-drive fanout buffers (record eco-11).
+- eco-12: the round with the router's view mended, setup resized on the
+  slew stage's wires and a timing ECO stage on the routed database,
+  signed off as signoff-16: clock skew 0.436 ns at slow, no router
+  violation, DRC and LVS clean; only the record check failed, on the count
+  of excepted endpoints (record eco-12). Its hold and close stages ran at
+  51e11b2, its slew and clock stages at 2c7c947.
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

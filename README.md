@@ -30,17 +30,19 @@ the coder still read a strip from bank B, so that strip was coded wrong or
 not sent (`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
 `reset_mixed`, which `make restart-bench-unmended` shows failing without
 the mend). Its ECO round keeps release 1.0.3's clock wires through its
-routes and judges skew at three corners. Its first full build, eco-11,
-meets the clock check at every corner (skew 0.584, 0.473 and 0.394 ns at
-slow, typ and fast), but signoff-15 fails it: the hold, close, slew and
-clock stages loaded the router's view before holding the clock nets, so
-signal wires were routed across kept clock wires along the trunk (129
-shorts, 31 in LVS), and a chain of three one-drive fanout buffers misses
-setup at slow by 1.58 ns (`runs/eco-11.rst`). Those stages now leave pin
-access to the detailed route, which a trial of the hold stage on eco-11's
-database confirmed (6 markers along the trunk where eco-11 had 273, as
-in the route stage); the round has not run again. The setup miss is not
-mended: two trials of a mend on the close stage left -0.54 and -1.12 ns.
+routes, judges skew at three corners, and ends with a timing ECO stage
+that mends setup and transition on the routed database, routing only the
+changed nets. Its build eco-12 (`runs/eco-12.rst`) meets the clock check
+at every corner (skew 0.436, 0.353 and 0.293 ns at slow, typ and fast),
+and signoff-16 passes every check on it but `record` (one count, the
+excepted endpoints, differs from release 1.1's recorded figure, as a
+netlist change makes it), with routing's `tool:` row open as for 1.0.3
+and 1.1: setup at slow +0.107 ns, hold +0.024 ns, no router violation,
+DRC and LVS clean. The figures have since been recorded; no full run has
+judged them, and the release build from an empty folder has not run (row
+`restart_signoff_16` in `signoff/pending`). The first build, eco-11, had
+failed on shorts along the trunk and a setup miss of 1.58 ns
+(`runs/eco-11.rst`).
 Release 1.1's build is the one at commit 63f5bdd.
 
 ## Release 1.1
