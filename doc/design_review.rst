@@ -267,7 +267,7 @@ J   The round destroyed every wire, clock nets included,    high      Each stage
     before each whole-die route, so 1.0.3's tree got new              whose wire still reaches its pins as a special net  keep their wire byte for byte, the trunk its 236
     routes: ``clknet_1_1_0_clock_trunk_5`` went from 879              with its shapes copied, detaches its own wire for   segments, and the clock check passes at every
     to 1,592 um and skew at slow reached 0.629 ns, over               each detailed route, and keeps cells from under     corner (0.436, 0.353 and 0.293 ns at slow, typ and
-    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        fast); signoff-16 passes its clocks check.
+    the 0.6 ns limit (1.1, signoff-14's own checks).                  clock wires on Metal2. Segments on Metal3 to        fast); signoff-16 and signoff-17 pass their clocks check.
                                                                       Metal5 keep signal wires at twice the spacing. A
                                                                       skew stage runs the clock check at three corners;
                                                                       the clock stage upsizes a one-load buffer behind

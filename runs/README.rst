@@ -246,7 +246,8 @@ from grt-02 on.
   slew stage's wires and a timing ECO stage on the routed database,
   signed off as signoff-16: clock skew 0.436 ns at slow, no router
   violation, DRC and LVS clean; only the record check failed, on the count
-  of excepted endpoints (record eco-12). Its hold and close stages ran at
+  of excepted endpoints. Once recorded, signoff-17 ends SIGNOFF OPEN on the
+  routing tool row alone (record eco-12). Its hold and close stages ran at
   51e11b2, its slew and clock stages at 2c7c947.
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).

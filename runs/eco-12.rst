@@ -34,6 +34,8 @@ whose synth, diff, patch, route and repair stages were kept, at 14 threads.
   25e8c86c729d24f4ee4bca27b7aae8ef.
 - signoff-16: ``make signoff-restart-run signoff-restart-bist`` at 309231b
   (frozen table from eco-12's change lists), without ``--record``.
+- signoff-17: ``make signoff-restart-run`` at e7e9771, after the figures
+  were recorded, on the same files.
 
 The slew stage's log and change list of its third run were overwritten at
 08:28 by a run of ``make restart-floorplan-check``, which rebuilt the stage
@@ -116,7 +118,13 @@ which still held release 1.1's; a count must match exactly, and the
 mended netlist has 46 more excepted endpoints. The figures of the size,
 placement, bench, slack and exceptions checks were then renewed
 (``signoff run ... --only exceptions,slack,size,bench,placement --record``);
-no full run has judged them since.
+signoff-17 then judged them with every other check:
+
+.. code-block:: text
+
+   signoff-17:  OPEN  routing      5 of 6 (the top_layer tool row)
+                PASS  record       19 of 19; the other 28 checks pass as in signoff-16
+                SIGNOFF OPEN zionsville-restart (not signed off): 30 passed; open: routing
 
 Own checks on eco-12, all passing: reset X in func, shift, capture and
 bist; scan shift through 2 chains of 1,014 and 6 of 1,013 cells; the
@@ -150,8 +158,9 @@ in eco-11 signal wires had been routed over the kept clock wires.
 Open
 ----
 
-- signoff-16 failed its record check alone; the renewed figures have not
-  been judged by a full run, so release 1.1.1 is not signed off.
+- eco-12 ends SIGNOFF OPEN on the routing tool row alone, as releases
+  1.0.3 and 1.1 do; no release record or release commit for 1.1.1 has been
+  written, so release 1.1 stays the current release.
 - The timing ECO stage runs one round, and its own repair_design placed a
   fanout buffer whose net runs 1.2 mm; its flow reading of -0.169 ns is
   +0.107 ns in sign-off.

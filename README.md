@@ -24,25 +24,24 @@ one late strip register behind a one-load clock buffer (row
 `restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
 (commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
 
-Release 1.1.1 is not signed off. It adds to release 1.1's ECO a mend of
-the strip writer, whose read bank select a soft video reset cleared while
-the coder still read a strip from bank B, so that strip was coded wrong or
-not sent (`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
-`reset_mixed`, which `make restart-bench-unmended` shows failing without
-the mend). Its ECO round keeps release 1.0.3's clock wires through its
-routes, judges skew at three corners, and ends with a timing ECO stage
-that mends setup and transition on the routed database, routing only the
-changed nets. Its build eco-12 (`runs/eco-12.rst`) meets the clock check
-at every corner (skew 0.436, 0.353 and 0.293 ns at slow, typ and fast),
-and signoff-16 passes every check on it but `record` (one count, the
-excepted endpoints, differs from release 1.1's recorded figure, as a
-netlist change makes it), with routing's `tool:` row open as for 1.0.3
-and 1.1: setup at slow +0.107 ns, hold +0.024 ns, no router violation,
-DRC and LVS clean. The figures have since been recorded; no full run has
-judged them, and the release build from an empty folder has not run (row
-`restart_signoff_16` in `signoff/pending`). The first build, eco-11, had
-failed on shorts along the trunk and a setup miss of 1.58 ns
-(`runs/eco-11.rst`).
+Release 1.1.1 is not yet a release. It adds to release 1.1's ECO a mend
+of the strip writer, whose read bank select a soft video reset cleared
+while the coder still read a strip from bank B, so that strip was coded
+wrong or not sent (`eco/restart/rtl/strip_writer.v`; bench runs
+`reset_coding` and `reset_mixed`, which `make restart-bench-unmended` shows
+failing without the mend). Its ECO round keeps release 1.0.3's clock wires
+through its routes, judges skew at three corners, and ends with a timing
+ECO stage that mends setup and transition on the routed database, routing
+only the changed nets. Its build eco-12 (`runs/eco-12.rst`, final.gds md5
+25e8c86c729d24f4ee4bca27b7aae8ef) ends SIGNOFF OPEN in signoff-17 with
+only routing's `tool:` row open, as 1.0.3 and 1.1 do: setup at slow
++0.107 ns, hold +0.024 ns, no router violation, DRC and LVS clean, 24
+gate-level runs, and the clock check passes at every corner (skew 0.436,
+0.353 and 0.293 ns at slow, typ and fast). Its release build from an
+empty folder and release record have not been made (row
+`restart_release_build` in `signoff/pending`), so release 1.1 stays the
+current release. The first build, eco-11, had failed on shorts along the
+trunk and a setup miss of 1.58 ns (`runs/eco-11.rst`).
 Release 1.1's build is the one at commit 63f5bdd.
 
 ## Release 1.1
