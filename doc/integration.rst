@@ -115,8 +115,9 @@ low while it is high.
 ``link_clk`` is held low while ``rst_n`` is low and first rises at the third
 ``clk_core`` edge after ``rst_n`` rises. The host's first request must start
 at the fourth rising edge of ``link_clk`` or later, and after a BIST run at
-the fifth, counted as the Zionsville-KVM interface gives under Resets and
-BIST. A frame that starts earlier is dropped whole without a count.
+the fourth rising edge after the ``clk_core`` edge that samples ``bist_en``
+low, that edge excluded, as the Zionsville-KVM interface gives under Resets
+and BIST. A frame that starts earlier is dropped whole without a count.
 
 After ``rst_n`` rises the change table is swept at its 1,024 addresses, one
 a cycle in all three macros, and coding waits for the sweep

@@ -273,10 +273,10 @@ Resets and BIST
   coded is lost, and every writable register, counter and queue returns to
   its reset value. When ``bist_en`` falls the chip starts as from reset,
   with sequence and frame numbers from 0 and ``SESSION`` at 0. ``link_clk``
-  runs through the BIST run. Counting its rising edges from the first
-  ``clk_core`` edge that samples ``bist_en`` low, that edge included, the
+  runs through the BIST run. Counting its rising edges after the first
+  ``clk_core`` edge that samples ``bist_en`` low, that edge excluded, the
   link port takes a frame or auxiliary run whose first byte or nibble comes
-  at the fifth edge or later, and drops one that starts earlier whole
+  at the fourth edge or later, and drops one that starts earlier whole
   without a count. The host must then write its configuration, a new
   ``SESSION`` and ``video_enable`` again. The new ``SESSION`` differs from 0, from the receiver's current session
   and from every value written since that session became current, as the
