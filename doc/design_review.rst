@@ -278,10 +278,13 @@ K   Four paths that the round moved the wrong way were      medium    Each was t
     worst (``rtx_1`` to ``read_word``, +0.203 ns at slow:             with up to 0.077 ns from rerouted data nets. Row J  +0.243 ns, ``bist_done`` +0.939 ns on eco-09's
     ``read_word`` is not an ECO register, and the figure              mends the clock part.                               clock database.
     compared two bits).
-L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is to be built by one ``make          Open: the release build has not been run (records
-    folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    eco-09 and eco-12); eco-12's stages were redone in
-    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of   one folder as the scripts changed.
-    hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.
+L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is built by one ``make                Record release-1.1.1: eco-13, one ``make
+    folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    signoff-restart`` from an empty folder at 2f1edd4,
+    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of   wrote eco-12's final.gds and signoff-18 ends
+    hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.    SIGNOFF OPEN on the routing tool row alone. Open:
+                                                                                                                          the second build, eco-14, had not ended
+                                                                                                                          (``signoff/pending``, row
+                                                                                                                          ``restart_second_build``).
 M   The README's targets table gave the IR limit as "at     low       The table gives both limits: signoff's 1.6% at      README, targets table.
     most 5%", which neither the locked configuration                  nominal power and the own check's 2% per rail at
     (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.

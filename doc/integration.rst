@@ -282,8 +282,8 @@ Known limitations
   from bank B clears the strip writer's read bank select, so the rest of
   that strip is read from bank A. Its tiles are coded wrong or not sent,
   and with ``REFRESH_SLICE`` at 0 a wrong tile stays on the receiver until
-  the source changes it. The mend is in the ECO of release 1.1.1, which
-  is not yet signed off.
+  the source changes it. Releases 1.0, 1.0.1, 1.0.2, 1.0.3 and 1.1 have
+  this fault; release 1.1.1 mends it in the ECO's strip writer.
 - One margin is thin in signoff-12: transmit output hold at fast is
   +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
   needs more hold than the budget must get it from the board. Setup at slow

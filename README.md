@@ -9,40 +9,53 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring. The die is one flat level, `zionsville`.
 
-![Release 1.1, routed, with seal ring and fill](runs/routed.png)
+![Release 1.1.1, routed, with seal ring and fill](runs/routed.png)
 
-Cells that the release 1.1 ECO round added or resized are red in
-`runs/patch-1.1.png`.
+Cells that the release 1.1.1 ECO round added or resized are red in
+`runs/patch-1.1.1.png`.
 
-Release 1.1 is the current release: signoff-14 on its build eco-07 ends
-SIGNOFF OPEN under `zionsville-restart` with only the routing check's
-`tool:` row open, the same item that stays open for release 1.0.3
-(`runs/release-1.1.rst`). The `--release` run fails on that item alone,
-since nothing may stay open there. Of the project's own checks on 1.1,
-the clock check fails at slow: skew 0.629 ns over its 0.6 ns limit, from
-one late strip register behind a one-load clock buffer (row
-`restart_clock_skew` in `signoff/pending`); the others pass. Release 1.0.3
-(commit 20d29b7) stays signed off as SIGNOFF OPEN on the routing row.
+Release 1.1.1 is the current release: signoff-18 on its release build
+eco-13 ends SIGNOFF OPEN under `zionsville-restart` with only the routing
+check's `tool:` row open, the item that stays open for releases 1.0.3 and
+1.1 (`runs/release-1.1.1.rst`). The project's own checks pass, the clock check among them (skew 0.436 ns
+at slow against 0.6). Releases 1.1 (commit 63f5bdd) and
+1.0.3 (commit 20d29b7) stay signed off as SIGNOFF OPEN on the routing row;
+both have the soft video reset fault that 1.1.1 mends (integration notes,
+Known limitations), and 1.1 misses the clock check's skew limit at slow
+(0.629 ns against 0.6, row `restart_clock_skew` in `signoff/pending`).
 
-Release 1.1.1 is not yet a release. It adds to release 1.1's ECO a mend
-of the strip writer, whose read bank select a soft video reset cleared
-while the coder still read a strip from bank B, so that strip was coded
-wrong or not sent (`eco/restart/rtl/strip_writer.v`; bench runs
-`reset_coding` and `reset_mixed`, which `make restart-bench-unmended` shows
-failing without the mend). Its ECO round keeps release 1.0.3's clock wires
-through its routes, judges skew at three corners, and ends with a timing
-ECO stage that mends setup and transition on the routed database, routing
-only the changed nets. Its build eco-12 (`runs/eco-12.rst`, final.gds md5
-25e8c86c729d24f4ee4bca27b7aae8ef) ends SIGNOFF OPEN in signoff-17 with
-only routing's `tool:` row open, as 1.0.3 and 1.1 do: setup at slow
-+0.107 ns, hold +0.024 ns, no router violation, DRC and LVS clean, 24
-gate-level runs, and the clock check passes at every corner (skew 0.436,
-0.353 and 0.293 ns at slow, typ and fast). Its release build from an
-empty folder and release record have not been made (row
-`restart_release_build` in `signoff/pending`), so release 1.1 stays the
-current release. The first build, eco-11, had failed on shorts along the
-trunk and a setup miss of 1.58 ns (`runs/eco-11.rst`).
-Release 1.1's build is the one at commit 63f5bdd.
+## Release 1.1.1
+
+Release 1.1.1 is release 1.1's ECO with a mend of the strip writer, whose
+read bank select a soft video reset cleared while the coder still read a
+strip from bank B, so that strip was coded wrong or not sent
+(`eco/restart/rtl/strip_writer.v`; bench runs `reset_coding` and
+`reset_mixed`, which `make restart-bench-unmended` shows failing without
+the mend).
+
+- The round: as release 1.1's (below), with three changes to the layout
+  work. The routes keep release 1.0.3's clock wires, held as they are, and
+  a skew stage judges skew and insertion at slow, typ and fast before the
+  final stage. The slew stage judges setup on its own extracted wires too,
+  resizes cells on missing paths, and takes no buffer under `sg13g2_buf_4`
+  and no delay cell. A timing ECO stage after the clock stage mends
+  the last setup and transition misses on the routed database and routes
+  only the changed nets, with every other net held.
+- Release commit 2f1edd4, at which eco-13 was built from an empty folder;
+  the commits that add its record and this README change no build input.
+  final.gds md5 25e8c86c729d24f4ee4bca27b7aae8ef (build eco-13, equal to
+  eco-12's); the base's final.gds in the same build is release 1.0.3's
+  (1b4b7738dc9fe43a575faffda006f9f8). The second build of the round,
+  eco-14, had not ended when this was written (row
+  `restart_second_build` in `signoff/pending`).
+- Rebuild: `make signoff-restart` in a clean checkout of 2f1edd4 with
+  an empty build folder (it builds the base first, at the Makefile's 14
+  threads); `make restart` stops at the GDS. `make signoff` rebuilds and
+  signs off release 1.0.3, the base.
+- Every script and patch in the tree is used by the 1.1.1 build. Release
+  1.1's round, whose scripts differ, is rebuilt by `make signoff-restart`
+  in a clean checkout of its commit 63f5bdd.
+- Record: `runs/release-1.1.1.rst`.
 
 ## Release 1.1
 
@@ -53,7 +66,8 @@ receiver never takes a packet of the numbering from before a restart for a
 later one (specification, Sessions; design review, findings D to I and
 rows 23 to 29). The change is in `eco/restart/` (seven modules, the bench
 and the design description); `rtl/`, `tb/` and `flow/` stay as release
-1.0.3 left them, and the round's scripts are `flow/zionsville/restart_*.tcl`.
+1.0.3 left them, and at 63f5bdd the round's scripts are
+`flow/zionsville/restart_*.tcl`.
 
 - The round: the ECO RTL is synthesized with the block's script, the
   register difference is proved against the base netlist (215 registers
@@ -76,6 +90,7 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 | release | commit | final.gds md5 | record |
 |---|---|---|---|
+| 1.1.1 | 2f1edd4 | 25e8c86c729d24f4ee4bca27b7aae8ef | `runs/release-1.1.1.rst` |
 | 1.1 | 63f5bdd | 98155a051e1cfd18c742eef1dc1588d5 | `runs/release-1.1.rst` |
 | 1.0.3 | 20d29b7 | 1b4b7738dc9fe43a575faffda006f9f8 | `runs/release-1.0.3.rst` |
 | 1.0.2 | eda4380 | 6abb51007ffcc23b5344e74581f90c8a | `runs/release-1.0.2.rst` |
@@ -84,26 +99,29 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 ## Targets
 
-Figures from signoff-14 and its own checks on eco-07 (release 1.1) beside
-release 1.0.3's signoff-12. Every figure of both is in
-`runs/release-1.1.rst`.
+Figures from signoff-18 and its own checks on eco-13 (release 1.1.1),
+beside release 1.1's signoff-14 and release 1.0.3's signoff-12. Every
+figure of 1.1 and 1.1.1 is in `runs/release-1.1.1.rst`.
 
-| target | specification | 1.0.3 (signoff-12) | 1.1 (signoff-14) |
-|---|---|---|---|
-| setup, func and bist | 10 ns at slow | +0.270 ns | +0.203 ns (`rtx_1` read) |
-| hold at fast | 0 ns | +0.013 ns (`tx_d[5]`) | +0.021 ns (`tx_d[5]`) |
-| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.203 ns or more |
-| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.142 / +0.054 ns |
-| slew, capacitance, fanout | Liberty limits | met | met |
-| clock transition | 150 ps at typ | 134 ps | 131.4 ps |
-| clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss |
-| power, IR | IR at most 1.6% at nominal power (signoff); 2% per rail at 1.25 times the power (own check) | 87.3 mW; 0.516% VDD, 0.488% VSS at 1.25 times | 87.7 mW, 0.42% (signoff); 0.523% VDD, 0.491% VSS at 1.25 times |
-| utilization | 53% +/- 0.5 | 52.89% | 53.23% |
-| DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 |
-| equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) |
-| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% |
-| scan, reset X | balanced; no X | pass | pass (2 x 1,014, 6 x 1,013) |
-| frozen table and ECO goals | ports, pins, tree, placement | n/a | pass; 4,368 added, 1,640 removed, 32 resized, 14 moved |
+| target | specification | 1.0.3 (signoff-12) | 1.1 (signoff-14) | 1.1.1 (signoff-18) |
+|---|---|---|---|---|
+| setup, func and bist | 10 ns at slow | +0.270 ns | +0.203 ns (`rtx_1` read) | +0.107 ns (`word_index_2[0]` to `mapped[29]`) |
+| hold at fast | 0 ns | +0.013 ns (`tx_d[5]`) | +0.021 ns (`tx_d[5]`) | +0.024 ns (`tx_d[5]`) |
+| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.203 ns or more | 0.290 ns or more (`sig_2`) |
+| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.142 / +0.054 ns | +0.809 / +0.091 ns |
+| slew, capacitance, fanout | Liberty limits | met | met | met |
+| clock transition | 150 ps at typ | 134 ps | 131.4 ps | 113.0 ps |
+| clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss | 2.760 / 0.436 ns |
+| power, IR | IR at most 1.6% at nominal power (signoff); 2% per rail at 1.25 times the power (own check) | 87.3 mW; 0.516% VDD, 0.488% VSS at 1.25 times | 87.7 mW, 0.42% (signoff); 0.523% VDD, 0.491% VSS at 1.25 times | 86.8 mW, 0.408% (signoff); 0.510% VDD, 0.481% VSS at 1.25 times |
+| utilization | 53% +/- 0.5 | 52.89% | 53.23% | 53.28% (signoff), 53.16% (own) |
+| DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 | 0 markers, 25 of 25 |
+| equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
+| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% | 27 of 30, 18 of 20; 99.70%, 99.10% |
+| scan, reset X | balanced; no X | pass | pass (2 x 1,014, 6 x 1,013) | pass (2 x 1,014, 6 x 1,013) |
+| frozen table and ECO goals | ports, pins, tree, placement | n/a | pass; 4,368 added, 1,640 removed, 32 resized, 14 moved | pass; 4,390 added, 1,640 removed, 69 resized, 38 moved |
+
+The shift figures are the worst of each mode's checks at any corner (1.1.1:
+reset recovery at slow, +0.809 ns; hold at fast, +0.091 ns).
 
 ## Checks
 
@@ -166,7 +184,7 @@ and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
 
 The Makefile's defaults are 14 threads on cores 0 to 13 (`THREADS`,
-`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0 to 1.0.3 were
+`FLOW_CPUS`, `SIGNOFF_CPUS`), the count that releases 1.0 to 1.1.1 were
 built with. The tree and routing results depend on the thread count
 (the placement database was the same at 8 and 14 threads in post-10 and
 post-12, and again in post-15 and post-17), and a stage's stamp holds it.
