@@ -280,11 +280,11 @@ K   Four paths that the round moved the wrong way were      medium    Each was t
     compared two bits).
 L   Release 1.1 was not built in one run from an empty      medium    Release 1.1.1 is built by one ``make                Record release-1.1.1: eco-13, one ``make
     folder: its round's stages were redone in one folder              signoff-restart`` in a clean clone at its commit    signoff-restart`` from an empty folder at 2f1edd4,
-    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of   wrote eco-12's final.gds and signoff-18 ends
-    hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.    SIGNOFF OPEN on the routing tool row alone. Open:
-                                                                                                                          the second build, eco-14, had not ended
-                                                                                                                          (``signoff/pending``, row
-                                                                                                                          ``restart_second_build``).
+    as the scripts changed, and sign-off was started by               with an empty build folder, and a second build of   wrote eco-12's final.gds, and signoff-18 ends
+    hand after a database's date was set by hand.                     the round in another folder must repeat its GDS.    SIGNOFF OPEN on the routing tool row alone;
+                                                                                                                          eco-14, the round again in another folder on a
+                                                                                                                          copy of the base, wrote the same GDS, database and
+                                                                                                                          netlist.
 M   The README's targets table gave the IR limit as "at     low       The table gives both limits: signoff's 1.6% at      README, targets table.
     most 5%", which neither the locked configuration                  nominal power and the own check's 2% per rail at
     (1.6% at nominal power) nor the specification (2% per             1.25 times, with the figures of each release.

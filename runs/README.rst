@@ -81,7 +81,7 @@ eco-11    73dd595   ECO, +3,726 cells  final       -1.58     -22.36    +0.01    
 eco-12    8aac024   ECO, +4,390 cells  final       +0.107    0.00      +0.024     0         0    53.3%
 post-28   2f1edd4   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
 eco-13    2f1edd4   ECO, +4,390 cells  final       +0.107    0.00      +0.024     0         0    53.3%
-eco-14    2f1edd4   ECO, +4,390 cells  slew        --        --        --         --        --   --
+eco-14    2f1edd4   ECO, +4,390 cells  final       --        --        --         0         0    53.3%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -260,9 +260,8 @@ from grt-02 on.
   signoff-18 on it ends SIGNOFF OPEN on the routing tool row alone (record
   release-1.1.1).
 - eco-14: a second build of the round at 2f1edd4 in another folder on a
-  copy of post-28's base; running in its slew stage when this row was
-  written, its databases up to the close stage equal eco-13's byte for
-  byte (record release-1.1.1).
+  copy of post-28's base; final.gds, final database and netlist equal
+  eco-13's byte for byte (record release-1.1.1).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

@@ -17,15 +17,18 @@ Runs
 - **post-28** (the base) and **eco-13** (the round): a clean clone of
   2f1edd4 with an empty build folder ran ``make signoff-restart``: the
   base, 81 minutes from synthesis to the final database, then the
-  round, 183 minutes from the ECO's synthesis to the netlist, then
+  round, 183 minutes from the ECO's synthesis to the netlist (beside
+  eco-14), then
   signoff-18 and the own checks. eco-13 is the release build:
   ``final.gds`` md5 25e8c86c729d24f4ee4bca27b7aae8ef.
 - **eco-14** (a second build of the round): ``make restart`` at the same
   commit in another clone, whose build folder held a copy of post-28's
   base folder, from the ECO's synthesis to the netlist. It ran beside
-  eco-13, at a lower priority. When this record was written it was in its
-  slew stage, and each database it had written (synthesis netlist, patch,
-  route, repair, hold and close) equalled eco-13's byte for byte.
+  eco-13, at a lower priority, 278 minutes. Its ``final.gds``, final
+  database and final netlist equal eco-13's byte for byte (md5
+  25e8c86c729d24f4ee4bca27b7aae8ef, 5b419719cf3c6c820256edeb58a0ebf5 and
+  2e425db40d5f708eff3b8314f698dbbd), and so does each stage database that
+  both wrote.
 - **signoff-18**: the sign-off part of ``make signoff-restart`` on eco-13:
   ``make signoff-restart-run signoff-restart-bist`` and ``make
   signoff-restart-own``, with ``runs/signoff.csv`` as committed in e7e9771
@@ -58,13 +61,13 @@ route       1,988  2,612  detailed route with 1,859 clock nets held, antenna rou
 repair      120    260    setup at slow on the routed parasitics
 hold        1,407  3,270  hold at fast, global and detailed route again, clock wires held
 close       1,500  3,432  setup at slow on the hold stage's route, route again
-slew        4,217  --     three rounds: transition and setup at slow on its own extracted
+slew        4,217  5,277  three rounds: transition and setup at slow on its own extracted
                           wires, each with a whole-die route
-clock       93     --     clock transition at typ and skew at slow; nothing upsized
-timing_eco  581    --     one round on the routed database: 3 driver buffers, 4 fanout
+clock       93     63     clock transition at typ and skew at slow; nothing upsized
+timing_eco  581    717    one round on the routed database: 3 driver buffers, 4 fanout
                           buffers, 11 resized cells, 77 nets routed, 70,106 held
-skew        130    --     insertion and skew at slow, typ and fast, func and bist
-final       17     --     net names and checks
+skew        130    110    insertion and skew at slow, typ and fast, func and bist
+final       17     12     net names and checks
 =========== ====== ====== ==================================================================
 
 Verdicts
@@ -240,8 +243,6 @@ Open
 Each is listed in ``signoff/pending``:
 
 - ``zionsville-restart:routing:top_layer``, the ``tool:`` row above.
-- ``restart_second_build``: eco-14, the second build of the round, had not
-  ended when this record was written.
 - ``restart_timing_eco``: the timing ECO stage runs one round; its flow
   reading of setup at slow is -0.169 ns where sign-off reads +0.107 ns.
 - The restart rows of release 1.1: ``restart_wrap``,

@@ -44,10 +44,10 @@ the mend).
 - Release commit 2f1edd4, at which eco-13 was built from an empty folder;
   the commits that add its record and this README change no build input.
   final.gds md5 25e8c86c729d24f4ee4bca27b7aae8ef (build eco-13, equal to
-  eco-12's); the base's final.gds in the same build is release 1.0.3's
-  (1b4b7738dc9fe43a575faffda006f9f8). The second build of the round,
-  eco-14, had not ended when this was written (row
-  `restart_second_build` in `signoff/pending`).
+  eco-12's, repeated by eco-14); the base's final.gds in the same build is release 1.0.3's
+  (1b4b7738dc9fe43a575faffda006f9f8). A second build of the round,
+  eco-14, in another folder at the same commit, repeats the GDS, the final
+  database and the netlist byte for byte.
 - Rebuild: `make signoff-restart` in a clean checkout of 2f1edd4 with
   an empty build folder (it builds the base first, at the Makefile's 14
   threads); `make restart` stops at the GDS. `make signoff` rebuilds and
