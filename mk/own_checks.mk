@@ -42,7 +42,7 @@ NETLIST ?=
 reset-x:
 	$(call own_compile,$(RESET_X_DIR)/sim.vvp,reset_x_tb,tests/reset_x/reset_x_tb.v \
 		$(if $(NETLIST),$(NETLIST),$(RESET_X_RTL)) $(OWN_SRAMS) $(OWN_CELLS))
-	@echo "reset_x: $(if $(NETLIST),netlist $(NETLIST),RTL $(if $(filter $(OWN_RTL),$(RESET_X_RTL)),of design.json,in $(dir $(firstword $(RESET_X_RTL)))))"
+	@echo "reset_x: $(if $(NETLIST),netlist $(NETLIST),RTL $(if $(filter-out $(OWN_RTL),$(RESET_X_RTL)),of design.json but $(filter-out $(OWN_RTL),$(RESET_X_RTL)),of design.json))"
 	@status=0; for mode in $(RESET_X_MODES); do \
 		vvp -n $(RESET_X_DIR)/sim.vvp +mode=$$mode +flush_cycles=$(RESET_X_FLUSH) > $(RESET_X_DIR)/$$mode.log 2>&1 || status=1; \
 		grep '^reset_x' $(RESET_X_DIR)/$$mode.log || { echo "reset_x FAIL $$mode: no verdict"; status=1; }; \
@@ -77,6 +77,42 @@ reset-x-selftest:
 		grep -q '^reset_x FAIL capture: ' $(OWN_DIR)/selftest/$$name.log || { echo "WRONG: $$name has no capture verdict"; surprises=$$((surprises + 1)); }; \
 	done; \
 	echo "reset X self-test: $$surprises surprises"; test $$surprises -eq 0
+
+# RESET X IN CI
+# The four-state check on the RTL of release 1.0.3 (design.json) and on the
+# ECO's (eco/restart/design.json). The benches run in Verilator, which has
+# two states and starts every register at 0, so an output register that has
+# lost its reset reads 0 there and passes; here it reads X until the first
+# clock after reset. The ECO's RTL with tests/cases/mutants/
+# core_bist_done_unreset.sed (bist_done's output register without its reset
+# value) must fail func and bist; in shift and capture the test-mode gate
+# holds bist_done at 0, so those two pass.
+RESET_X_CI_DIR := $(OWN_DIR)/reset_x_ci
+RESET_X_RESTART_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/restart/design.json"))["files"]))')
+RESET_X_CI_MUTANT := eco/restart/rtl/zionsville_core.v
+RESET_X_CI_EDIT := tests/cases/mutants/core_bist_done_unreset.sed
+
+.PHONY: ci-reset-x
+ci-reset-x:
+	@mkdir -p $(OWN_DIR)/selftest $(RESET_X_CI_DIR)/mutant
+	@$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_CI_DIR)/base > $(RESET_X_CI_DIR)/base.log 2>&1; \
+	base=$$?; grep '^reset_x' $(RESET_X_CI_DIR)/base.log; \
+	$(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_CI_DIR)/restart RESET_X_RTL="$(RESET_X_RESTART_RTL)" \
+		> $(RESET_X_CI_DIR)/restart.log 2>&1; \
+	restart=$$?; grep '^reset_x' $(RESET_X_CI_DIR)/restart.log; \
+	sed -f $(RESET_X_CI_EDIT) $(RESET_X_CI_MUTANT) > $(RESET_X_CI_DIR)/mutant/$(notdir $(RESET_X_CI_MUTANT)); \
+	surprises=0; $(OWN_EXPECT); \
+	if cmp -s $(RESET_X_CI_MUTANT) $(RESET_X_CI_DIR)/mutant/$(notdir $(RESET_X_CI_MUTANT)); then \
+		echo "WRONG: $(RESET_X_CI_EDIT) did not apply"; surprises=$$((surprises + 1)); fi; \
+	expect fail reset_x_bist_done_unreset $(MAKE) --no-print-directory reset-x RESET_X_DIR=$(RESET_X_CI_DIR)/mutant \
+		RESET_X_RTL="$(subst $(RESET_X_CI_MUTANT),$(RESET_X_CI_DIR)/mutant/$(notdir $(RESET_X_CI_MUTANT)),$(RESET_X_RESTART_RTL))"; \
+	for mode in func bist; do \
+		grep -q "^reset_x FAIL $$mode: " $(OWN_DIR)/selftest/reset_x_bist_done_unreset.log \
+			&& grep -q "^reset_x $$mode: outputs unknown at some sample: bist_done$$" $(OWN_DIR)/selftest/reset_x_bist_done_unreset.log \
+			|| { echo "WRONG: the unreset bist_done register is not caught in $$mode"; surprises=$$((surprises + 1)); }; \
+	done; \
+	if [ $$base -eq 0 ] && [ $$restart -eq 0 ] && [ $$surprises -eq 0 ]; then echo "ci-reset-x PASS"; \
+	else echo "ci-reset-x FAIL: release 1.0.3 RTL rc $$base, ECO RTL rc $$restart, $$surprises surprises"; exit 1; fi
 
 # Capture mutant: in test mode the core domain's reset no longer comes from
 # rst_n, so capture starts with the transmit registers unknown.

@@ -1,0 +1,1 @@
+s/^            bist_done_out <= 1'b0;$/            ;/

@@ -178,7 +178,9 @@ It runs `signoff run signoff/zionsville.toml --only lock,design,bench,coverage,m
 the same function checks on `signoff/zionsville_restart.toml` with the
 restart bench's extra runs,
 the model's tests, the bench runs beyond sign-off's twelve
-(`make bench-extra`), and the flow through global placement with its early
+(`make bench-extra`), the four-state reset check on the RTL of release
+1.0.3 and of the ECO, with a mutant of the ECO's that it must catch
+(`make ci-reset-x`), and the flow through global placement with its early
 sign-off run and the floorplan checks. `.ci/run` installs what is missing
 and calls it. `build/` may be a link to a scratch folder, for example
 `ln -s /var/cache/zionsville build`.
