@@ -20,7 +20,7 @@ RESTART_SYNTH_LIBS := $(RESTART_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08
     $(RESTART_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: restart restart-synth restart-diff restart-patch restart-route restart-repair restart-hold restart-close \
-    restart-slew restart-clock restart-timing-eco restart-skew restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
+    restart-slew restart-clock restart-timing-eco restart-rules restart-skew restart-final restart-gds restart-netlist restart-floorplan-check restart-stamps
 
 restart: restart-gds restart-netlist
 restart-synth: $(RESTART_DIR)/synth/synth.v
@@ -42,6 +42,8 @@ restart-clock: $(RESTART_DIR)/clock/clock.odb
 	@cat $(RESTART_DIR)/clock/metrics.txt
 restart-timing-eco: $(RESTART_DIR)/timing_eco/timing_eco.odb
 	@cat $(RESTART_DIR)/timing_eco/metrics.txt
+restart-rules: $(RESTART_DIR)/rules/rules.odb
+	@cat $(RESTART_DIR)/rules/metrics.txt
 restart-skew: $(RESTART_DIR)/skew/verdict.txt
 	@cat $(RESTART_DIR)/skew/metrics.txt
 restart-final: $(RESTART_DIR)/final/final.odb
@@ -99,10 +101,17 @@ RESTART_HOLD_INPUTS = $(RESTART_DIR)/repair/repair.odb flow/zionsville/restart_h
 RESTART_CLOSE_INPUTS = $(RESTART_DIR)/hold/hold.odb flow/zionsville/restart_close.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_SLEW_INPUTS = $(RESTART_DIR)/close/close.odb flow/zionsville/restart_slew.tcl flow/zionsville/func.sdc $(RESTART_LIB)
 RESTART_CLOCK_INPUTS = $(RESTART_DIR)/slew/slew.odb flow/zionsville/restart_clock.tcl flow/zionsville/func.sdc $(RESTART_LIB)
-RESTART_TIMING_ECO_INPUTS = $(RESTART_DIR)/clock/clock.odb flow/zionsville/restart_timing_eco.tcl flow/zionsville/func.sdc $(RESTART_LIB)
-RESTART_SKEW_INPUTS = $(RESTART_DIR)/timing_eco/timing_eco.odb $(FLOW_DIR)/final/final.odb flow/zionsville/restart_skew.tcl scripts/own/clock_check.tcl \
+RESTART_TIMING_ECO_INPUTS = $(RESTART_DIR)/clock/clock.odb flow/zionsville/restart_timing_eco.tcl flow/zionsville/restart_hold_nets.tcl \
+    flow/zionsville/func.sdc $(RESTART_LIB)
+# The kit rules stage reads the blocks of cuts in the pad-ring cells'
+# layouts, written from the kit's GDS.
+RESTART_PAD_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+RESTART_PAD_CUTS := $(RESTART_DIR)/rules/pad_cuts.txt
+RESTART_RULES_INPUTS = $(RESTART_DIR)/timing_eco/timing_eco.odb $(RESTART_PAD_CUTS) flow/zionsville/restart_rules.tcl \
+    flow/zionsville/restart_hold_nets.tcl $(RESTART_LIB)
+RESTART_SKEW_INPUTS = $(RESTART_DIR)/rules/rules.odb $(FLOW_DIR)/final/final.odb flow/zionsville/restart_skew.tcl scripts/own/clock_check.tcl \
     flow/zionsville/func.sdc flow/zionsville/bist.sdc $(RESTART_LIB)
-RESTART_FINAL_INPUTS = $(RESTART_DIR)/timing_eco/timing_eco.odb $(RESTART_DIR)/skew/verdict.txt flow/zionsville/restart_final.tcl $(RESTART_LIB)
+RESTART_FINAL_INPUTS = $(RESTART_DIR)/rules/rules.odb $(RESTART_DIR)/skew/verdict.txt flow/zionsville/restart_final.tcl $(RESTART_LIB)
 
 $(RESTART_DIR)/patch/inputs.sha256: $(RESTART_PATCH_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_PATCH_INPUTS) $(RESTART_DIR)/diff/patch.tcl)
@@ -120,15 +129,20 @@ $(RESTART_DIR)/clock/inputs.sha256: $(RESTART_CLOCK_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_CLOCK_INPUTS))
 $(RESTART_DIR)/timing_eco/inputs.sha256: $(RESTART_TIMING_ECO_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_TIMING_ECO_INPUTS))
+$(RESTART_DIR)/rules/pad_cuts.sha256: $(RESTART_PAD_GDS) scripts/restart/pad_cuts.py restart-stamps
+	$(call stamp,$(RESTART_PAD_GDS) scripts/restart/pad_cuts.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)')
+$(RESTART_DIR)/rules/inputs.sha256: $(RESTART_RULES_INPUTS) restart-stamps
+	$(call stamp,$(RESTART_RULES_INPUTS))
 $(RESTART_DIR)/skew/inputs.sha256: $(RESTART_SKEW_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_SKEW_INPUTS))
 $(RESTART_DIR)/final/inputs.sha256: $(RESTART_FINAL_INPUTS) restart-stamps
 	$(call stamp,$(RESTART_FINAL_INPUTS))
 
+# $(1), where given, is a setting for the stage's session.
 define restart_stage
 	@echo "restart $(notdir $(@D)): log in $(@D)/$(notdir $(@D)).log"
 	@start=$$(date +%s); \
-	$(RESTART_RUN) flow/zionsville/restart_$(notdir $(@D)).tcl > $(@D)/$(notdir $(@D)).log 2>&1 \
+	$(1) $(RESTART_RUN) flow/zionsville/restart_$(notdir $(@D)).tcl > $(@D)/$(notdir $(@D)).log 2>&1 \
 	    || { grep -E 'ERROR|Error' $(@D)/$(notdir $(@D)).log | tail -5; exit 1; }; \
 	echo "runtime_s $$(( $$(date +%s) - start ))" >> $(@D)/metrics.txt
 endef
@@ -149,6 +163,10 @@ $(RESTART_DIR)/clock/clock.odb: $(RESTART_DIR)/clock/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/timing_eco/timing_eco.odb: $(RESTART_DIR)/timing_eco/inputs.sha256
 	$(restart_stage)
+$(RESTART_PAD_CUTS): $(RESTART_DIR)/rules/pad_cuts.sha256
+	$(PYTHON_EXE) scripts/restart/pad_cuts.py --gds $(RESTART_PAD_GDS) --out $@
+$(RESTART_DIR)/rules/rules.odb: $(RESTART_DIR)/rules/inputs.sha256
+	$(call restart_stage,RESTART_PAD_CUTS=$(RESTART_PAD_CUTS))
 $(RESTART_DIR)/skew/verdict.txt: $(RESTART_DIR)/skew/inputs.sha256
 	$(restart_stage)
 $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
@@ -159,10 +177,10 @@ $(RESTART_DIR)/final/final.odb: $(RESTART_DIR)/final/inputs.sha256
 # lowered to 0.5 ns, below release 1.0.3's 0.557 ns at slow, must write a
 # skew miss to its verdict, in a scratch folder of its own.
 .PHONY: restart-skew-fault
-restart-skew-fault: $(RESTART_DIR)/timing_eco/timing_eco.odb
+restart-skew-fault: $(RESTART_DIR)/rules/rules.odb
 	rm -rf $(RESTART_DIR)/skew_fault
-	mkdir -p $(RESTART_DIR)/skew_fault/timing_eco
-	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/timing_eco/timing_eco.odb
+	mkdir -p $(RESTART_DIR)/skew_fault/rules
+	ln -s $(abspath $<) $(RESTART_DIR)/skew_fault/rules/rules.odb
 	@RESTART_DIR=$(RESTART_DIR)/skew_fault RESTART_SKEW_LIMIT=0.5 $(OPENROAD) flow/zionsville/restart_skew.tcl \
 	    > $(RESTART_DIR)/skew_fault/skew.log 2>&1 \
 	    || { echo "restart-skew-fault FAIL: the skew stage stopped"; tail -3 $(RESTART_DIR)/skew_fault/skew.log; exit 1; }
@@ -191,10 +209,11 @@ restart-floorplan-check: $(RESTART_DIR)/final/final.odb
 # Writes signoff/zionsville_restart_frozen.toml from the round's change
 # lists; the file is committed with the round that made it.
 .PHONY: restart-frozen
-restart-frozen: $(RESTART_DIR)/timing_eco/timing_eco.odb scripts/restart/frozen_table.py
+restart-frozen: $(RESTART_DIR)/rules/rules.odb scripts/restart/frozen_table.py
 	python3 scripts/restart/frozen_table.py --patch $(RESTART_DIR)/patch/changes.txt \
 	    --repair $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt \
-	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt --out signoff/zionsville_restart_frozen.toml
+	    $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt \
+	    $(RESTART_DIR)/rules/changes.txt --out signoff/zionsville_restart_frozen.toml
 
 # PICTURES
 # The routed GDS of the release, and its cells with the patch in red.
@@ -202,6 +221,6 @@ restart-frozen: $(RESTART_DIR)/timing_eco/timing_eco.odb scripts/restart/frozen_
 restart-pictures: $(RESTART_DIR)/final/final.gds $(RESTART_DIR)/final/final.odb
 	$(PYTHON_EXE) scripts/layout_render.py $(RESTART_DIR)/final/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/routed.png 800
 	PATCH_DB=$(RESTART_DIR)/final/final.odb PATCH_BOXES=$(RESTART_DIR)/final/patch_boxes.txt \
-	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt" \
+	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt $(RESTART_DIR)/rules/changes.txt" \
 	    $(OPENROAD) scripts/restart/patch_boxes.tcl
 	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.1.png

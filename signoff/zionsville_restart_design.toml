@@ -88,9 +88,8 @@ stage = "layout"
 reason = "scan flops and the eight chains are added in the flow after synthesis; the chains enter on the functional vid_g pads and end on the tx_d output registers"
 
 # DECKS
-# The kit's main rules and its density rules run on every sign-off; its extra
-# rules are left out, as signoff does at a release of over 10,000 cells. They
-# took over an hour on this die, and decks 1, 2 and 4 of them found nothing on
-# route-02's GDS (record signoff-01).
+# The kit's main rules, its extra rules and its density rules run on every
+# sign-off. The extra rules (sg13g2_maximal.drc) hold the fill rules, such as
+# M3Fil.b, that the main deck lacks; they take over an hour on this die.
 [decks]
-extra_rules = false
+extra_rules = true

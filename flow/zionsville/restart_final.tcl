@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set build_dir $::env(RESTART_DIR)
-load_stage timing_eco
+load_stage rules
 set block [ord::get_db_block]
 
 # NET NAMES

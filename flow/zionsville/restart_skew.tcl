@@ -3,8 +3,8 @@ source [file dirname [info script]]/setup.tcl
 # CLOCK INSERTION AND SKEW, ON THE ROUND'S LAST WIRES
 # Release 1.1's round judged clock transition alone, and its skew at slow
 # reached 0.629 ns against the specification's 0.6 ns, found only by the
-# project's own clock check after sign-off. This stage judges the timing
-# ECO stage's database, the last with wires before final, with that same check
+# project's own clock check after sign-off. This stage judges the kit rules
+# stage's database, the last with wires before final, with that same check
 # (scripts/own/clock_check.tcl): insertion from the clock pad's pin and skew
 # over every clk_core sink, SRAM clock pins included, in the func and bist
 # modes, at slow, typ and fast. Parasitics are extracted from the stage's
@@ -43,7 +43,7 @@ set max_insertion 3.5
 set max_skew [expr {[info exists ::env(RESTART_SKEW_LIMIT)] ? $::env(RESTART_SKEW_LIMIT) : 0.6}]
 file delete $dir/verdict.txt
 
-read_db $build_dir/timing_eco/timing_eco.odb
+read_db $build_dir/rules/rules.odb
 clock_digests $dir/clock_digests.txt
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -63,7 +63,7 @@ foreach mode {func bist} {
     foreach corner {slow typ fast} {
         set parts [expr {$mode eq "func" && $corner eq "slow" ? "timing trunk" : "timing"}]
         set log $dir/$mode.$corner.log
-        lappend jobs [list $mode $corner $log [open "| env CLOCK_ODB=$build_dir/timing_eco/timing_eco.odb \
+        lappend jobs [list $mode $corner $log [open "| env CLOCK_ODB=$build_dir/rules/rules.odb \
             CLOCK_SDC=$sdc_dir/$mode.sdc CLOCK_CORNER=$corner {CLOCK_PARTS=$parts} CLOCK_SPEF=$dir/$corner.spef \
             openroad -no_init -exit -threads 1 $check > $log 2>@1" w]]
     }

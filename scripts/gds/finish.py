@@ -32,6 +32,7 @@ PIECE, PIECE_WIDTH = 5.0, 1.0   # MnFil.a2: 5 at most, MnFil.a1: 1 at least
 TOP_SPACE = 3.2                 # TMnFil.c wants 3.0
 TOP_TILE = (9.6, 9.6)           # TMnFil.a and .a1: 5 to 10
 FILL_SPACE = (0.6, 3.2)         # least space between tiles, metal and top metal (MnFil.b 0.42, TMnFil.b 3.0)
+FILL_RULE = (0.42, 3.0)         # the rules themselves: MnFil.b and TMnFil.b
 DENSITY = 0.475                 # aim over the die, midway in the kit's 35% to 60%
 BLOCK, BLOCK_DENSITY = 100.0, (0.45, 0.60)  # cap per block, below MnFil.k's 75% in 800 um windows
 GRID = 0.005
@@ -118,6 +119,28 @@ class Blocks(db.TileOutputReceiver):
         self.area[tile.left, tile.bottom] = area
 
 
+def apart(shapes, rule, um):
+    """Erases the fill shapes that stand closer than rule to another fill shape.
+
+    Each polygon of the allowed region gets a grid of tiles of its own, so
+    where two polygons meet at a corner their tiles can come closer than the
+    tiling's space, and break MnFil.b or TMnFil.b. Both shapes of each such
+    pair go.
+    """
+    markers = db.Region(shapes).space_check(round(rule * um))
+    doomed = {}
+    for marker in markers.each():
+        for shape in shapes.each_touching(marker.bbox().enlarged(1, 1)):
+            box = shape.bbox()
+            doomed.setdefault((box.left, box.bottom, box.right, box.top), shape)
+    for shape in doomed.values():
+        shapes.erase(shape)
+    erased = len(doomed)
+    if db.Region(shapes).space_check(round(rule * um)).count():
+        sys.exit(f"finish: fill shapes still closer than {rule} um after {erased} were erased")
+    return erased
+
+
 def fill_metal(top, allowed, number, tile, space, label, cut=True):
     """Fill one metal: (tiles, pieces, cap, density over the die, densest block).
 
@@ -133,6 +156,9 @@ def fill_metal(top, allowed, number, tile, space, label, cut=True):
     _, left = fill(top, allowed, rectangle(number, width, height), (width + space, height + space), label)
     pieces = chop(left, top.bbox(), um) if cut else db.Region()
     shapes.insert(pieces)
+    erased = apart(shapes, FILL_RULE[0] if cut else FILL_RULE[1], um)
+    if erased:
+        print(f"finish: {label}: {erased} fill shapes erased, closer than the rule to another", flush=True)
 
     # Layer area per block, drawn and fill, the SRAMs' own metal included
     die = top.bbox()
