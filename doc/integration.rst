@@ -284,6 +284,17 @@ Known limitations
   and with ``REFRESH_SLICE`` at 0 a wrong tile stays on the receiver until
   the source changes it. Releases 1.0, 1.0.1, 1.0.2, 1.0.3 and 1.1 have
   this fault; release 1.1.1 mends it in the ECO's strip writer.
+- Release 1.0.3's layout, which releases 1.1 and 1.1.1 carry, breaks kit
+  rules that sign-off does not read (design review, rows Q to T): the power
+  grid's TopVia1 and TopVia2 arrays over the pads' rails and bond pads
+  (TV1.a, TV1.b, TV2.a, TV2.b), 33 TopMetal2 stripe pairs and ring sides
+  closer than 5 um beside lines wider than 5 um (TM2.bR), an antenna ratio
+  of 222.1 against 200 inside the auxiliary FIFO's SRAM at
+  ``A_BIST_ADDR[1]``, and two Metal3 fill tiles 0.24 um apart (M3Fil.b).
+  Release 1.1.2 mends all four in its round. The base layout at release
+  1.1.2's commit (level ``zionsville``, built by release 1.0.3's locked
+  flow) has the fill mended and keeps the other three. Releases before
+  1.0.3 were not measured.
 - One margin is thin in signoff-12: transmit output hold at fast is
   +0.013 ns against the 0 ns budget of ``tx_en`` and ``tx_d``. A MAC that
   needs more hold than the budget must get it from the board. Setup at slow

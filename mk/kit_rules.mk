@@ -39,9 +39,10 @@ kit-rules:
 	rm -rf $(KIT_RULES_DIR)/tables && mkdir -p $(KIT_RULES_DIR)/tables
 	taskset -c $(KIT_RULES_CPUS) python3 $(KIT_DRC)/run_drc.py --path $(abspath $(KIT_RULES_GDS)) --topcell $(KIT_RULES_TOP) \
 	    --run_dir $(abspath $(KIT_RULES_DIR))/tables $(addprefix --table ,$(KIT_RULES_TABLES)) --mp $(words $(KIT_RULES_TABLES)) \
-	    > $(KIT_RULES_DIR)/tables.log 2>&1 || { tail -5 $(KIT_RULES_DIR)/tables.log; echo "kit_rules FAIL: the deck stopped"; exit 1; }
-	@found=$$(ls $(KIT_RULES_DIR)/tables/*.lyrdb 2>/dev/null | wc -l); \
-	test $$found -ge 1 || { echo "kit_rules FAIL: the deck wrote no report"; exit 1; }; \
+	    > $(KIT_RULES_DIR)/tables.log 2>&1 || grep -q "Violations were detected in the layout" $(KIT_RULES_DIR)/tables.log \
+	    || { tail -5 $(KIT_RULES_DIR)/tables.log; echo "kit_rules FAIL: the deck stopped"; exit 1; }
+	@found=$$(ls $(KIT_RULES_DIR)/tables/*_full.lyrdb 2>/dev/null | wc -l); \
+	test $$found = 1 || { echo "kit_rules FAIL: the deck wrote $$found merged reports, not one"; exit 1; }; \
 	for table in $(KIT_RULES_TABLES); do \
 	    grep -q "Starting .*$$table\|tables selected: .*$$table" $(KIT_RULES_DIR)/tables/*.log $(KIT_RULES_DIR)/tables.log \
 	        || { echo "kit_rules FAIL: no run of table $$table in the logs"; exit 1; }; \
@@ -49,7 +50,7 @@ kit-rules:
 	grep -q "RECOMMENDED enabled: true" $(KIT_RULES_DIR)/tables/*.log \
 	    || { echo "kit_rules FAIL: the recommended rules did not run"; exit 1; }
 	@status=0; \
-	python3 scripts/own/lyrdb_markers.py --name kit_rules $(KIT_RULES_DIR)/tables/*.lyrdb || status=1; \
+	python3 scripts/own/lyrdb_markers.py --name kit_rules $(KIT_RULES_DIR)/tables/*_full.lyrdb || status=1; \
 	taskset -c $(KIT_RULES_CPUS) $(PYTHON_EXE) scripts/own/tm2_wide_space.py --gds $(KIT_RULES_GDS) --top $(KIT_RULES_TOP) || status=1; \
 	exit $$status
 

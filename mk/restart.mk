@@ -223,4 +223,4 @@ restart-pictures: $(RESTART_DIR)/final/final.gds $(RESTART_DIR)/final/final.odb
 	PATCH_DB=$(RESTART_DIR)/final/final.odb PATCH_BOXES=$(RESTART_DIR)/final/patch_boxes.txt \
 	    PATCH_CHANGES="$(RESTART_DIR)/patch/changes.txt $(RESTART_DIR)/repair/changes.txt $(RESTART_DIR)/hold/changes.txt $(RESTART_DIR)/close/changes.txt $(RESTART_DIR)/slew/changes.txt $(RESTART_DIR)/clock/changes.txt $(RESTART_DIR)/timing_eco/changes.txt $(RESTART_DIR)/rules/changes.txt" \
 	    $(OPENROAD) scripts/restart/patch_boxes.tcl
-	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.1.png
+	$(PYTHON_EXE) scripts/restart/patch_picture.py $(RESTART_DIR)/final/patch_boxes.txt runs/patch-1.1.2.png

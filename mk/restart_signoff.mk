@@ -1,8 +1,8 @@
 # SIGN-OFF OF THE SEQUENCE-RESTART ECO
 # make signoff-restart: the base to its GDS, the ECO round on its final
 # database, the signoff command on zionsville-restart in full and on its
-# BIST workload, then the project's own checks on the ECO database and
-# netlist. Each part runs even when an earlier one fails. The own checks
+# BIST workload, then the project's own checks on the ECO database, netlist
+# and GDS (the kit's rules that signoff does not read, mk/kit_rules.mk). Each part runs even when an earlier one fails. The own checks
 # write to folders of their own, so the base's results stay as they are.
 RESTART_CONFIG := signoff/zionsville_restart.toml
 RESTART_BIST_CONFIG := signoff/zionsville_restart_bist.toml
@@ -35,4 +35,6 @@ signoff-restart-own:
 	$(MAKE) --no-print-directory -k supply-reports clock-check $(RESTART_OWN) || status=1; \
 	FLOW_CHECK_DB=$(RESTART_DIR)/final/final.odb $(FLOW_CHECK) || status=1; \
 	$(MAKE) --no-print-directory io-timing $(RESTART_OWN) || status=1; \
+	$(MAKE) --no-print-directory kit-rules KIT_RULES_GDS=$(RESTART_DIR)/final/final.gds || status=1; \
+	$(MAKE) --no-print-directory antenna-strict KIT_RULES_GDS=$(RESTART_DIR)/final/final.gds || status=1; \
 	exit $$status

@@ -14,7 +14,28 @@ import re
 import sys
 import xml.etree.ElementTree as ET
 
-NUMBER = re.compile(r"[-+]?\d+(?:\.\d+)?")
+NUMBER = re.compile(r"[-+]?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+NAMED = re.compile(r"^\[#(\w+)\]\s*(?:float|int):\s*(\S+)$")
+LAYER = {"Metal1": "m1_ratio", "TopMetal1": "sum_m1_tm1", "TopMetal2": "sum_m1_tm2",
+         "Via1": "sum_v1", "TopVia1": "sum_v1_tv1", "TopVia2": "sum_v1_tv2"}
+
+
+def ratio_name(category):
+    """The property that holds the ratio which an antenna rule judges:
+    Ant.b_Metal3 judges sum_m1_m3, Ant.d_Via2 sum_v1_v2, and so on."""
+    match = re.match(r"^Ant\.[a-f]_(\w+)$", category)
+    if not match:
+        return None
+    layer = match.group(1)
+    if layer in LAYER:
+        return LAYER[layer]
+    metal = re.match(r"^Metal(\d)$", layer)
+    if metal:
+        return f"sum_m1_m{metal.group(1)}"
+    via = re.match(r"^Via(\d)$", layer)
+    if via:
+        return f"sum_v1_v{via.group(1)}"
+    return None
 BOX = re.compile(r"\(([-\d.]+),([-\d.]+);([-\d.]+),([-\d.]+)\)")
 POINTS = re.compile(r"([-\d.]+),([-\d.]+)")
 
@@ -45,16 +66,22 @@ def read(path, rules):
             sys.exit(f"lyrdb_markers FAIL: {path} has an item without a category")
         entry = rules.setdefault(category, {"count": 0, "places": [], "largest": None})
         entry["count"] += 1
+        wanted = ratio_name(category)
         for value in item.iter("value"):
             text = (value.text or "").strip()
             kind = text.split(":", 1)[0]
-            if kind in ("polygon", "box", "edge-pair", "edge", "path") and len(entry["places"]) < 3:
+            named = NAMED.match(text)
+            if named:
+                if named.group(1) == wanted:
+                    number = float(named.group(2))
+                    if entry["largest"] is None or number > entry["largest"]:
+                        entry["largest"] = number
+            elif kind in ("polygon", "box", "edge-pair", "edge", "path") and len(entry["places"]) < 3:
                 centre = place(text)
                 if centre:
                     entry["places"].append(centre)
-            elif kind in ("float", "int") or re.match(r"^[A-Za-z_0-9]*ratio", text):
-                found = NUMBER.findall(text.split(":", 1)[-1])
-                for number in found:
+            elif kind in ("float", "int"):
+                for number in NUMBER.findall(text.split(":", 1)[-1]):
                     number = float(number)
                     if entry["largest"] is None or number > entry["largest"]:
                         entry["largest"] = number
@@ -79,8 +106,8 @@ def main():
                   and entry["largest"] <= args.ratio_limit)
         if args.ratio_limit is not None and entry["largest"] is None:
             print(f"{args.name}: {rule}: {entry['count']} markers carry no value to hold to {args.ratio_limit}")
-        word = "stands" if stands else "marker"
-        print(f"{args.name}: {rule}: {entry['count']} {word}{'s' if entry['count'] != 1 else ''} at {places}{largest}")
+        word = "marker" + ("s" if entry["count"] != 1 else "") + (" standing" if stands else "")
+        print(f"{args.name}: {rule}: {entry['count']} {word} at {places}{largest}")
         if not stands:
             failing += entry["count"]
     if failing:

@@ -140,6 +140,13 @@ failing on a bad input (`make own-checks-selftest`, `make flow-check-faults`,
 | clock | insertion from the pad and skew over every `clk_core` sink at each corner, SRAM clock pins included, and the trunk's width | `make clock-check` |
 | floorplan | utilisation, keep-outs, pads by side, macro orientation, chains, routing layers | `make flow-check` |
 | hand-off views | each view read back in a fresh session | `make handoff-check` |
+| kit rules | the kit's cut tables (Via1 to TopVia2) and TopMetal2 on the whole GDS, recommended rules on, and TM2.bR by its own space check | `make kit-rules KIT_RULES_GDS=...` |
+| strict antennas | a copy of the kit's antenna deck that counts a diode or driver only from the metal that joins it; a ratio up to 220 stands | `make antenna-strict KIT_RULES_GDS=...` |
+
+signoff's drc reads no cut inside a pad and runs none of the deck's
+recommended rules, and its antenna check reads the macros' LEF, which
+leaves out their own wire: the two checks above cover those, and
+`make kit-rules-faults` sees both fail on the base's GDS (Known issues).
 
 signoff's routing check counts the 62 signal ports as nets above Metal5,
 because their pins are the bond pads' own TopMetal2. That item stays open
