@@ -345,23 +345,25 @@ base's final database is rules-01 (record ``runs/release-1.1.2.rst``).
 Q   pdngen joined the ring to the pads with TopVia1 and     high      The kit rules stage removes every power grid via    ``make kit-rules`` (cut tables of the kit's deck
     TopVia2 arrays laid over the pads' rails and bond                 on TopVia1 or TopVia2 that reaches into a block of  on the whole die, recommended rules on): post-29's
     pads, on the cells' own cuts at another pitch:                    the pad-ring cell's own cuts on that layer, read    GDS fails it with the figures at left; rules-01
-    TV1.a 122,029, TV1.b 76,864, TV2.a 4,584 and TV2.b                from the kit's GDS (``scripts/restart/              passes it.
+    TV1.a 122,029, TV1.b 76,864, TV2.a 4,584 and TV2.b                from the kit's GDS (``scripts/restart/              and eco-15, release 1.1.2's build, pass it.
     8,420 markers. signoff reads no cut inside a pad.                 pad_cuts.py``); the cell joins the same two metals
                                                                       there itself.
 R   The TopMetal2 stripe pairs (6 um lines 4 um apart)      medium    The upper line of each stripe pair moves up by      ``make kit-rules`` (``scripts/own/tm2_wide_space.py``):
     and the ring's north and south sides (6 um, 2 um                  1 um (or narrows where the move would come within   33 pairs on post-29's GDS, none on rules-01's; the
     apart) break TM2.bR, 5 um beside a line wider than                2 um of a pad's strap), the two ring lines narrow   kit deck's own TM2.bR finds none on either, since
     5 um over more than 50 um: 33 places. The kit's                   to 5 um, and pdngen joins TopMetal1 to TopMetal2    it takes the separation between TopMetal2 and its
-    deck's TM2.bR finds none, and signoff runs no                     again on the changed shapes.                        own wide part.
+    deck's TM2.bR finds none, and signoff runs no                     again on the changed shapes.                        own wide part. eco-15: none.
     recommended rule.
 S   check_antennas counts an SRAM input's gate from the     high      Each net on an SRAM pin is read pin by pin; an      ``make antenna-strict`` (the kit's antenna deck,
     LEF and none of the macro's own wire (up to 41% of                SRAM input whose ratio on layers that no diffusion  counting a diode only from the metal that joins
     the limit), and the kit's deck counts a driver that               has joined is over 50 takes a diode at its pin,     it): post-29's GDS fails it at 222.1 on Metal4
     only a higher metal joins: post-29's GDS has a gate               and a cell input over 100 one beside its cell;      (four gates, 210.1 already on Metal3).
-    at 222.1 on Metal4 against 200.                                   their nets alone are routed again.
+    at 222.1 on Metal4 against 200.                                   their nets alone are routed again.                  rules-01: no marker; eco-15 (61 diodes): none over
+                                                                                                                          220, one gate at 202.9 off the SRAM nets.
 T   Fill tiles of two polygons that meet at a corner came   low       GDS finishing erases both fill shapes of any pair   The kit's extra rules (``[decks] extra_rules``),
-    0.24 um apart on Metal3 (M3Fil.b); the kit's extra                closer than MnFil.b or TMnFil.b; on post-29's       which signoff now runs on both levels; the finish
-    rules, which hold the rule, were left out.                        stream, two Metal3 shapes go.                       log names each erased pair's layer.
+    0.24 um apart on Metal3 (M3Fil.b); the kit's extra                closer than MnFil.b or TMnFil.b; on post-29's       now set for both levels: signoff-19 ran them on
+    rules, which hold the rule, were left out.                        stream, two Metal3 shapes go.                       eco-15 (drc passes; two Metal2 fill shapes were
+                                                                                                                          erased); not run on the base this release.
 U   The ECO's ``bist_done`` register without its reset      medium    None in the RTL: the four-state reset check runs    ``make ci-reset-x`` in CI: the mutant fails func
     value passed every CI test, since the Verilator                   in CI on both RTLs, with that mutant, which must    and bist (``bist_done`` unknown in 21 of 815
     benches start each register at 0.                                 fail it.                                            samples).

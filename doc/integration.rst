@@ -291,7 +291,9 @@ Known limitations
   closer than 5 um beside lines wider than 5 um (TM2.bR), an antenna ratio
   of 222.1 against 200 inside the auxiliary FIFO's SRAM at
   ``A_BIST_ADDR[1]``, and two Metal3 fill tiles 0.24 um apart (M3Fil.b).
-  Release 1.1.2 mends all four in its round. The base layout at release
+  Release 1.1.2 mends all four in its round; one gate of its own routes
+  reads 202.9 in the strict antenna deck, under the 220 that may stand. The
+  base layout at release
   1.1.2's commit (level ``zionsville``, built by release 1.0.3's locked
   flow) has the fill mended and keeps the other three. Releases before
   1.0.3 were not measured.

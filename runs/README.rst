@@ -82,6 +82,9 @@ eco-12    8aac024   ECO, +4,390 cells  final       +0.107    0.00      +0.024   
 post-28   2f1edd4   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
 eco-13    2f1edd4   ECO, +4,390 cells  final       +0.107    0.00      +0.024     0         0    53.3%
 eco-14    2f1edd4   ECO, +4,390 cells  final       --        --        --         0         0    53.3%
+post-29   7c84ce0   12 macros, 52,180  post-route  --        --        --         0         0    52.9%
+rules-01  2113b22+  rules on post-29   rules       --        --        --         --        0    52.9%
+eco-15    2113b22   ECO, +4,451 cells  final       +0.107    0.00      +0.024     0         0    53.3%
 ========  ========  =================  ==========  ========  ========  =========  ========  ===  =====
 
 Instances are counted as synthesized, or after the floorplan's buffer
@@ -262,6 +265,16 @@ from grt-02 on.
 - eco-14: a second build of the round at 2f1edd4 in another folder on a
   copy of post-28's base; final.gds, final database and netlist equal
   eco-13's byte for byte (record release-1.1.1).
+- post-29: the locked base from an empty folder at 7c84ce0 (``make gds``);
+  its GDS is release 1.0.3's, and streamed again at 2113b22 with the
+  mended fill it is 657bbc2251eab8ebc1dd2decf83c7ca5. ``make kit-rules``
+  and ``make antenna-strict`` fail on it (record release-1.1.2).
+- rules-01: the kit rules stage on a copy of post-29's final database, at
+  three threads, before it was committed; its GDS passes both checks
+  (record release-1.1.2).
+- eco-15: release 1.1.2's build, ``make restart`` on post-29 with 2113b22's
+  build inputs; signoff-19 on it ends SIGNOFF OPEN on the routing tool row alone, extra
+  rules included (record release-1.1.2).
 - cts-02: route-02's tree database timed with the slow corner alone and
   placement parasitics; every mode within 5% of the period (record cts-02).
 - place-08: two delay cells after each transmit register. Output setup to

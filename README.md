@@ -9,20 +9,84 @@ interleaved USB and audio packets from a 4-bit auxiliary port, and
 configuration over the link. The core runs at 100 MHz with 12 SRAMs, inside
 an 80-pad ring. The die is one flat level, `zionsville`.
 
-![Release 1.1.1, routed, with seal ring and fill](runs/routed.png)
+![Release 1.1.2, routed, with seal ring and fill](runs/routed.png)
 
-Cells that the release 1.1.1 ECO round added or resized are red in
-`runs/patch-1.1.1.png`.
+Cells that the release 1.1.2 ECO round added or resized are red in
+`runs/patch-1.1.2.png`.
 
-Release 1.1.1 is the current release: signoff-18 on its release build
-eco-13 ends SIGNOFF OPEN under `zionsville-restart` with only the routing
-check's `tool:` row open, the item that stays open for releases 1.0.3 and
-1.1 (`runs/release-1.1.1.rst`). The project's own checks pass, the clock check among them (skew 0.436 ns
-at slow against 0.6). Releases 1.1 (commit 63f5bdd) and
-1.0.3 (commit 20d29b7) stay signed off as SIGNOFF OPEN on the routing row;
-both have the soft video reset fault that 1.1.1 mends (integration notes,
-Known limitations), and 1.1 misses the clock check's skew limit at slow
-(0.629 ns against 0.6, row `restart_clock_skew` in `signoff/pending`).
+Release 1.1.2 is the current release: signoff-19 on its build eco-15
+ends SIGNOFF OPEN under `zionsville-restart` with only the routing
+check's `tool:` row open, as for releases 1.0.3 to 1.1.1, and its drc now
+runs the kit's extra rules too (`runs/release-1.1.2.rst`). It mends faults of
+release 1.0.3's layout that the signoff command does not show (Known
+issues): the project's own kit rules and strict antenna checks pass on its
+GDS, and so do the other own checks (skew 0.434 ns at slow against 0.6).
+Releases 1.1.1 (commit 2f1edd4), 1.1 (63f5bdd) and 1.0.3 (20d29b7) stay
+signed off as SIGNOFF OPEN on the routing row and carry those layout
+faults; 1.1 and 1.0.3 also have the soft video reset fault that 1.1.1
+mends (integration notes, Known limitations), and 1.1 misses the clock
+check's skew limit at slow (0.629 ns against 0.6, row `restart_clock_skew`
+in `signoff/pending`).
+
+## Known issues
+
+Faults of the layout that the signoff command does not show: its drc reads
+no cut inside a pad and runs none of the kit deck's recommended rules, and
+its antenna check counts neither a macro's own wire nor where a driver
+joins. `make kit-rules` and `make antenna-strict` find them on the GDS
+(design review, rows Q to T). Release 1.1.2 mends each in its round. The
+base level `zionsville` (`signoff/zionsville.toml`) is built by release
+1.0.3's locked flow, so its layout keeps all but the fill; the figures
+below are its build post-29 at release 1.1.2's commit, whose database is
+release 1.0.3's.
+
+| item | base `zionsville` (post-29) | release 1.1.2 (eco-15) |
+|---|---|---|
+| `zionsville:drc:rule/TV1.a`, `TV1.b` | 122,029 and 76,864 markers: the power grid's TopVia1 arrays over the pads' rails and bond pads, on the cells' own cuts | none |
+| `zionsville:drc:rule/TV2.a`, `TV2.b` | 4,584 and 8,420 markers, the same over the bond pads and the VDD pads' rails | none |
+| `zionsville:drc:rule/TM2.bR` | 33 pairs of TopMetal2 lines 4 um (stripes) or 2 um (ring) apart beside 6 um lines, against 5 um | none |
+| `zionsville:antenna` (strict deck) | 222.1 on Metal4 against 200, inside the auxiliary FIFO's SRAM at `A_BIST_ADDR[1]` (`net24763`) | one gate over 200: 202.9 at `hold30649` on `vid_r_core[7]`, which stands under 220 |
+| `zionsville:drc:rule/M3Fil.b` | none: two Metal3 fill tiles 0.24 um apart in release 1.0.3's GDS, erased by GDS finishing | none |
+
+Releases 1.1 and 1.1.1 have the TopVia and TopMetal2 faults too, since no
+round before 1.1.2's touched the grid. Their fill and their antenna ratios
+come from their own routes and were not measured; the base's figures are
+release 1.0.3's own (post-29's database is 1.0.3's). Releases before 1.0.3
+were not measured.
+
+## Release 1.1.2
+
+Release 1.1.2 is release 1.1.1's round with a kit rules stage after the
+timing ECO stage (`flow/zionsville/restart_rules.tcl`), on the routed
+database; the RTL, the bench and the base's flow are 1.1.1's.
+
+- Pad cuts: every TopVia1 or TopVia2 array of the power grid that reaches
+  into a block of a pad-ring cell's own cuts goes (240 and 30 in eco-15);
+  the blocks are read from the kit's GDS (`scripts/restart/pad_cuts.py`).
+- TopMetal2: the upper line of each stripe pair moves up by 1 um, and the
+  ring's north and south lines narrow to 5 um; pdngen joins TopMetal1 to
+  TopMetal2 again on the changed lines.
+- Antennas at the SRAMs: each net on an SRAM pin is read pin by pin with
+  `check_antennas -verbose`; an SRAM input over 50 on the layers that no
+  diffusion has joined, or a cell input there over 100, takes a diode
+  (61 in eco-15). Their nets alone are routed again, with every other net
+  held.
+- GDS finishing erases each pair of fill shapes closer than MnFil.b or
+  TMnFil.b (two Metal2 shapes in eco-15's GDS), and signoff runs the kit's
+  extra rules (`[decks] extra_rules = true`).
+- Release commit f356c54; the commits that add its record and this README
+  change no build input. eco-15 was built in one folder: the base
+  from an empty folder at 7c84ce0 (release 1.0.3's base inputs), its GDS
+  streamed again at 2113b22, and `make restart` on it with 2113b22's build
+  inputs, which later commits do not change. final.gds md5
+  a8c16febe77e119ca8860f124f38383b; the base's final.gds at the same commit
+  is 657bbc2251eab8ebc1dd2decf83c7ca5 (release 1.0.3's database, fill
+  mended). No second build was made.
+- Rebuild: `make signoff-restart` in a clean checkout of f356c54
+  with an empty build folder; `make restart` stops at the GDS. `make
+  signoff` rebuilds the base and signs it off; its GDS now has the mended
+  fill, so it is release 1.0.3's database, not its GDS.
+- Record: `runs/release-1.1.2.rst`.
 
 ## Release 1.1.1
 
@@ -52,9 +116,10 @@ the mend).
   an empty build folder (it builds the base first, at the Makefile's 14
   threads); `make restart` stops at the GDS. `make signoff` rebuilds and
   signs off release 1.0.3, the base.
-- Every script and patch in the tree is used by the 1.1.1 build. Release
-  1.1's round, whose scripts differ, is rebuilt by `make signoff-restart`
-  in a clean checkout of its commit 63f5bdd.
+- Release 1.1.1 is rebuilt in a clean checkout of 2f1edd4; the tree's
+  scripts now build 1.1.2. Release 1.1's round, whose scripts differ, is
+  rebuilt by `make signoff-restart` in a clean checkout of its commit
+  63f5bdd.
 - Record: `runs/release-1.1.1.rst`.
 
 ## Release 1.1
@@ -90,6 +155,7 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 | release | commit | final.gds md5 | record |
 |---|---|---|---|
+| 1.1.2 | f356c54 | a8c16febe77e119ca8860f124f38383b | `runs/release-1.1.2.rst` |
 | 1.1.1 | 2f1edd4 | 25e8c86c729d24f4ee4bca27b7aae8ef | `runs/release-1.1.1.rst` |
 | 1.1 | 63f5bdd | 98155a051e1cfd18c742eef1dc1588d5 | `runs/release-1.1.rst` |
 | 1.0.3 | 20d29b7 | 1b4b7738dc9fe43a575faffda006f9f8 | `runs/release-1.0.3.rst` |
@@ -99,29 +165,32 @@ and the design description); `rtl/`, `tb/` and `flow/` stay as release
 
 ## Targets
 
-Figures from signoff-18 and its own checks on eco-13 (release 1.1.1),
-beside release 1.1's signoff-14 and release 1.0.3's signoff-12. Every
-figure of 1.1 and 1.1.1 is in `runs/release-1.1.1.rst`.
+Figures from signoff-19 and its own checks on eco-15 (release 1.1.2),
+beside signoff-18 on eco-13 (release 1.1.1), release 1.1's signoff-14 and
+release 1.0.3's signoff-12. The figures of 1.1 and 1.1.1 are in
+`runs/release-1.1.1.rst`, those of 1.1.2 in `runs/release-1.1.2.rst`.
 
-| target | specification | 1.0.3 (signoff-12) | 1.1 (signoff-14) | 1.1.1 (signoff-18) |
-|---|---|---|---|---|
-| setup, func and bist | 10 ns at slow | +0.270 ns | +0.203 ns (`rtx_1` read) | +0.107 ns (`word_index_2[0]` to `mapped[29]`) |
-| hold at fast | 0 ns | +0.013 ns (`tx_d[5]`) | +0.021 ns (`tx_d[5]`) | +0.024 ns (`tx_d[5]`) |
-| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.203 ns or more | 0.290 ns or more (`sig_2`) |
-| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.142 / +0.054 ns | +0.809 / +0.091 ns |
-| slew, capacitance, fanout | Liberty limits | met | met | met |
-| clock transition | 150 ps at typ | 134 ps | 131.4 ps | 113.0 ps |
-| clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss | 2.760 / 0.436 ns |
-| power, IR | IR at most 1.6% at nominal power (signoff); 2% per rail at 1.25 times the power (own check) | 87.3 mW; 0.516% VDD, 0.488% VSS at 1.25 times | 87.7 mW, 0.42% (signoff); 0.523% VDD, 0.491% VSS at 1.25 times | 86.8 mW, 0.408% (signoff); 0.510% VDD, 0.481% VSS at 1.25 times |
-| utilization | 53% +/- 0.5 | 52.89% | 53.23% | 53.28% (signoff), 53.16% (own) |
-| DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 | 0 markers, 25 of 25 |
-| equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) | pass (24 gate-level runs) |
-| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% | 27 of 30, 18 of 20; 99.70%, 99.10% |
-| scan, reset X | balanced; no X | pass | pass (2 x 1,014, 6 x 1,013) | pass (2 x 1,014, 6 x 1,013) |
-| frozen table and ECO goals | ports, pins, tree, placement | n/a | pass; 4,368 added, 1,640 removed, 32 resized, 14 moved | pass; 4,390 added, 1,640 removed, 69 resized, 38 moved |
+| target | specification | 1.0.3 (signoff-12) | 1.1 (signoff-14) | 1.1.1 (signoff-18) | 1.1.2 (signoff-19) |
+|---|---|---|---|---|---|
+| setup, func and bist | 10 ns at slow | +0.270 ns | +0.203 ns (`rtx_1` read) | +0.107 ns (`word_index_2[0]` to `mapped[29]`) | +0.107 ns (the same path) |
+| hold at fast | 0 ns | +0.013 ns (`tx_d[5]`) | +0.021 ns (`tx_d[5]`) | +0.024 ns (`tx_d[5]`) | +0.024 ns (`tx_d[5]`) |
+| SRAM reads at slow | +0.2 ns | 0.270 ns or more | 0.203 ns or more | 0.290 ns or more (`sig_2`) | within the setup figure; not read per macro |
+| shift setup / hold | 40 ns / 0 ns | +1.213 / +0.049 ns | +1.142 / +0.054 ns | +0.809 / +0.091 ns | +0.812 / +0.091 ns |
+| slew, capacitance, fanout | Liberty limits | met | met | met | met |
+| clock transition | 150 ps at typ | 134 ps | 131.4 ps | 113.0 ps | 113.0 ps |
+| clock insertion / skew, slow | own check | 2.928 / 0.557 ns | 3.077 / 0.629 ns: skew over 0.6, a listed miss | 2.760 / 0.436 ns | 2.759 / 0.434 ns |
+| power, IR | IR at most 1.6% at nominal power (signoff); 2% per rail at 1.25 times the power (own check) | 87.3 mW; 0.516% VDD, 0.488% VSS at 1.25 times | 87.7 mW, 0.42% (signoff); 0.523% VDD, 0.491% VSS at 1.25 times | 86.8 mW, 0.408% (signoff); 0.510% VDD, 0.481% VSS at 1.25 times | 86.8 mW, 0.447% (signoff); 0.558% VDD, 0.508% VSS at 1.25 times |
+| utilization | 53% +/- 0.5 | 52.89% | 53.23% | 53.28% (signoff), 53.16% (own) | 53.28% (signoff), 53.16% (own) |
+| DRC, LVS | clean | 0 markers, 25 of 25 | 0 markers, 25 of 25 | 0 markers, 25 of 25 | 0 markers, extra rules included; 25 of 25 |
+| equivalence, RTL, bench | equal, all pass | pass | pass (24 gate-level runs) | pass (24 gate-level runs) | pass (24 gate-level runs) |
+| mutants, coverage | 26 of 30; 90% | 26 of 30, 18 of 20; 99.2%, 98.8% | 27 of 30, 18 of 20; 99.70%, 99.10% | 27 of 30, 18 of 20; 99.70%, 99.10% | 27 of 30, 18 of 20; 99.70%, 99.10% |
+| scan, reset X | balanced; no X | pass | pass (2 x 1,014, 6 x 1,013) | pass (2 x 1,014, 6 x 1,013) | pass (2 x 1,014, 6 x 1,013) |
+| frozen table and ECO goals | ports, pins, tree, placement | n/a | pass; 4,368 added, 1,640 removed, 32 resized, 14 moved | pass; 4,390 added, 1,640 removed, 69 resized, 38 moved | pass; 4,390 added, 1,640 removed, 69 resized, 38 moved (the 61 diodes not counted) |
+| kit rules, strict antennas | no marker (own checks) | TV1, TV2, TM2.bR and an antenna at 222.1 (post-29) | as 1.0.3 in the grid; the rest not measured | as 1.0.3 in the grid; the rest not measured | no marker; one antenna at 202.9 stands under 220 |
 
 The shift figures are the worst of each mode's checks at any corner (1.1.1:
-reset recovery at slow, +0.809 ns; hold at fast, +0.091 ns).
+reset recovery at slow, +0.809 ns; hold at fast, +0.091 ns; 1.1.2: reset
+recovery at slow, +0.812 ns; hold at fast, +0.091 ns).
 
 ## Checks
 
