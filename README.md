@@ -37,8 +37,7 @@ joins. `make kit-rules` and `make antenna-strict` find them on the GDS
 (design review, rows Q to T). Release 1.1.2 mends each in its round. The
 base level `zionsville` (`signoff/zionsville.toml`) is built by release
 1.0.3's locked flow, so its layout keeps all but the fill; the figures
-below are its build post-29 at release 1.1.2's commit, whose database is
-release 1.0.3's.
+below are its build post-29, whose database is release 1.0.3's.
 
 | item | base `zionsville` (post-29) | release 1.1.2 (eco-15) |
 |---|---|---|
@@ -46,7 +45,7 @@ release 1.0.3's.
 | `zionsville:drc:rule/TV2.a`, `TV2.b` | 4,584 and 8,420 markers, the same over the bond pads and the VDD pads' rails | none |
 | `zionsville:drc:rule/TM2.bR` | 33 pairs of TopMetal2 lines 4 um (stripes) or 2 um (ring) apart beside 6 um lines, against 5 um | none |
 | `zionsville:antenna` (strict deck) | 222.1 on Metal4 against 200, inside the auxiliary FIFO's SRAM at `A_BIST_ADDR[1]` (`net24763`) | one gate over 200: 202.9 at `hold30649` on `vid_r_core[7]`, which stands under 220 |
-| `zionsville:drc:rule/M3Fil.b` | none: two Metal3 fill tiles 0.24 um apart in release 1.0.3's GDS, erased by GDS finishing | none |
+| `zionsville:drc:rule/M3Fil.b` | two Metal3 fill tiles 0.24 um apart in release 1.0.3's GDS; GDS finishing now erases both (seen in its log; the kit's extra rules were not run on the new GDS) | none (signoff-19, extra rules) |
 
 Releases 1.1 and 1.1.1 have the TopVia and TopMetal2 faults too, since no
 round before 1.1.2's touched the grid. Their fill and their antenna ratios
@@ -84,8 +83,9 @@ database; the RTL, the bench and the base's flow are 1.1.1's.
   mended). No second build was made.
 - Rebuild: `make signoff-restart` in a clean checkout of f356c54
   with an empty build folder; `make restart` stops at the GDS. `make
-  signoff` rebuilds the base and signs it off; its GDS now has the mended
-  fill, so it is release 1.0.3's database, not its GDS.
+  signoff` rebuilds the base and runs its sign-off (not run at this
+  release); its GDS now has the mended fill, so it is release 1.0.3's
+  database, not its GDS.
 - Record: `runs/release-1.1.2.rst`.
 
 ## Release 1.1.1
